@@ -1,0 +1,471 @@
+Displaced-jet tagger card: specification
+=========================================
+
+The card is one LFE5U-85F, speed grade 8, in the 381-ball package. It receives
+one calorimeter region per event on 32 LVDS lanes, decodes the 72 towers,
+forms the 40 core windows with their features, scores each window with a tree
+ensemble, removes overlapping windows and sends the best eight candidates on
+five LVDS output lanes, a fixed 36 core cycles after the last input word.
+Accepted events are read out on a sixth output lane.
+
+Six cards take events in turn. The card handles crossing ``b`` (0 to 3563)
+when ``b mod 6`` equals its slot, which is the geographic address modulo 6.
+Its events in an orbit are numbered ``n = (b - slot) / 6``, from 0 to 593.
+Every lane carries one frame per event, so each lane runs continuously.
+
+Numbers in this document are decimal unless written ``0x``. Bit 0 is the least
+significant bit of a field. "Cycle" means one period of the 120 MHz core clock
+(``clk120``), three to a crossing.
+
+Region, towers and windows
+--------------------------
+
+The region is 12 towers in eta (rows ``r`` = 0 to 11) by 6 in phi (columns
+``c`` = 0 to 5). Rows 0 and 11 and columns 0 and 5 are the halo. A tower word
+has 28 bits:
+
+======  ======================================
+Bits    Field
+======  ======================================
+5:0     depth 0 energy code
+11:6    depth 1 energy code
+17:12   depth 2 energy code
+23:18   depth 3 energy code
+27:24   timing bits
+======  ======================================
+
+The core is rows 1 to 10 by columns 1 to 4. Window ``w = 4i + j`` (``i`` = 0
+to 9, ``j`` = 0 to 3) is centred on tower ``(i+1, j+1)`` and covers rows
+``i`` to ``i+2`` and columns ``j`` to ``j+2``.
+
+Input lane frame
+----------------
+
+A lane runs at 480 Mb/s, so a frame of 72 bits lasts one event (six
+crossings). Line bit 0 is sent first. The receiver sees the frame as 18
+nibbles, nibble ``k`` holding line bits ``4k`` to ``4k+3`` with the earliest
+bit in nibble bit 0.
+
+==========  =====================================================
+Line bits   Content
+==========  =====================================================
+0           marker, 1 in the frame of event 0 and 0 otherwise
+1 to 63     payload bits 0 to 62, whitened
+64 to 71    CRC, most significant bit first
+==========  =====================================================
+
+Whitening
+~~~~~~~~~
+
+The whitening sequence ``w_i`` comes from a 15-bit shift register ``s``
+loaded with all ones at the start of the frame of event 0. Each step forms
+``x = s[14] xor s[13]``, shifts ``s`` left by one with ``x`` entering at bit 0,
+and gives ``w_i = x`` for step ``i`` (counting from 0 after the load). Line
+bit ``j`` (1 to 63) of the frame of event ``n`` is payload bit ``j-1`` xor
+``w_(64n+j)``. Steps ``64n`` (the marker position) are taken and not used, so
+the sequence advances 64 steps per frame, and it restarts every orbit. The
+marker and the CRC bits are not whitened.
+
+The same rule applies to the output lanes and to the readout lane, with their
+own frames of event ``n``.
+
+CRC
+~~~
+
+The CRC is CRC-8 with polynomial ``x^8 + x^2 + x + 1`` (0x07), seed 0xFF and
+no final inversion, over line bits 0 to 63 as they are sent (marker and
+whitened payload). For each bit ``d`` in order, ``f = crc[7] xor d``, ``crc``
+shifts left by one, and if ``f`` is 1 it is xored with 0x07. Line bits 64 to
+71 carry ``crc[7]`` down to ``crc[0]``. The check therefore needs no knowledge
+of the whitening sequence.
+
+Lane bit map
+~~~~~~~~~~~~
+
+Lanes 0 to 15 enter on the left side and carry columns 0 to 2. Lanes 16 to 31
+enter on the right side and carry columns 3 to 5. Each side sends its half of
+the region as a stream of 1008 bits, row after row. Stream bit ``s`` is bit
+``s mod 28`` of the tower in row ``s div 84`` and column ``(s mod 84) div 28``
+of that side's half (plus 3 on the right side).
+
+The stream is dealt out nibble by nibble across the side's 16 lanes. Nibble 0
+of each lane has three payload bits, later nibbles four:
+
+* ``s < 48``: lane ``s div 3``, payload bit ``s mod 3``;
+* ``s >= 48``: with ``t = s - 48``, lane ``(t mod 64) div 4``, payload bit
+  ``3 + 4 (t div 64) + (t mod 4)``.
+
+Row ``r`` is complete at the end of nibble 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+and 15 for ``r`` = 0 to 11, and window row ``i`` is complete with row ``i+2``,
+at nibbles 4, 5, 6, 8, 9, 10, 12, 13, 14 and 15. ``tools/lanemap.py``
+generates the table ``rtl/lane_map.vh`` from these rules and checks the scorer
+intake schedule against it.
+
+Lock, loss and lane errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane receiver searches the 72 possible bit offsets of the frame. It checks
+one frame at a candidate offset and moves one bit later when the check fails.
+A lane is aligned after 64 passing frames in a row at one offset. It is locked
+once it is aligned and the marker has arrived in the frame that the card reads
+as event 0, with no marker in any other event. A locked or aligned lane that
+sees 4 invalid frames in a row (failed CRC, slot not written, or marker where
+it is not expected or missing where it is) returns to search and relocks by
+itself.
+
+An event has a data error when any lane that is not masked (``LANE_MASK``) is
+not locked, or its frame of that event is missing or fails its check. The
+results of such an event are sent with every candidate empty and the data
+error flag set.
+
+Receive timing and the skew window
+----------------------------------
+
+Each side's lanes are captured by IDDRX2F gearing on that side's 240 MHz edge
+clock and divided clock, and pass through a four-entry phase-compensation
+buffer into ``clk120``. Bit alignment, the frame check and lock run in
+``clk120``. Each lane then writes its frames into a skew buffer of two frame
+slots, selected by the event parity, each slot with a valid tag that is set
+when the frame's last nibble is written and cleared when the core reads it.
+
+The core reads nibble ``k`` of event ``n`` from every lane at a fixed point of
+its event frame. The reference arrival of event ``n`` is the cycle in which
+the last input word (nibble 17) of its frames is at the pins for the latest
+lane that can still be read. It is ``RX_DELAY`` cycles after the first cycle
+of crossing ``b(n)``. A lane may arrive up to 24 cycles earlier than the
+reference arrival (the skew window). All latency figures refer to the
+reference arrival.
+
+Tower decode
+------------
+
+Every depth channel of every tower has its own table of 64 entries of 10 bits,
+loaded over the register bus. The table of tower ``(r, c)`` and depth ``d`` is
+number ``4 (6r + c) + d`` (0 to 287). A tower's energies are
+``E_d = table(code_d)``, its total is ``T = E_0 + E_1 + E_2 + E_3`` (12 bits)
+and its deep energy ``D`` is the sum of ``E_d`` for ``d >= DEEP_START``.
+
+The ratio ``R`` is 0 when ``T = 0``. Otherwise, with ``e = max(0, len(T) - 7)``
+where ``len`` is the bit length, ``t = T >> e`` and ``u = D >> e``,
+``R = min(255, (u * RECIP[t]) >> 7)`` with ``RECIP[t] = floor(32768 / t)`` for
+``t`` = 1 to 127. This is the 8-bit deep-to-total fraction, formed with a
+small reciprocal table and one multiplier.
+
+The timing class of a tower is ``TCLASS[timing bits]``, a 2-bit value from a
+16-entry register table. A tower is delayed when its class is 2 or 3. A tower
+passes the ratio cut when ``T > 0`` and ``R >= RATIO_CUT``.
+
+Window features
+---------------
+
+For window ``w``, ``S_d`` is the sum of ``E_d`` over its nine towers (14
+bits). The moments are ``M_k = sum over d of W[k][d] * S_d`` for ``k`` = 0 to
+2, with signed 8-bit weights ``W``, giving signed 24-bit values. The feature
+vector has a 4-bit index. Release 1.0 fills slots 0 to 7, and slots 8 to 15
+read as 0.
+
+====  ==========================================  ===========
+Slot  Raw value ``x``                             Range
+====  ==========================================  ===========
+0     window energy ``S_0 + S_1 + S_2 + S_3``      0 to 36828
+1     ``M_0``                                      signed
+2     ``M_1``                                      signed
+3     ``M_2``                                      signed
+4     ratio ``R`` of the centre tower              0 to 255
+5     towers passing the ratio cut                 0 to 9
+6     delayed towers                               0 to 9
+7     largest tower total ``T``                    0 to 4092
+====  ==========================================  ===========
+
+Every feature is reduced to an 8-bit bin ``min(255, max(0, x >> SHIFT[f]))``,
+with an arithmetic shift. A window is a candidate when its window energy is at
+least ``CAND_CUT`` (16 bits, compared before binning).
+
+Tree-ensemble scorer
+--------------------
+
+The ensemble has up to 16 trees of depth 5. A node at level ``L`` (0 to 4)
+has index ``j`` (0 to ``2^L - 1``). A node compares the bin ``x`` of its
+feature with its 8-bit threshold ``h`` and takes ``b = 1`` when ``x > h``. The
+child is node ``2j + b`` at level ``L+1``, and level 5 holds the 32 leaves.
+Shallower trees are expanded to depth 5 by the loader, which copies a leaf's
+value to every leaf below it.
+
+A node record is 16 bits: the threshold in bits 7:0, the feature of child
+``2j`` in bits 11:8 and the feature of child ``2j+1`` in bits 15:12. The root
+has its own feature, threshold and child features in registers. Leaves are
+signed 12-bit values. The score of a window is the sum of the leaves reached
+in trees 0 to ``TREE_COUNT - 1``, a signed 16-bit value. Sixteen leaves of
+-2048 to 2047 sum to -32768 to 32752, so the score cannot overflow and is not
+saturated.
+
+Each tree keeps levels 1 to 4 of both banks in one block RAM (1024 x 18, both
+ports read), its leaves in distributed RAM and its root in registers. Within a
+bank, node ``(L, j)`` is word ``2^L - 2 + j`` of levels 1 to 4. Level 1 and 3
+records are read on port A, levels 2 and 4 on port B.
+
+A window takes one cycle at the root and two cycles at each of levels 1 to 4
+(read, then compare), reading levels 1 to 4 at 1, 3, 5 and 7 cycles after it
+enters. Six scorers each take the windows of one summer. They share the entry
+pattern below. Its cycles are counted so that window row ``i`` completes at
+the nibble number listed under the lane bit map, and every unit between the
+skew buffers and the scorers has a fixed latency, so the pattern holds for
+every event. No two entries of one scorer are 4 cycles apart, modulo 18, so
+ports A and B each see at most one read per cycle. Ports are free for host
+access in at least four cycles of every event.
+
+======  ===========================================  ========================
+Scorer  Windows, in entry order                      Entry cycles
+======  ===========================================  ========================
+0 to 2  ``4+s``, ``8+s``, ``12+s``, ``24+s``,         6, 7, 8, 13, 14, 15, 16
+        ``28+s``, ``32+s``, ``36+s``
+3       11, 15, 27, 31, 35, 39                       7, 8, 13, 14, 15, 16
+4       0, 1, 7, 16, 17, 20, 21                      6, 7, 8, 13, 14, 15, 16
+5       2, 3, 18, 19, 22, 23                         7, 8, 13, 14, 15, 16
+======  ===========================================  ========================
+
+Here ``s`` is the scorer number. Every window enters no earlier than its
+window row completes, the last row waits one cycle, and 40 windows fill 40 of
+the 42 entries. The window features are formed in the summer that feeds each
+scorer, one window per cycle, so each summer computes its windows in the same
+order.
+
+Banks
+~~~~~
+
+The ensemble has two banks. The host writes the shadow bank, then arms a
+swap. The bank-swap command on the timing line makes the shadow bank active
+for the first event whose first window enters after the command. Every window
+carries its bank through root, node memory and leaves. Shadow writes get a bus
+error while a swap is armed, and after the swap until the last window of the
+previous bank has read its leaf in every scorer. The tree count belongs to the
+bank.
+
+Overlap removal and ranking
+---------------------------
+
+Two windows overlap when their centres differ by at most 2 in eta and at most
+2 in phi, which gives 288 pairs. A candidate survives when, against every
+overlapping candidate, its score is higher, or equal with a lower window
+index. The core grid splits into 8 blocks, rows 0-2, 3-5, 6-8 and 9 by
+columns 0-2 and 3. Any two windows of one block overlap, so at most one
+survivor is found per block. The block winners are ranked by score, ties by
+window index, and sent in rank order, empty slots last.
+
+Output lane frame
+-----------------
+
+The output lanes use the input frame format, whitening and CRC. Their 315
+payload bits carry an 11-bit header and 8 candidates of 38 bits. Payload
+stream bit ``x`` goes to output lane ``x div 63``, payload bit ``x mod 63``.
+
+==========  ==============================================
+Stream      Field
+==========  ==============================================
+7:0         crossing number ``b`` of the event, bits 7:0
+8           data error
+9           timing error (not synchronized to BC0)
+10          active bank of the event
+11 + 38q    candidate ``q`` (0 to 7), 38 bits
+==========  ==============================================
+
+==========  ==============================================
+Bits        Candidate field
+==========  ==============================================
+5:0         window index, 63 for an empty slot
+21:6        score, signed
+29:22       window energy bin (feature 0)
+37:30       second score, 0 in release 1.0
+==========  ==============================================
+
+An empty slot has every other field 0. The first output word of event ``n``
+(nibble 0 of its frames) is at the pins exactly 36 cycles after its reference
+arrival.
+
+Accepts and readout
+-------------------
+
+The L1 accept line is sampled once per crossing. An accept in crossing ``c``
+is for crossing ``c - L1_LATENCY`` (modulo 3564), and it is taken when that
+crossing is one of the card's. The accept buffer keeps 32 events (192
+crossings) of plain payload and results, so ``L1_LATENCY`` must lie between
+``ceil((RX_DELAY + 48) / 3)`` and ``180 - ceil(RX_DELAY / 3)`` crossings.
+
+A taken accept queues a record descriptor. Records are read out in accept
+order. A full record takes 39 frames:
+
+=======  =========================================================
+Frame    Payload
+=======  =========================================================
+0        header (marker set)
+1-32     plain payload of lanes 0 to 31 of the event
+33-37    payload of output lanes 0 to 4 of the event
+38       trailer
+=======  =========================================================
+
+==========  ==========================================
+Header      Field
+==========  ==========================================
+11:0        crossing ``b``
+35:12       accept number since EC0
+41:36       record length in frames (39, or 2)
+42          truncated
+43          data error
+44          timing error
+45          active bank of the event
+50:46       records waiting at the accept, 0 to 31
+55:51       geographic address
+62:56       0
+==========  ==========================================
+
+The trailer carries the crossing in bits 11:0 and the count of truncated
+records in bits 27:12. The readout lane sends frames of 0 payload with no
+marker when it has no record. The derandomizer holds 16 full records. An
+accept that finds them all in use gets a truncated record of 2 frames (header
+and trailer) and is counted. Busy is asserted while 10 or more records wait,
+because the accept rule (150 kHz of accepts for this card's events, leaky
+bucket of depth 8) allows a backlog of 9.
+
+Timing line
+-----------
+
+Two 3.3 V inputs are sampled in ``clk120`` once per crossing, on the cycle
+selected by ``TTC_PHASE`` (0 to 2) of the three-cycle crossing phase. The
+crossing phase is measured at start-up by sampling the PLL's 40 MHz output in
+``clk120``, so cycle 0 always follows the bunch clock's rising edge.
+
+``ttc_l1a`` is high for one crossing per accept. ``ttc_cmd`` carries
+broadcast commands, one bit per crossing: a start bit of 1, a 4-bit code
+(most significant first), a 12-bit argument (most significant first) and an
+odd parity bit over code and argument, 18 crossings in all, followed by at
+least one 0. A command takes effect for the crossing of its start bit.
+
+====  ==================  ==================================================
+Code  Command             Action
+====  ==================  ==================================================
+1     BC0                 crossing of the start bit is crossing 0
+2     EC0                 accept number to 0
+3     SPY_START           capture from the first event at or after crossing
+                          ``arg``
+4     PLAYBACK_START      play back from the first event at or after
+                          crossing ``arg``
+5     BANK_SWAP           make the armed shadow bank active
+6     RESYNC              take the next BC0 whatever the count
+====  ==================  ==================================================
+
+A BC0 that arrives at any count other than 0 is flagged and ignored. When
+three BC0s in a row arrive one orbit apart at the same unexpected count, the
+card adopts that position as after a resync. A command with bad parity is
+counted and ignored.
+
+Register bus
+------------
+
+The bus is asynchronous, with 16-bit multiplexed address and data. The host
+places the address on ``bus_ad`` and raises ``bus_ale``, holding the address
+while ``bus_ale`` is high (at least 80 ns). It then sets ``bus_rnw``, drives
+the data for a write, and pulls ``bus_stb_n`` low. The card answers with
+``bus_ack_n`` low, with ``bus_err_n`` low as well for an error, and with read
+data on ``bus_ad``. The host raises ``bus_stb_n`` and the card releases
+``bus_ack_n``, ``bus_err_n`` and ``bus_ad``. Every input is synchronized into
+``clk50``. Addresses below 0x0100 are served in ``clk50`` and always answer.
+The others reach the core by a four-phase handshake, and end with a bus error
+while the core is in reset, when the core is not ready, or after 256 ``clk50``
+cycles without an answer.
+
+Registers
+~~~~~~~~~
+
+====== ============== ==== ==================================================
+Addr   Name           Acc  Content
+====== ============== ==== ==================================================
+0x0000 ID             R    0xD17A
+0x0001 VERSION        R    0x0100 for release 1.0
+0x0002 GLOBAL_CTRL    RW   bit 0 core soft reset, held while 1
+0x0003 GLOBAL_STATUS  R    bit 0 core ready, 1 left PLL lock, 2 right PLL
+                           lock, 3 bunch clock present, 4 bunch clock lost
+                           (sticky, write 1 to clear)
+0x0004 GEO_ADDR       R    bits 4:0 geographic address
+0x0005 CLOCK_COUNT    R    bunch clock edges in 4096 ``clk50`` cycles
+0x0100 CORE_CTRL      RW   bit 0 run, 1 accept enable
+0x0101 CORE_STATUS    R    bit 0 synchronized, 1 BC0 mismatch (sticky),
+                           2 swap armed, 3 active bank, 4 shadow writes
+                           blocked, 5 busy
+0x0102 SLOT           R    slot, 0 to 5
+0x0103 TTC_PHASE      RW   0 to 2
+0x0104 RX_DELAY       RW   reference arrival after crossing start, cycles
+0x0105 L1_LATENCY     RW   crossings
+0x0106 LANE_MASK_LO   RW   lanes 15:0 ignored for the data error
+0x0107 LANE_MASK_HI   RW   lanes 31:16
+0x0108 LANE_LOCK_LO   R    lanes locked, 15:0
+0x0109 LANE_LOCK_HI   R    lanes locked, 31:16
+0x010A LANE_RESET_LO  W    realign lanes 15:0
+0x010B LANE_RESET_HI  W    realign lanes 31:16
+0x0110 DEEP_START     RW   1 to 3
+0x0111 RATIO_CUT      RW   bits 7:0
+0x0112 TCLASS_LO      RW   classes of timing codes 7 to 0, 2 bits each
+0x0113 TCLASS_HI      RW   classes of timing codes 15 to 8
+0x0114 CAND_CUT       RW   window energy cut
+0x0118 WEIGHT k,d     RW   0x0118 + 4k + d, signed 8 bits
+0x0124 SHIFT f        RW   0x0124 + f, bits 3:0, f = 0 to 15
+0x0130 BANK_CTRL      W    bit 0 arm swap
+0x0140 MEM_SELECT     RW   0 decode tables, 1 shadow bank, 2 active bank
+                           (read only), 3 spy and playback
+0x0141 MEM_ADDR       RW   word index, increments after each MEM_DATA access
+0x0142 MEM_ADDR_HI    RW   bits 31:16 of the word index
+0x0143 MEM_DATA       RW   memory word
+0x0150 SPY_CTRL       RW   bits 6:0 frames minus 1, bit 8 playback mode
+0x0151 SPY_STATUS     R    bit 0 capture running, 1 playback running,
+                           2 done (sticky)
+0x0160 DERAND_STATUS  R    bits 4:0 records waiting, bit 8 busy
+0x0161 TRUNC_COUNT    R    truncated records
+0x0162 ACCEPT_COUNT   R    accepts taken, bits 15:0
+0x0170 BC0_ERRORS     R    BC0 mismatches
+0x0171 CMD_ERRORS     R    commands with bad parity
+0x0172 LANE_ERRORS    R    events with a data error
+0x0180 DELAY_TAP l    RW   0x0180 + lane, bits 6:0, input delay taps of lane
+                           ``l`` (DELAYF), 0 after a ``clk50`` reset
+====== ============== ==== ==================================================
+
+Writes to decode tables, weights, shifts, cuts and classes get a bus error
+while ``run`` is set.
+
+Memories behind MEM_DATA
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Decode tables (select 0) have word ``64 t + code`` for table ``t``, with the
+entry in bits 9:0. An ensemble bank (select 1 or 2) has 64 words per tree at
+``64 tree + word``: word 0 is the root threshold in bits 7:0 and root feature
+in bits 11:8, word 1 the root's child features (``2j`` in bits 3:0, ``2j+1``
+in bits 7:4), words 2 to 31 the node records of levels 1 to 4 (word
+``2 + 2^L - 2 + j``), and words 32 to 63 the leaves in bits 11:0. Word 1024 is
+the tree count, 1 to 16.
+
+The spy and playback memory (select 3) holds 64 frames for every lane in 8
+groups of four lanes. Group ``g`` has words ``2048 g + 2 a + h`` with ``a = 16
+frame + nibble`` over payload nibbles 0 to 15. Half ``h = 0`` holds the four
+lanes' plain nibbles (lane ``4g+q`` in bits ``4q+3:4q``), and ``h = 1`` holds
+in bit 0 the frame-valid status of lane ``4g + nibble`` for nibbles 0 to 3.
+
+Clocks
+------
+
+====================  ==========================================  ========
+Clock                 Source                                      MHz
+====================  ==========================================  ========
+``clk40``             bunch clock pair, left PLL input            40
+``clk120``            left PLL, primary clock                     120
+``clk240``            left PLL, primary clock (output serializers) 240
+``eclk_left``         left PLL through ECLKSYNCB                  240
+``sclk_left``         CLKDIVF of ``eclk_left``                    120
+``eclk_right``        right PLL through ECLKSYNCB                 240
+``sclk_right``        CLKDIVF of ``eclk_right``                   120
+``clk50``             local oscillator                            50
+====================  ==========================================  ========
+
+The left PLL (VCO 480 MHz) takes its feedback from its 40 MHz output, so that
+output is in phase with the bunch clock, and ``clk120`` and ``clk240`` come
+from the same VCO. The right PLL takes its reference from the left PLL's 40
+MHz output over the primary network. The output lanes are serialized by
+ODDRX1F in ``clk240``, whose phase to ``clk120`` is fixed by the PLL, so the
+output bit timing does not depend on a divider's start edge.
