@@ -1,0 +1,80 @@
+# avocado-djt: LFE5U-85F-8BG381 displaced-jet tagger
+# CI runs `make ci`; full-size place and route is `make pnr`, outside CI.
+
+SHELL      := /bin/bash
+BUILD      ?= build
+TOP        ?= avocado_top
+DEVICE     := --85k --package CABGA381 --speed 8
+RTL_FILES  := $(sort $(wildcard rtl/*.v))
+SIM_FILES  := $(sort $(wildcard sim/ecp5/*.v))
+LPF        := constraints/avocado.lpf
+PYTHON     ?= python3
+SEEDS      ?= 1 2 3 4
+SEED       ?= 1
+CASE       ?= smoke
+export TMPDIR ?= /tmp
+
+.PHONY: ci lint model unit sim xcheck synth pack pincheck pnr ooc bitstream clean
+
+ci: lint model pincheck unit sim xcheck synth pack
+
+# Lint
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	    -Wno-PINCONNECTEMPTY -Irtl --top-module $(TOP) --timing $(SIM_FILES) $(RTL_FILES) \
+	    2>&1 | tee $(BUILD)/lint.log
+	@! grep -q '%Error' $(BUILD)/lint.log
+
+# Model, lane map and lock sweep
+model:
+	PYTHONPATH=model $(PYTHON) -m djtmodel.selftest
+	$(PYTHON) tools/lanemap.py --check
+	$(PYTHON) tools/lock_sweep.py
+	PYTHONPATH=model $(PYTHON) -m pytest -q tests
+
+pincheck:
+	$(PYTHON) tools/pincheck.py $(LPF)
+
+# Unit testbenches
+unit:
+	bash tb/unit/run_all.sh $(BUILD)/unit
+
+# Top-level simulation against the model
+sim:
+	bash tb/run_top.sh $(CASE) $(BUILD)/sim
+
+xcheck:
+	bash tb/xcheck/run.sh $(BUILD)/xcheck
+
+# Synthesis and packing
+$(BUILD)/full/$(TOP).json: $(RTL_FILES) flow/synth.tcl
+	@mkdir -p $(BUILD)/full
+	tools/cached.sh $(BUILD)/full/synth.stamp $(RTL_FILES) flow/synth.tcl -- \
+	    env TOP=$(TOP) RTL_FILES="$(RTL_FILES)" OUT_JSON=$@ OUT_STAT=$(BUILD)/full/synth_stat.txt \
+	    yosys -q -l $(BUILD)/full/synth.log -c flow/synth.tcl
+	@test -s $@
+
+synth: $(BUILD)/full/$(TOP).json
+	@grep -A40 'Number of cells' $(BUILD)/full/synth_stat.txt | head -60
+
+pack: $(BUILD)/full/$(TOP).json
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/full/pack.log
+
+# Full place and route, seeds side by side
+pnr: $(BUILD)/full/$(TOP).json
+	@mkdir -p $(BUILD)/pnr
+	for seed in $(SEEDS); do \
+	    tools/cached.sh $(BUILD)/pnr/seed$$seed.stamp $< $(LPF) -- \
+	        nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $$seed \
+	        --write $(BUILD)/pnr/routed_seed$$seed.json --textcfg $(BUILD)/pnr/seed$$seed.config \
+	        --report $(BUILD)/pnr/report_seed$$seed.json --log $(BUILD)/pnr/seed$$seed.log & \
+	done; wait
+	for seed in $(SEEDS); do \
+	    echo "== seed $$seed"; $(PYTHON) tools/pnr_summary.py $(BUILD)/pnr/report_seed$$seed.json $(BUILD)/pnr/seed$$seed.log || true; \
+	done | tee $(BUILD)/pnr/summary.txt
+
+bitstream:
+	ecppack --compress $(BUILD)/pnr/seed$(SEED).config $(BUILD)/pnr/$(TOP).bit
+
+clean:
+	rm -rf $(BUILD)/full $(BUILD)/pnr $(BUILD)/sim $(BUILD)/unit

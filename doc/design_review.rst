@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases
+through it: rates, buffer depths, clock crossings, resources and pins. Each
+row below is a case that broke the plan, the fix now in the specification,
+and the test or run that covers it. Rows 1 to 16 come from the review of the
+plan. Rows 17 to 22 come from a second reading of the plan and from working
+out the specification. The last column says whether the covering test exists
+and passes at the commit named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Lanes grouped in 3 x 3 blocks complete at least 20 windows in the last
+       two payload nibbles. One scorer then takes 4 of them at one every 2
+       cycles and the latency reaches 37 cycles against 36.
+     - serious
+     - Eta sweep. Each side sends its half of every row, row after row, so
+       window rows complete four windows at a time at nibbles 4 to 15.
+     - ``tools/lanemap.py`` asserts the completion nibbles. The top-level
+       testbench checks every output frame at its exact cycle.
+   * - 2
+     - A node record with a 16-bit threshold and two 4-bit child features is
+       24 bits, wider than a true dual-port DP16KD port. One read per cycle
+       gives 28 cycles per event against 18, and two EBR per tree need 246
+       of 208.
+     - serious
+     - 8-bit binned features and thresholds. The record is 16 bits and fits
+       1024 x 18 with both ports read.
+     - Synthesis report (one DP16KD per tree). Scorer out-of-context run.
+   * - 3
+     - One window every 2 cycles with levels 2 cycles apart puts four reads
+       on one two-port EBR in one cycle.
+     - serious
+     - Superseded by row 17. Port A reads levels 1 and 3, port B levels 2
+       and 4, and no two entries of a scorer are 4 cycles apart.
+     - Scorer unit testbench assertions on port use with back-to-back
+       events. ``tools/lanemap.py`` checks the entry table.
+   * - 4
+     - Three 16:1 multiplexers of 16-bit features per tree cost about 7,700
+       LUTs per scorer, and the design reaches about 93% of the device.
+     - serious
+     - 8-bit features and multiplexers sized to the 8 populated slots.
+     - Full-design synthesis report in ``runs/``.
+   * - 5
+     - A constant payload makes the line 72-bit periodic, so a wrong offset
+       that passes once passes forever, and a zero seed passes offset +1 for
+       every payload.
+     - serious
+     - CRC seed 0xFF, payload whitened by a sequence that runs across frames
+       and restarts at event 0, lock after 64 passing frames and the marker
+       in its expected frame.
+     - ``tools/lock_sweep.py`` over all 71 wrong offsets. Link unit
+       testbench locks on all-zero traffic from all 72 starting offsets.
+   * - 6
+     - The right-side ECLKSYNCB cannot take the lower-left PLL, so the right
+       edge clock and every TX lane would run on general routing.
+     - serious
+     - A second PLL on the right, its reference from the left PLL's 40 MHz
+       output. All six TX lanes on left A/B pairs.
+     - Place-and-route log of the full design. ``tools/pincheck.py``.
+   * - 7
+     - CLKDIVF can start on either 240 MHz edge, which moves every output
+       word by 2 bit times after a relock.
+     - serious
+     - The TX lanes are serialized by ODDRX1F in ``clk240`` from the same
+       PLL as ``clk120``, so no divider sits in the TX path. The RX dividers
+       are absorbed by the phase-compensation buffers.
+     - CLKDIVF simulation model starts on either edge. The top-level
+       testbench checks output timing at the pins.
+   * - 8
+     - A bank swap at the event boundary reaches an event whose last windows
+       are still in levels 3 and 4, and a swap during a load activates a
+       half-written bank.
+     - serious
+     - Bank carried with every window, swap armed by the host and taken at
+       the next event's first entry, shadow writes refused while armed.
+     - Scorer unit testbench (swap mid-traffic). Top-level swap case.
+   * - 9
+     - The readout lane is 88% loaded at 150 kHz, and unbounded bursts of
+       eight truncate about 17% of records.
+     - serious
+     - The accept rule is a leaky bucket of depth 8 at 150 kHz on this
+       card's own events. 16-record derandomizer, truncated records flagged
+       and counted.
+     - Accept-path unit testbench with bucket-saturating and rule-breaking
+       patterns.
+   * - 10
+     - A bus access is pending when the bunch clock stops. The bus hangs,
+       and a toggle handshake replays the stale write after recovery.
+     - serious
+     - Four-phase handshake whose halves go idle on either reset. Pending
+       access ends with a bus error. Core accesses reopen on core ready.
+     - Register-bus unit testbench. Top-level reset mode.
+   * - 11
+     - A lane reset stops the buffer's write side while the core reads the
+       same slot, and up to 3 events use stale towers without an error mark.
+     - serious
+     - Valid tag per skew-buffer slot, cleared on read. A missing frame
+       counts as failed.
+     - Link unit testbench (stale slot gives no valid frame).
+   * - 12
+     - Spy or playback started at a given crossing begins mid-event on five
+       of six cards.
+     - minor
+     - Start at the first event boundary at or after that crossing.
+     - Payload-path unit testbench.
+   * - 13
+     - One corrupted BC0 moves the read point and accept matching for a
+       whole orbit.
+     - minor
+     - BC0 compared with the expected count, flagged and ignored.
+     - Timing unit testbench.
+   * - 14
+     - A boot address alone makes every power-up load the fallback and
+       gives no fallback on a corrupt full image.
+     - minor
+     - Dual-boot arrangement with the full image loaded at power-up.
+     - Not built yet (README known issues).
+   * - 15
+     - Crossings missing from the plan: PLL lock, lane status, edge-clock and
+       divider control, geographic address.
+     - minor
+     - Added to the crossing table of the specification.
+     - Crossing table with routed-delay bounds (README known issues until
+       the routed figures are in).
+   * - 16
+     - A 6-stage sort network in the 6-cycle slot needs two compare-exchange
+       stages per cycle on 38-bit records.
+     - minor
+     - 28 parallel comparators rank the 8 block winners.
+     - Overlap-and-rank out-of-context run and unit testbench.
+   * - 17
+     - The plan's entry pattern 0, 1, 4, 5, 8, 9, 12 cannot take the last two
+       window rows within one cycle. Eight windows complete at nibbles 14 and
+       15, but the pattern gives at most six entries in cycles 14 to 16 over
+       six scorers, whatever the phase of each scorer.
+     - serious
+     - Entry pattern 6, 7, 8, 13, 14, 15, 16 with a fixed port per level.
+       No two entries of a scorer are 4 cycles apart, so each port has at
+       most one read per cycle, and the last row waits one cycle.
+     - ``tools/lanemap.py`` checks the entry table. Scorer assertions.
+   * - 18
+     - The core cannot tell which of its three cycles starts a crossing, so
+       the timing-line sample and the latency move by a cycle when the core
+       reset releases one cycle later after a clock loss.
+     - serious
+     - The crossing phase comes from sampling the PLL's 40 MHz output,
+       which is the PLL feedback and so in phase with the bunch clock, not
+       from the reset release.
+     - Timing unit testbench at all three release positions.
+   * - 19
+     - Eight legal accepts 150 ns apart store eight records, so busy at 8
+       records vetoes triggers inside the required rate.
+     - serious
+     - Busy at 10 or more waiting records, above the legal backlog of 9.
+     - Accept-path unit testbench (busy stays low at the rule's limit).
+   * - 20
+     - One false BC0 after a restart leaves the counter wrong, every real
+       BC0 is then ignored and no lane can lock until a resync.
+     - serious
+     - Three BC0s in a row one orbit apart at the same unexpected count are
+       adopted.
+     - Timing unit testbench (false BC0 after restart).
+   * - 21
+     - Spy and playback before de-whitening replay data with the wrong part
+       of the sequence, and playback with the lanes lost blanks every result.
+     - serious
+     - Spy and playback sit after de-whitening and carry the lane status.
+     - Payload-path unit testbench (playback at another crossing, lanes
+       lost).
+   * - 22
+     - After a swap the old bank becomes the shadow while the previous
+       event's last window still reads its leaves, so a host write can change
+       a leaf in use.
+     - serious
+     - Shadow writes stay refused until the last window of the old bank has
+       read its leaf in every scorer.
+     - Scorer unit testbench (write in every cycle around the swap).
