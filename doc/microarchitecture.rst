@@ -35,7 +35,7 @@ Modules and latencies
 ================  ========================================================
 Module            Function
 ================  ========================================================
-``clocking``      left and right EHXPLLL, crossing-phase detector
+``clock_gen``     left and right EHXPLLL, crossing-phase detector
 ``rx_phy``        one side: ECLKSYNCB, CLKDIVF, 16 DELAYF and IDDRX2F,
                   16 phase-compensation buffers into ``clk120``
 ``lane_rx``       one lane: bit alignment, frame search, CRC, lock, loss,

@@ -407,7 +407,7 @@ Addr   Name           Acc  Content
 0x0113 TCLASS_HI      RW   classes of timing codes 15 to 8
 0x0114 CAND_CUT       RW   window energy cut
 0x0118 WEIGHT k,d     RW   0x0118 + 4k + d, signed 8 bits
-0x0124 SHIFT f        RW   0x0124 + f, bits 3:0, f = 0 to 15
+0x0124 SHIFT f        RW   0x0124 + f, bits 3:0, f = 0 to 11
 0x0130 BANK_CTRL      W    bit 0 arm swap
 0x0140 MEM_SELECT     RW   0 decode tables, 1 shadow bank, 2 active bank
                            (read only), 3 spy and playback

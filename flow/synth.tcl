@@ -5,7 +5,6 @@ set top $::env(TOP)
 foreach file $::env(RTL_FILES) {
     read_verilog -DSYNTHESIS -Irtl $file
 }
-hierarchy -check -top $top
 
 synth_ecp5 -nowidelut -top $top -json $::env(OUT_JSON)
 tee -o $::env(OUT_STAT) stat

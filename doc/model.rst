@@ -1,0 +1,230 @@
+Reference model
+===============
+
+The reference model is a bit-exact Python description of the card, from the
+input lane frames to the output and readout lanes. It follows the
+specification field by field and uses only the standard library and numpy.
+The testbench vectors, the lane map in ``rtl/lane_map.vh`` and the tagging
+efficiencies below all come from it.
+
+Running
+-------
+
+The package sits in ``model/``, and every command runs from the repository
+root:
+
+.. code-block:: sh
+
+   PYTHONPATH=model python3 -m djtmodel.selftest
+   PYTHONPATH=model python3 -m djtmodel.vectors --case tests/cases/smoke.json --out build/model/smoke
+   PYTHONPATH=model python3 -m djtmodel.selftest --vectors build/model/smoke --case tests/cases/smoke.json
+   python3 tools/lanemap.py --check
+   python3 tools/lock_sweep.py
+   PYTHONPATH=model python3 -m djtmodel.efficiency --events 2000
+
+Each command exits non-zero on a failure. ``selftest --inject``,
+``lanemap.py --selftest-bad`` and ``lock_sweep.py --selftest-bad`` feed in a
+known fault and must fail. ``tools/lanemap.py`` without options rewrites
+``rtl/lane_map.vh``. Set ``PYTHONDONTWRITEBYTECODE=1`` to keep byte code out of
+the source tree.
+
+What is modelled
+----------------
+
+=================  ==========================================================
+Module             Content
+=================  ==========================================================
+``frame``          marker, whitening, CRC, lane bit map, region to lanes
+``decode``         decode tables, totals, deep sum, ratio, timing class
+``features``       window sums, moments, features, bins, candidate cut
+``scorer``         node records, bank words, loader expansion, tree walk
+``overlap``        the 288 pairs, survivors, block winners, ranking
+``output``         output payload, candidate fields, output lane payloads
+``readout``        record frames, derandomizer, truncation
+``bus``            configuration and run-time bus operation lists
+``vectors``        timeline of one case and the testbench files
+``samples``        generated tables, settings, ensembles and regions
+``efficiency``     boosted ensemble on generated showers, efficiency table
+``selftest``       consistency checks and decoding of written vectors
+=================  ==========================================================
+
+Spy and playback, the register bus timing, clocks, resets, BC0 mismatch
+handling, command parity errors and the busy output are not modelled.
+
+Testbench vectors
+-----------------
+
+A case file in ``tests/cases/`` holds the seed and settings. The vectors
+describe a timeline of ``NCYC`` cycles of ``clk120``, and timeline crossing
+``X`` covers cycles ``3X`` to ``3X+2``. The first BC0 starts at crossing 1300
+of the timeline, which becomes crossing 0 of the first orbit. Event ``g`` of
+the card is at timeline crossing ``X(g) = 1300 + slot + 6g``, with ``g = 0``
+for event 0 of the first orbit and negative ``g`` for the orbit before. Its
+reference arrival is ``E(g) = 3 X(g) + RX_DELAY`` and its first output nibble
+is at ``E(g) + 36``. For example, in the smoke case (slot 3, ``RX_DELAY`` 80)
+event 1 is at crossing 1309, arrives in cycle 4007 and leaves from cycle 4043.
+
+==============  =============================================================
+File            Content, one value per line in hex
+==============  =============================================================
+``meta.hex``    ``NCYC``, configuration operations, ``RX_DELAY``, geographic
+                address, run-time operations, latency (36)
+``config.hex``  bus operations before the timeline, ``{op, addr, data,
+                mask}`` in 13 digits
+``busrun.hex``  bus operations during the timeline, the same with a 24-bit
+                cycle in front
+``ttc.hex``     per crossing, bit 0 ``ttc_cmd`` and bit 1 ``ttc_l1a``
+``lanes.hex``   per cycle, the 32 lane nibbles at the reference arrival
+``skew.hex``    per lane, the earliness in bits (0 to 96)
+``expect.hex``  per cycle, the six tx lane nibbles and six check enables
+``events.txt``  readable list of checked events and readout records
+==============  =============================================================
+
+The bus operations are 1 (write), 2 (read and compare under the mask), 3
+(write that must get a bus error) and 4 (read that must get a bus error). The
+configuration sets every core register and delay tap, loads the 288 decode
+tables and the ensemble into the shadow bank, arms the swap, checks that a
+shadow write is refused, and ends with run and accept enable set, followed by
+one write that must be refused while running. It also reads back a few
+decode table and shadow bank words. During the run the bus operations check
+the synchronized and bank status, the lane locks, a refused ``CAND_CUT`` write
+and two words of the active bank. After the last accept they read
+``ACCEPT_COUNT``, ``TRUNC_COUNT`` and, halfway between two record ends,
+``DERAND_STATUS``, where the timeline is long enough.
+
+The timing line carries RESYNC at crossing 1200, BANK_SWAP at 1230, EC0 at
+1260 and BC0 at 1300 and then every orbit. Bank 0 is active after reset and
+the configuration fills bank 1, so the first swap makes the loaded ensemble
+active before BC0.
+
+Output lanes are checked from event 1 of the first orbit. The lanes lock when
+the marker of event 0 is read, so event 0 can still carry a data error. This
+only works when BC0 is decoded before the frames of event 0 are read, which
+needs ``RX_DELAY + 3 slot`` of at least 83 cycles (18 command crossings, 17
+nibbles and 12 cycles of margin). The generator refuses a case that breaks
+this rule. The readout lane is checked from the header of its first record.
+
+Cases
+~~~~~
+
+============  ======  =======  =======  ==========================================
+Case          NCYC    Checked  Accepts  Content
+============  ======  =======  =======  ==========================================
+smoke         5460    78       2        random settings, random regions, showers,
+                                        empty and saturated regions, 16 full-depth
+                                        trees
+errors        5460    78       2        3 corrupt frames on lane 5, 1 on lane 20,
+                                        masked lane 27 with 3 CRC errors
+eight         5460    79       1        8 block winners in most events, ties in
+                                        the ranking
+swap          16500   686      4        bank swap in mid-run, shadow write refused
+                                        while armed, second orbit
+full          22200   1008     23       accepts at the bucket limit,
+                                        ``L1_LATENCY`` at its maximum, 4 foreign
+                                        accepts, second orbit
+overflow      15900   659      20       20 accepts in a row, the last 4 truncated
+============  ======  =======  =======  ==========================================
+
+Readings of the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the specification leaves a choice, the model takes the simplest reading
+and keeps it in one place (``vectors.py`` for timing, ``readout.py`` for
+records).
+
+* A record starts in the readout frame sent with the output frames of the
+  first event whose reference arrival is at or after the start of the
+  accept's crossing, and records follow back to back in accept order. The
+  card may decide a few cycles either way, so the readout lane is only checked
+  when every accept lands 6 to 12 cycles before a reference arrival, that is
+  when ``(RX_DELAY - 3 L1_LATENCY) mod 18`` lies between 6 and 12. Every case
+  meets this, and the generator warns and leaves the readout lane unchecked
+  otherwise.
+* The records waiting at an accept are those queued or not yet fully built,
+  the new one excluded. An accept is truncated when 16 full records wait.
+* The accept number counts taken accepts since EC0, starting at 0. Accepts
+  for other cards' crossings are not counted.
+* The trailer carries the truncation count just after the record's own
+  accept, so a truncated record counts itself.
+* The readout lane frame sent with the output frames of event ``n`` is
+  whitened as frame ``n``, and its marker is set on record headers only.
+* Events whose first window may enter while a BANK_SWAP command is on the
+  line (reference arrival from 24 cycles before the start bit to 14 cycles
+  after the parity crossing) are not checked and get no accepts.
+* A masked lane carries zero bits in the generated regions and fails only in
+  its CRC bits, so the results do not depend on whether the card uses its
+  data.
+* ``SHIFT f`` at ``0x0124 + f`` would put ``SHIFT 12`` on ``BANK_CTRL``
+  (0x0130), so the configuration writes ``SHIFT 0`` to ``SHIFT 11`` only.
+  Slots 8 to 15 read as 0 in release 1.0, so their shifts have no effect.
+* The run-time bus operations assume that each one completes within the
+  case's ``bus_spacing`` (120 cycles, 1 us, by default), because the swap
+  command is placed in ``ttc.hex`` by that estimate.
+
+Lane map
+--------
+
+``tools/lanemap.py`` derives the lane, nibble and nibble bit of every bit of
+every tower row on both sides, and the inverse table, from the model's lane
+bit map. Before it writes ``rtl/lane_map.vh`` it checks that every lane
+payload bit carries exactly one stream bit and that the rows complete at
+nibbles 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14 and 15. It also checks the scorer
+entry table: each window has one entry, no earlier than its window row
+completes, the last row waits exactly one cycle, no two entries of one scorer
+are 4 cycles apart modulo 18, and each node memory port has at least 4 free
+cycles per event. ``--check`` fails when the committed file is out of date.
+
+Frame lock
+----------
+
+``tools/lock_sweep.py`` builds 720 frames of each payload pattern across an
+orbit restart and checks every frame at all 72 bit offsets. A false lock
+needs 64 passing frames in a row at a wrong offset. It also runs the search
+rule (move one bit later after each failed check) from every starting offset.
+
+==============  ==============  =========================  ===============
+Payload         Right offset    Longest wrong-offset run   Search locks at
+==============  ==============  =========================  ===============
+all zero        every frame     2 (offset +38)             0
+all one         every frame     1 (offset +5)              0
+alternating     every frame     2 (offset +62)             0
+period 7        every frame     2 (offset +52)             0
+single bit      every frame     1 (offset +5)              0
+frame toggle    every frame     2 (offset +55)             0
+random          every frame     2 (offset +27)             0
+==============  ==============  =========================  ===============
+
+Without whitening and with a zero CRC seed (``--selftest-bad``) offset +1
+passes 592 frames in a row for every pattern, which is the false lock the
+seed and the whitening remove.
+
+Tagging efficiency
+------------------
+
+We generate showers in a noise region with the realistic decode tables. A
+prompt shower keeps most of its energy in depths 0 and 1 and is rarely late.
+A displaced-like shower has a random decay depth that moves energy into
+depths 2 and 3 and makes late timing codes more likely. An ensemble of 8
+trees of depth 3 (expanded to depth 5 by the loader rule) is boosted by
+greedy least-squares splits on the centre-window bins of 2000 events per
+class. The efficiency is then measured with the bit-exact model on 2000 other
+events per class, and an event is tagged when its first sent candidate scores
+at or above the cut. Every test event has at least one candidate.
+
+The figures come from
+``PYTHONPATH=model python3 -m djtmodel.efficiency --events 2000``:
+
+=========  ======================  ==================
+Score cut  Displaced efficiency    Prompt acceptance
+=========  ======================  ==================
+-512       0.859                   0.289
+-256       0.844                   0.232
+0          0.768                   0.134
+256        0.704                   0.070
+512        0.657                   0.039
+768        0.575                   0.019
+=========  ======================  ==================
+
+These samples are simple shower shapes, so the figures show that the engine
+separates the classes as the features allow, not the physics reach of a
+trained ensemble.

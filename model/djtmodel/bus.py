@@ -1,0 +1,102 @@
+"""Register bus operation lists for the testbench."""
+
+from . import params as P
+
+
+def write(addr, data):
+    """Write expecting an acknowledge."""
+    return (P.BUS_WRITE, addr, data & 0xFFFF, 0)
+
+
+def read(addr, expected, mask=0xFFFF):
+    """Read and compare under a mask."""
+    return (P.BUS_READ, addr, expected & mask, mask)
+
+
+def write_error(addr, data):
+    """Write expecting a bus error."""
+    return (P.BUS_WRITE_ERROR, addr, data & 0xFFFF, 0)
+
+
+def memory_writes(select, memory, start=None):
+    """MEM_SELECT, then one MEM_ADDR per run of consecutive words and MEM_DATA writes."""
+    ops = [write(P.REG_MEM_SELECT, select), write(P.REG_MEM_ADDR_HI, 0)]
+    expected = None
+    for address in sorted(memory):
+        if address != expected:
+            ops.append(write(P.REG_MEM_ADDR, address))
+        ops.append(write(P.REG_MEM_DATA, memory[address]))
+        expected = address + 1
+    return ops
+
+
+def memory_reads(select, memory, addresses, mask=0xFFFF):
+    """Read back single words of a memory."""
+    ops = [write(P.REG_MEM_SELECT, select), write(P.REG_MEM_ADDR_HI, 0)]
+    for address in addresses:
+        ops += [write(P.REG_MEM_ADDR, address), read(P.REG_MEM_DATA, memory[address], mask)]
+    return ops
+
+
+def register_writes(config):
+    """Every core register set from a Config, with a few read-backs."""
+    low, high = config.tclass_words()
+    ops = [write(P.REG_CORE_CTRL, 0),
+           write(P.REG_TTC_PHASE, config.ttc_phase),
+           write(P.REG_RX_DELAY, config.rx_delay),
+           write(P.REG_L1_LATENCY, config.l1_latency),
+           write(P.REG_LANE_MASK_LO, config.lane_mask & 0xFFFF),
+           write(P.REG_LANE_MASK_HI, config.lane_mask >> 16),
+           write(P.REG_DEEP_START, config.deep_start),
+           write(P.REG_RATIO_CUT, config.ratio_cut),
+           write(P.REG_TCLASS_LO, low),
+           write(P.REG_TCLASS_HI, high),
+           write(P.REG_CAND_CUT, config.cand_cut)]
+    for k in range(3):
+        for d in range(P.DEPTHS):
+            ops.append(write(P.REG_WEIGHT + 4 * k + d, config.weights[k][d] & 0xFF))
+    for f in range(P.SHIFT_REGISTERS):
+        ops.append(write(P.REG_SHIFT + f, config.shifts[f]))
+    for lane in range(P.LANES):
+        ops.append(write(P.REG_DELAY_TAP + lane, 0))
+    ops.append(write(P.REG_SPY_CTRL, 0))
+    ops += [read(P.REG_RX_DELAY, config.rx_delay),
+            read(P.REG_L1_LATENCY, config.l1_latency),
+            read(P.REG_TCLASS_HI, high),
+            read(P.REG_CAND_CUT, config.cand_cut),
+            read(P.REG_WEIGHT + 5, config.weights[1][1] & 0xFF, 0xFF),
+            read(P.REG_SHIFT + 3, config.shifts[3], 0xF)]
+    return ops
+
+
+def config_ops(config, shadow):
+    """Bus operations run before the timeline: registers, tables, shadow bank, arm, run."""
+    ops = [read(P.REG_ID, P.ID_VALUE), read(P.REG_VERSION, P.VERSION_VALUE),
+           read(P.REG_GEO_ADDR, config.geo, 0x1F), read(P.REG_SLOT, config.slot, 0x7)]
+    ops += register_writes(config)
+
+    # decode tables
+    tables = {P.TABLE_ENTRIES * t + code: config.tables[t][code]
+              for t in range(P.TABLES) for code in range(P.TABLE_ENTRIES)}
+    ops += memory_writes(P.MEM_DECODE, tables)
+    ops += memory_reads(P.MEM_DECODE, tables, (0, 1, 4097, 18431), 0x3FF)
+
+    # shadow bank and arm
+    ops += memory_writes(P.MEM_SHADOW, shadow)
+    ops += memory_reads(P.MEM_SHADOW, shadow, (0, 33, P.TREE_COUNT_WORD))
+    ops += [write(P.REG_BANK_CTRL, 1),
+            read(P.REG_CORE_STATUS, P.STATUS_SWAP_ARMED, P.STATUS_SWAP_ARMED),
+            write(P.REG_MEM_ADDR, 0),
+            write_error(P.REG_MEM_DATA, shadow[0] ^ 1)]
+
+    # run
+    ops += [write(P.REG_CORE_CTRL, P.CORE_RUN | P.CORE_ACCEPT_ENABLE),
+            write_error(P.REG_RATIO_CUT, config.ratio_cut ^ 1),
+            read(P.REG_RATIO_CUT, config.ratio_cut, 0xFF)]
+    return ops
+
+
+def format_op(op, cycle=None):
+    """One hex line: {op, addr, data, mask}, with a 24-bit cycle in front when given."""
+    text = f"{op[0]:01X}{op[1]:04X}{op[2]:04X}{op[3]:04X}"
+    return text if cycle is None else f"{cycle:06X}" + text

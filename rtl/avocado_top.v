@@ -1,0 +1,372 @@
+// Displaced-jet tagger card, LFE5U-85F-8BG381.
+//
+// 32 lanes are received, de-whitened and decoded row by row, the 40 core
+// windows are summed and scored by six scorers, overlapping windows are
+// removed and the best eight leave on five lanes a fixed 36 cycles after the
+// last input word. Accepted events are read out on the sixth lane. The
+// register bus runs in clk50 and reaches the core through a handshake.
+module avocado_top #(
+    parameter P_RX      = 8,
+    parameter OUT_START = 27
+) (
+    input  wire        clk40_p,
+    input  wire        clk50,
+    input  wire        rst_n,
+
+    input  wire [31:0] rx_p,
+    output wire [5:0]  tx_p,
+
+    inout  wire [15:0] bus_ad,
+    input  wire        bus_ale,
+    input  wire        bus_rnw,
+    input  wire        bus_stb_n,
+    output wire        bus_ack_n,
+    output wire        bus_err_n,
+
+    input  wire        ttc_l1a,
+    input  wire        ttc_cmd,
+    input  wire [4:0]  ga,
+    output wire        busy,
+    output wire [3:0]  led,
+
+    output wire        flash_cs_n,
+    output wire        flash_mosi,
+    input  wire        flash_miso
+);
+
+    // Clocks
+    wire clk120, clk240, clk40_pll, eclk_left_src, eclk_right_src;
+    wire pll_lock_left, pll_lock_right, bx_sync, pll_rst;
+
+    clock_gen u_clocking (
+        .clk40(clk40_p), .pll_rst_left(pll_rst), .pll_rst_right(pll_rst),
+        .clk120(clk120), .clk240(clk240), .clk40_pll(clk40_pll),
+        .eclk_left_src(eclk_left_src), .eclk_right_src(eclk_right_src),
+        .lock_left(pll_lock_left), .lock_right(pll_lock_right), .bx_sync(bx_sync)
+    );
+
+    // The monitor counts the bunch clock ahead of the PLL, so it sees the
+    // clock return while the PLLs are held in reset.
+    reg clk40_toggle = 1'b0;
+    always @(posedge clk40_p)
+        clk40_toggle <= ~clk40_toggle;
+
+    // Clock monitor and resets
+    wire rst50, core_rst, core_ready, phy_start, phy_ready;
+    wire soft_reset, lost_clear, clock_present, clock_lost;
+    wire lock_left_sync, lock_right_sync;
+    wire [15:0] clock_count;
+
+    clock_monitor u_monitor (
+        .clk50(clk50), .rst_n(rst_n), .clk120(clk120),
+        .clk40_toggle(clk40_toggle), .pll_lock_left(pll_lock_left), .pll_lock_right(pll_lock_right),
+        .phy_ready(phy_ready), .soft_reset(soft_reset), .lost_clear(lost_clear),
+        .rst50(rst50), .pll_rst(pll_rst), .phy_start(phy_start), .core_rst(core_rst),
+        .core_ready(core_ready), .lock_left(lock_left_sync), .lock_right(lock_right_sync),
+        .clock_present(clock_present), .clock_lost(clock_lost), .clock_count(clock_count)
+    );
+
+    // Register bus
+    wire [15:0] bus_ad_out;
+    wire        bus_ad_oe;
+    wire        core_req, core_rnw, core_ack, core_err;
+    wire [15:0] core_addr, core_wdata, core_rdata;
+    wire [32*7-1:0] delay_taps;
+
+    assign bus_ad = bus_ad_oe ? bus_ad_out : 16'bz;
+
+    regbus u_regbus (
+        .clk50(clk50), .rst50(rst50),
+        .bus_ad_in(bus_ad), .bus_ad_out(bus_ad_out), .bus_ad_oe(bus_ad_oe),
+        .bus_ale(bus_ale), .bus_rnw(bus_rnw), .bus_stb_n(bus_stb_n),
+        .bus_ack_n(bus_ack_n), .bus_err_n(bus_err_n),
+        .core_req(core_req), .core_addr(core_addr), .core_wdata(core_wdata), .core_rnw(core_rnw),
+        .core_ack(core_ack), .core_rdata(core_rdata), .core_err(core_err), .core_ready(core_ready),
+        .soft_reset(soft_reset), .lost_clear(lost_clear),
+        .pll_lock_left(lock_left_sync), .pll_lock_right(lock_right_sync),
+        .clock_present(clock_present), .clock_lost(clock_lost), .clock_count(clock_count),
+        .geo_addr_pins(ga), .delay_taps(delay_taps)
+    );
+
+    // Receivers
+    wire [63:0] rx_nib_left, rx_nib_right;
+    wire phy_ready_left, phy_ready_right;
+
+    assign phy_ready = phy_ready_left & phy_ready_right;
+
+    rx_phy #(.SIDE(0)) u_rx_left (
+        .rx_p(rx_p[15:0]), .eclk_src(eclk_left_src), .clk120(clk120), .rst120(core_rst),
+        .clk50(clk50), .rst50(rst50), .pll_lock(pll_lock_left), .phy_start(phy_start),
+        .tap(delay_taps[16*7-1:0]), .rx_nib(rx_nib_left), .phy_ready(phy_ready_left)
+    );
+
+    rx_phy #(.SIDE(1)) u_rx_right (
+        .rx_p(rx_p[31:16]), .eclk_src(eclk_right_src), .clk120(clk120), .rst120(core_rst),
+        .clk50(clk50), .rst50(rst50), .pll_lock(pll_lock_right), .phy_start(phy_start),
+        .tap(delay_taps[32*7-1:16*7]), .rx_nib(rx_nib_right), .phy_ready(phy_ready_right)
+    );
+
+    // Core registers
+    wire        run, accept_enable, bank_arm;
+    wire [1:0]  ttc_phase, deep_start;
+    wire [15:0] rx_delay, cand_cut;
+    wire [11:0] l1_latency;
+    wire [31:0] lane_mask, lane_reset, tclass;
+    wire [7:0]  ratio_cut;
+    wire [95:0] weights;
+    wire [63:0] shifts;
+    wire [8:0]  spy_ctrl;
+    wire [3:0]  mem_req, mem_ack, mem_err;
+    wire        mem_we;
+    wire [15:0] mem_addr, mem_wdata;
+    wire [63:0] mem_rdata;
+
+    wire        synced, bc0_mismatch, swap_armed, active_bank, shadow_blocked, derand_busy;
+    wire [2:0]  slot, spy_status;
+    wire [31:0] lane_locked, lane_aligned;
+    wire [4:0]  derand_waiting;
+    wire [15:0] trunc_count, accept_count, bc0_errors, cmd_errors, lane_errors;
+
+    core_regs u_core_regs (
+        .clk120(clk120), .rst(core_rst), .rst50(rst50),
+        .req(core_req), .addr(core_addr), .wdata(core_wdata), .rnw(core_rnw),
+        .ack(core_ack), .rdata(core_rdata), .err(core_err),
+        .run(run), .accept_enable(accept_enable), .ttc_phase(ttc_phase), .rx_delay(rx_delay),
+        .l1_latency(l1_latency), .lane_mask(lane_mask), .lane_reset(lane_reset),
+        .deep_start(deep_start), .ratio_cut(ratio_cut), .tclass(tclass), .cand_cut(cand_cut),
+        .weights(weights), .shifts(shifts), .bank_arm(bank_arm), .spy_ctrl(spy_ctrl),
+        .synced(synced), .bc0_mismatch(bc0_mismatch), .swap_armed(swap_armed),
+        .active_bank(active_bank), .shadow_blocked(shadow_blocked), .busy(derand_busy),
+        .slot(slot), .lane_lock(lane_locked), .spy_status(spy_status),
+        .derand_waiting(derand_waiting), .trunc_count(trunc_count), .accept_count(accept_count),
+        .bc0_errors(bc0_errors), .cmd_errors(cmd_errors), .lane_errors(lane_errors),
+        .mem_req(mem_req), .mem_we(mem_we), .mem_addr(mem_addr), .mem_wdata(mem_wdata),
+        .mem_ack(mem_ack), .mem_rdata(mem_rdata), .mem_err(mem_err)
+    );
+
+    // Timing line and event frame
+    wire [1:0]  bx_phase;
+    wire [11:0] bx, cmd_arg, cmd_bx, acc_bx;
+    wire        bc0, ec0, spy_start, playback_start, bank_swap, resync, acc_valid;
+    wire [4:0]  fc;
+    wire [9:0]  fn;
+    wire        fvalid, timing_err;
+
+    ttc_rx u_ttc (
+        .clk120(clk120), .rst(core_rst), .ttc_l1a(ttc_l1a), .ttc_cmd(ttc_cmd),
+        .bx_phase(bx_phase), .bx(bx), .ttc_phase(ttc_phase), .l1_latency(l1_latency),
+        .bc0(bc0), .ec0(ec0), .spy_start(spy_start), .playback_start(playback_start),
+        .bank_swap(bank_swap), .resync(resync), .cmd_arg(cmd_arg), .cmd_bx(cmd_bx),
+        .cmd_errors(cmd_errors), .acc_valid(acc_valid), .acc_bx(acc_bx)
+    );
+
+    bx_frame #(.P_RX(P_RX)) u_frame (
+        .clk120(clk120), .rst(core_rst), .bx_sync(bx_sync), .ga_pins(ga), .rx_delay(rx_delay),
+        .bc0(bc0), .cmd_bx(cmd_bx), .resync(resync),
+        .bx_phase(bx_phase), .bx(bx), .slot(slot), .fc(fc), .fn(fn), .fvalid(fvalid),
+        .synced(synced), .timing_err(timing_err), .bc0_mismatch(bc0_mismatch), .bc0_errors(bc0_errors)
+    );
+
+    // Lanes
+    wire [127:0] rx_nib;
+    wire [31:0]  rx_ok;
+
+    link_rx u_link (
+        .clk120(clk120), .rst(core_rst), .rx_nib_l(rx_nib_left), .rx_nib_r(rx_nib_right),
+        .fc(fc), .fn(fn), .fvalid(fvalid), .lane_reset(lane_reset),
+        .rx_nib(rx_nib), .rx_ok(rx_ok), .lane_locked(lane_locked), .lane_aligned(lane_aligned)
+    );
+
+    // De-whitening, spy and playback
+    wire [127:0] pl_nib;
+    wire [4:0]   pl_fc;
+    wire [9:0]   pl_fn, ev_flag_fn;
+    wire         pl_valid, ev_flag_valid, ev_data_err, ev_timing_err;
+    wire [31:0]  pl_ok;
+
+    payload_path u_payload (
+        .clk120(clk120), .rst(core_rst), .rx_nib(rx_nib), .fc(fc), .fn(fn), .fvalid(fvalid),
+        .rx_ok(rx_ok), .lane_mask(lane_mask), .slot(slot),
+        .spy_frames(spy_ctrl[6:0]), .playback_mode(spy_ctrl[8]), .spy_start(spy_start),
+        .playback_start(playback_start), .cmd_arg(cmd_arg), .spy_status(spy_status),
+        .mem_req(mem_req[3]), .mem_we(mem_we), .mem_addr(mem_addr), .mem_wdata(mem_wdata),
+        .mem_ack(mem_ack[3]), .mem_rdata(mem_rdata[63:48]), .mem_err(mem_err[3]),
+        .pl_nib(pl_nib), .pl_fc(pl_fc), .pl_fn(pl_fn), .pl_valid(pl_valid), .pl_ok(pl_ok),
+        .ev_flag_valid(ev_flag_valid), .ev_flag_fn(ev_flag_fn), .ev_data_err(ev_data_err),
+        .ev_timing_err(ev_timing_err), .lane_errors(lane_errors)
+    );
+
+    // Tower decode
+    wire         row_valid;
+    wire [3:0]   row_index;
+    wire [9:0]   row_fn;
+    wire [6*62-1:0] row_towers;
+
+    tower_decode u_decode (
+        .clk(clk120), .rst(core_rst), .pl_nib(pl_nib), .pl_fc(pl_fc), .pl_fn(pl_fn), .pl_valid(pl_valid),
+        .deep_start(deep_start), .ratio_cut(ratio_cut), .tclass(tclass), .run(run),
+        .mem_req(mem_req[0]), .mem_we(mem_we), .mem_addr(mem_addr), .mem_wdata(mem_wdata),
+        .mem_ack(mem_ack[0]), .mem_rdata(mem_rdata[15:0]), .mem_err(mem_err[0]),
+        .row_valid(row_valid), .row_index(row_index), .row_fn(row_fn), .row_towers(row_towers)
+    );
+
+    // Window summers
+    wire [5:0]     f_valid, f_cand;
+    wire [6*64-1:0] f_vec;
+    wire [6*6-1:0] f_win;
+    wire [6*10-1:0] f_fn;
+    wire           f_first, f_last;
+
+    window_summer u_summer (
+        .clk(clk120), .rst(core_rst), .row_valid(row_valid), .row_index(row_index), .row_fn(row_fn),
+        .row_towers(row_towers), .weights(weights), .shifts(shifts), .cand_cut(cand_cut),
+        .f_valid(f_valid), .f_vec(f_vec), .f_win(f_win), .f_cand(f_cand), .f_fn(f_fn),
+        .f_first(f_first), .f_last(f_last)
+    );
+
+    // Bank control
+    wire bank_now, swap_ignored;
+
+    bank_ctrl u_bank (
+        .clk(clk120), .rst(core_rst), .arm(bank_arm), .swap_cmd(bank_swap),
+        .f_first(f_first), .f_last(f_last), .bank(bank_now), .armed(swap_armed),
+        .shadow_blocked(shadow_blocked), .active(active_bank), .swap_ignored(swap_ignored)
+    );
+
+    // Scorers
+    // Writes go to all six scorers and complete when every one has taken
+    // them. Reads come from scorer 0.
+    wire [5:0]      s_valid, s_cand, s_bank, scorer_ack, scorer_err;
+    wire [6*16-1:0] s_score, scorer_rdata;
+    wire [6*6-1:0]  s_win;
+    wire [6*8-1:0]  s_ebin;
+    wire [6*10-1:0] s_fn;
+    wire            ensemble_req = mem_req[1] | mem_req[2];
+
+    genvar s;
+    generate
+        for (s = 0; s < 6; s = s + 1) begin : g_scorer
+            scorer u_scorer (
+                .clk(clk120), .rst(core_rst),
+                .f_valid(f_valid[s]), .f_vec(f_vec[64*s +: 64]), .f_win(f_win[6*s +: 6]),
+                .f_cand(f_cand[s]), .f_fn(f_fn[10*s +: 10]), .bank_in(bank_now),
+                .mem_req(s == 0 ? ensemble_req : (mem_req[1] & mem_we)), .mem_we(mem_we),
+                .mem_addr(mem_addr), .mem_wdata(mem_wdata), .mem_shadow(mem_req[1]),
+                .mem_ack(scorer_ack[s]), .mem_rdata(scorer_rdata[16*s +: 16]), .mem_err(scorer_err[s]),
+                .s_valid(s_valid[s]), .s_score(s_score[16*s +: 16]), .s_win(s_win[6*s +: 6]),
+                .s_cand(s_cand[s]), .s_ebin(s_ebin[8*s +: 8]), .s_fn(s_fn[10*s +: 10]), .s_bank(s_bank[s])
+            );
+        end
+    endgenerate
+
+    reg       ensemble_busy, ensemble_write, ensemble_shadow, ensemble_fault, ensemble_ack;
+    reg [5:0] ensemble_taken;
+    wire [5:0] taken_now = ensemble_taken | scorer_ack;
+    wire       ensemble_done = ensemble_busy && (ensemble_write ? &taken_now : taken_now[0]);
+
+    always @(posedge clk120) begin
+        if (core_rst) begin
+            ensemble_busy  <= 1'b0;
+            ensemble_write  <= 1'b0;
+            ensemble_shadow <= 1'b0;
+            ensemble_fault  <= 1'b0;
+            ensemble_taken  <= 6'd0;
+            ensemble_ack    <= 1'b0;
+        end else begin
+            ensemble_ack <= ensemble_done;
+            if (ensemble_req) begin
+                ensemble_busy  <= 1'b1;
+                ensemble_write  <= mem_req[1] & mem_we;
+                ensemble_shadow <= mem_req[1];
+                ensemble_fault <= 1'b0;
+                ensemble_taken <= 6'd0;
+            end else if (ensemble_busy) begin
+                ensemble_taken <= taken_now;
+                ensemble_fault <= ensemble_fault | |(scorer_ack & scorer_err);
+                if (ensemble_done)
+                    ensemble_busy <= 1'b0;
+            end
+        end
+    end
+
+    assign mem_ack[1]       = ensemble_ack & ensemble_shadow;
+    assign mem_ack[2]       = ensemble_ack & !ensemble_shadow;
+    assign mem_err[1]       = ensemble_fault;
+    assign mem_err[2]       = ensemble_fault;
+    assign mem_rdata[31:16] = scorer_rdata[15:0];
+    assign mem_rdata[47:32] = scorer_rdata[15:0];
+
+    // Overlap removal and ranking
+    wire         r_valid, r_bank, r_sched_err;
+    wire [9:0]   r_fn;
+    wire [303:0] r_cands;
+
+    overlap_rank u_rank (
+        .clk(clk120), .rst(core_rst), .s_valid(s_valid), .s_score(s_score), .s_win(s_win),
+        .s_cand(s_cand), .s_ebin(s_ebin), .s_fn(s_fn), .s_bank(s_bank),
+        .r_valid(r_valid), .r_fn(r_fn), .r_bank(r_bank), .r_cands(r_cands), .r_sched_err(r_sched_err)
+    );
+
+    // Output framing
+    wire [23:0]  tx_nib;
+    wire [62:0]  ro_payload;
+    wire         ro_marker, ro_next, late_result;
+    // Event payload for the accept buffer, formed as the output lanes form it
+    reg  [1:0]   flag_table [0:7];
+    reg          pay_valid, pay_data_err, pay_timing_err, pay_bank;
+    reg  [9:0]   pay_fn;
+    reg  [314:0] pay_payload;
+    wire [1:0]   pay_flags = flag_table[r_fn[2:0]];
+    wire [11:0]  pay_bx = {9'd0, slot} + {r_fn, 1'b0} + {1'b0, r_fn, 2'b00};
+    integer      q;
+
+    always @(posedge clk120) begin
+        if (ev_flag_valid)
+            flag_table[ev_flag_fn[2:0]] <= {ev_timing_err, ev_data_err};
+    end
+
+    always @(posedge clk120) begin
+        pay_valid <= !core_rst && r_valid;
+        if (r_valid) begin
+            pay_fn         <= r_fn;
+            pay_bank       <= r_bank;
+            pay_data_err   <= pay_flags[0];
+            pay_timing_err <= pay_flags[1];
+            pay_payload[10:0] <= {r_bank, pay_flags[1], pay_flags[0], pay_bx[7:0]};
+            for (q = 0; q < 8; q = q + 1)
+                pay_payload[11 + 38*q +: 38] <= pay_flags[0] ? 38'h3F : r_cands[38*q +: 38];
+        end
+    end
+
+    tx_frame #(.OUT_START(OUT_START)) u_tx_frame (
+        .clk(clk120), .rst(core_rst), .fc(fc), .fn(fn), .fvalid(fvalid),
+        .r_valid(r_valid), .r_fn(r_fn), .r_bank(r_bank), .r_cands(r_cands),
+        .ev_flag_valid(ev_flag_valid), .ev_flag_fn(ev_flag_fn), .ev_data_err(ev_data_err),
+        .ev_timing_err(ev_timing_err), .slot(slot),
+        .ro_next(ro_next), .ro_payload(ro_payload), .ro_marker(ro_marker),
+        .tx_nib(tx_nib), .late_err(late_result)
+    );
+
+    tx_phy u_tx_phy (
+        .clk120(clk120), .clk240(clk240), .rst(core_rst), .tx_nib(tx_nib), .tx_p(tx_p)
+    );
+
+    // Accepts and readout
+    accept_path u_accept (
+        .clk(clk120), .rst(core_rst), .pl_nib(pl_nib), .pl_fc(pl_fc), .pl_fn(pl_fn), .pl_valid(pl_valid),
+        .res_valid(pay_valid), .res_fn(pay_fn), .res_payload(pay_payload), .res_data_err(pay_data_err),
+        .res_timing_err(pay_timing_err), .res_bank(pay_bank),
+        .acc_valid(acc_valid & accept_enable), .acc_bx(acc_bx), .slot(slot), .ga(ga), .ec0(ec0),
+        .accept_enable(accept_enable), .ro_next(ro_next), .ro_payload(ro_payload), .ro_marker(ro_marker),
+        .waiting(derand_waiting), .busy(derand_busy), .trunc_count(trunc_count), .accept_count(accept_count)
+    );
+
+    // Status pins
+    assign busy       = derand_busy;
+    assign led        = {late_result | r_sched_err, &lane_locked, synced, core_ready};
+
+    // The configuration flash port is idle in this image.
+    assign flash_cs_n = 1'b1;
+    assign flash_mosi = 1'b0;
+
+endmodule

@@ -1,0 +1,239 @@
+// Crossing counter and event frame in clk120.
+// The crossing phase follows bx_sync, the crossing counter is set by the first
+// BC0 after a reset or RESYNC and then only checked, except that three
+// mismatching BC0s one orbit apart at one count are adopted. The event frame
+// (fc, fn) is forced to the start of event 0 once per orbit at the cycle
+// derived from the slot and RX_DELAY + P_RX, and is valid once it has been
+// forced since the last change of alignment.
+module bx_frame #(
+    parameter P_RX = 0
+) (
+    input  wire         clk120,
+    input  wire         rst,
+
+    input  wire         bx_sync,
+    input  wire [4:0]   ga_pins,
+    input  wire [15:0]  rx_delay,
+
+    input  wire         bc0,
+    input  wire [11:0]  cmd_bx,
+    input  wire         resync,
+
+    output reg  [1:0]   bx_phase,
+    output reg  [11:0]  bx,
+    output reg  [2:0]   slot,
+    output reg  [4:0]   fc,
+    output reg  [9:0]   fn,
+    output reg          fvalid,
+    output reg          synced,
+    output wire         timing_err,
+    output reg          bc0_mismatch,
+    output reg  [15:0]  bc0_errors
+);
+
+    localparam [11:0] ORBIT        = 12'd3564;
+    localparam [13:0] ORBIT_CYCLES = 14'd10692;
+    localparam [16:0] REDUCE_BASE  = 17'd10692 - 17'd19 + P_RX;
+
+    // geographic address
+    wire [4:0] ga;
+
+    genvar i;
+    generate
+        for (i = 0; i < 5; i = i + 1) begin : g_ga_sync
+            sync_bit u_sync (.clk(clk120), .rst(rst), .d(ga_pins[i]), .q(ga[i]));
+        end
+    endgenerate
+
+    function [2:0] slot_of(input [4:0] address);
+        reg [4:0] rest;
+        begin
+            rest = address;
+            if (rest >= 5'd24) rest = rest - 5'd24;
+            if (rest >= 5'd12) rest = rest - 5'd12;
+            if (rest >= 5'd6)  rest = rest - 5'd6;
+            slot_of = rest[2:0];
+        end
+    endfunction
+
+    always @(posedge clk120 or posedge rst) begin
+        if (rst)
+            slot <= 3'd0;
+        else
+            slot <= slot_of(ga);
+    end
+
+    // crossing phase
+    reg phase_ok;
+
+    always @(posedge clk120 or posedge rst) begin
+        if (rst) begin
+            bx_phase <= 2'd0;
+            phase_ok <= 1'b0;
+        end else begin
+            if (bx_sync)
+                bx_phase <= 2'd1;
+            else
+                bx_phase <= (bx_phase == 2'd2) ? 2'd0 : bx_phase + 2'd1;
+            if (bx_sync != (bx_phase == 2'd0))
+                phase_ok <= 1'b0;
+            else if (bx_sync)
+                phase_ok <= 1'b1;
+        end
+    end
+
+    wire crossing_end = (bx_phase == 2'd2);
+
+    // BC0 check
+    wire [12:0] bc0_diff = {1'b0, bx} - {1'b0, cmd_bx};
+    wire [11:0] bc0_count = bc0_diff[12] ? bc0_diff[11:0] + ORBIT : bc0_diff[11:0];
+
+    reg [11:0] orbit_timer;
+    reg [11:0] streak_bx;
+    reg [1:0]  streak;
+    reg        resync_pending;
+    reg        adopt;
+    reg        adopt_step;
+    reg [11:0] adopt_count;
+    reg [2:0]  settle;
+
+    wire streak_next = (streak != 2'd0) && (cmd_bx == streak_bx) && (orbit_timer == ORBIT);
+
+    always @(posedge clk120 or posedge rst) begin
+        if (rst) begin
+            orbit_timer    <= 12'd0;
+            streak_bx      <= 12'd0;
+            streak         <= 2'd0;
+            resync_pending <= 1'b0;
+            adopt          <= 1'b0;
+            adopt_step     <= 1'b0;
+            adopt_count    <= 12'd0;
+            synced         <= 1'b0;
+            bc0_mismatch   <= 1'b0;
+            bc0_errors     <= 16'd0;
+        end else begin
+            adopt <= 1'b0;
+            if (crossing_end && orbit_timer != 12'hFFF)
+                orbit_timer <= orbit_timer + 12'd1;
+            if (resync) begin
+                resync_pending <= 1'b1;
+                bc0_mismatch   <= 1'b0;
+            end
+
+            if (bc0) begin
+                orbit_timer <= crossing_end ? 12'd1 : 12'd0;
+                adopt_count <= bc0_count;
+                adopt_step  <= (bx_phase != 2'd0);
+                if (!synced || resync_pending) begin
+                    adopt  <= 1'b1;
+                    streak <= 2'd0;
+                end else if (cmd_bx == 12'd0) begin
+                    streak <= 2'd0;
+                end else begin
+                    bc0_mismatch <= 1'b1;
+                    if (bc0_errors != 16'hFFFF)
+                        bc0_errors <= bc0_errors + 16'd1;
+                    streak_bx <= cmd_bx;
+                    if (!streak_next)
+                        streak <= 2'd1;
+                    else if (streak == 2'd2) begin
+                        streak <= 2'd0;
+                        adopt  <= 1'b1;
+                    end else
+                        streak <= streak + 2'd1;
+                end
+            end
+
+            if (adopt) begin
+                synced         <= 1'b1;
+                resync_pending <= 1'b0;
+            end
+            if (!phase_ok)
+                synced <= 1'b0;
+        end
+    end
+
+    // crossing counter
+    // The adopted count is applied one cycle after the BC0 pulse, so it is
+    // advanced by the crossing boundary that falls in between, if any.
+    always @(posedge clk120 or posedge rst) begin
+        if (rst)
+            bx <= 12'd0;
+        else if (adopt)
+            bx <= adopt_step ? ((adopt_count == ORBIT - 12'd1) ? 12'd0 : adopt_count + 12'd1)
+                             : adopt_count;
+        else if (crossing_end)
+            bx <= (bx == ORBIT - 12'd1) ? 12'd0 : bx + 12'd1;
+    end
+
+    // frame start position
+    // The target is the orbit cycle two before the first nibble of event 0,
+    // reduced modulo the orbit by repeated subtraction because it changes
+    // only with RX_DELAY and the slot.
+    reg [16:0] reduce;
+    reg [13:0] target;
+    reg        target_ready;
+    reg        reduce_busy;
+
+    always @(posedge clk120 or posedge rst) begin
+        if (rst) begin
+            reduce       <= 17'd0;
+            target       <= 14'd0;
+            target_ready <= 1'b0;
+            reduce_busy  <= 1'b0;
+        end else if (!reduce_busy) begin
+            reduce      <= {13'd0, slot, 1'b0} + {14'd0, slot} + {1'b0, rx_delay} + REDUCE_BASE;
+            reduce_busy <= 1'b1;
+        end else if (reduce >= {3'd0, ORBIT_CYCLES}) begin
+            reduce <= reduce - {3'd0, ORBIT_CYCLES};
+        end else begin
+            reduce_busy  <= 1'b0;
+            target       <= reduce[13:0];
+            target_ready <= 1'b1;
+        end
+    end
+
+    // event frame
+    reg [13:0] position;
+    reg        aligned;
+
+    wire frame_force = target_ready && settle == 3'd0 && position == target;
+
+    always @(posedge clk120 or posedge rst) begin
+        if (rst) begin
+            position <= 14'd0;
+            settle   <= 3'd7;
+            aligned  <= 1'b0;
+            fc       <= 5'd0;
+            fn       <= 10'd0;
+            fvalid   <= 1'b0;
+        end else begin
+            position <= {bx, 1'b0} + {2'd0, bx} + {12'd0, bx_phase};
+
+            if (adopt || !phase_ok)
+                settle <= 3'd7;
+            else if (settle != 3'd0)
+                settle <= settle - 3'd1;
+
+            if (frame_force) begin
+                fc <= 5'd0;
+                fn <= 10'd0;
+            end else if (fc == 5'd17) begin
+                fc <= 5'd0;
+                fn <= (fn == 10'd593) ? 10'd0 : fn + 10'd1;
+            end else begin
+                fc <= fc + 5'd1;
+            end
+
+            if (adopt || !phase_ok || (target_ready && !reduce_busy && reduce[13:0] != target))
+                aligned <= 1'b0;
+            else if (frame_force)
+                aligned <= 1'b1;
+
+            fvalid <= synced && aligned && phase_ok;
+        end
+    end
+
+    assign timing_err = !fvalid;
+
+endmodule

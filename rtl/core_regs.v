@@ -1,0 +1,372 @@
+// Core register file in clk120, the core half of the register handshake.
+// A request from regbus is taken only after the request line has been seen
+// low since the last reset, so a request left over from before a reset is
+// never replayed. MEM_DATA accesses are forwarded to the owning unit's
+// memory port and answered within 40 cycles or failed with a bus error.
+module core_regs (
+    input  wire         clk120,
+    input  wire         rst,
+    input  wire         rst50,
+
+    input  wire         req,
+    input  wire [15:0]  addr,
+    input  wire [15:0]  wdata,
+    input  wire         rnw,
+    output reg          ack,
+    output reg  [15:0]  rdata,
+    output reg          err,
+
+    output reg          run,
+    output reg          accept_enable,
+    output reg  [1:0]   ttc_phase,
+    output reg  [15:0]  rx_delay,
+    output reg  [11:0]  l1_latency,
+    output reg  [31:0]  lane_mask,
+    output reg  [31:0]  lane_reset,
+    output reg  [1:0]   deep_start,
+    output reg  [7:0]   ratio_cut,
+    output reg  [31:0]  tclass,
+    output reg  [15:0]  cand_cut,
+    output reg  [95:0]  weights,
+    output wire [63:0]  shifts,
+    output reg          bank_arm,
+    output reg  [8:0]   spy_ctrl,
+
+    input  wire         synced,
+    input  wire         bc0_mismatch,
+    input  wire         swap_armed,
+    input  wire         active_bank,
+    input  wire         shadow_blocked,
+    input  wire         busy,
+    input  wire [2:0]   slot,
+    input  wire [31:0]  lane_lock,
+    input  wire [2:0]   spy_status,
+    input  wire [4:0]   derand_waiting,
+    input  wire [15:0]  trunc_count,
+    input  wire [15:0]  accept_count,
+    input  wire [15:0]  bc0_errors,
+    input  wire [15:0]  cmd_errors,
+    input  wire [15:0]  lane_errors,
+
+    output reg  [3:0]   mem_req,
+    output reg          mem_we,
+    output reg  [15:0]  mem_addr,
+    output reg  [15:0]  mem_wdata,
+    input  wire [3:0]   mem_ack,
+    input  wire [63:0]  mem_rdata,
+    input  wire [3:0]   mem_err
+);
+
+    // Configuration survives a core reset and is cleared only by the clk50
+    // reset, brought into clk120 here.
+    wire cfg_rst;
+    sync_reset u_cfg_rst (.clk(clk120), .rst_in(rst50), .rst_out(cfg_rst));
+
+    // The request is taken as high after a reset, so it must be seen low
+    // before the first access is accepted.
+    wire req_sync;
+    sync_bit #(.RESET_VALUE(1'b1)) u_req_sync (.clk(clk120), .rst(rst), .d(req), .q(req_sync));
+
+    reg [3:0]  shift_value [0:11];
+    reg [1:0]  mem_select;
+    reg [31:0] mem_index;
+
+    genvar i;
+    generate
+        for (i = 0; i < 12; i = i + 1) begin : g_shift_out
+            assign shifts[4*i +: 4] = shift_value[i];
+        end
+    endgenerate
+    assign shifts[63:48] = 16'd0;
+
+    // access latch
+    reg [15:0] access_addr;
+    reg [15:0] access_data;
+    reg        access_read;
+
+    // decode
+    reg [15:0] read_value;
+    reg        mapped;
+    reg        writable;
+    reg        run_locked;
+
+    // address predecode, registered one cycle ahead of the read multiplexer
+    reg        in_page;
+    reg [6:0]  offset;
+    reg        in_weights;
+    reg        in_shifts;
+    reg [3:0]  weight_index;
+    reg [3:0]  shift_index;
+
+    always @(posedge clk120) begin
+        in_page      <= (access_addr[15:7] == 9'h002);
+        offset       <= access_addr[6:0];
+        in_weights   <= (access_addr >= 16'h0118) && (access_addr <= 16'h0123);
+        in_shifts    <= (access_addr >= 16'h0124) && (access_addr <= 16'h012F);
+        weight_index <= access_addr[5] ? {2'b10, access_addr[1:0]} : {1'b0, access_addr[2:0]};
+        shift_index  <= access_addr[3:0] - 4'd4;
+    end
+
+    reg [7:0] weight_value;
+    reg [3:0] shift_read;
+    integer   m;
+
+    always @(*) begin
+        weight_value = 8'd0;
+        shift_read   = 4'd0;
+        for (m = 0; m < 12; m = m + 1) begin
+            if (weight_index == m[3:0])
+                weight_value = weights[8*m +: 8];
+            if (shift_index == m[3:0])
+                shift_read = shift_value[m];
+        end
+    end
+
+    always @(*) begin
+        read_value = 16'd0;
+        mapped     = 1'b1;
+        writable   = 1'b1;
+        run_locked = 1'b0;
+        if (in_weights) begin
+            read_value = {{8{weight_value[7]}}, weight_value};
+            run_locked = 1'b1;
+        end else if (in_shifts) begin
+            read_value = {12'd0, shift_read};
+            run_locked = 1'b1;
+        end else if (!in_page) begin
+            mapped = 1'b0;
+        end else begin
+            case (offset)
+                7'h00: read_value = {14'd0, accept_enable, run};
+                7'h01: begin
+                    read_value = {10'd0, busy, shadow_blocked, active_bank, swap_armed,
+                                  bc0_mismatch, synced};
+                    writable   = 1'b0;
+                end
+                7'h02: begin read_value = {13'd0, slot};   writable = 1'b0; end
+                7'h03: read_value = {14'd0, ttc_phase};
+                7'h04: read_value = rx_delay;
+                7'h05: read_value = {4'd0, l1_latency};
+                7'h06: read_value = lane_mask[15:0];
+                7'h07: read_value = lane_mask[31:16];
+                7'h08: begin read_value = lane_lock[15:0];  writable = 1'b0; end
+                7'h09: begin read_value = lane_lock[31:16]; writable = 1'b0; end
+                7'h0A: read_value = 16'd0;
+                7'h0B: read_value = 16'd0;
+                7'h10: read_value = {14'd0, deep_start};
+                7'h11: begin read_value = {8'd0, ratio_cut}; run_locked = 1'b1; end
+                7'h12: begin read_value = tclass[15:0];      run_locked = 1'b1; end
+                7'h13: begin read_value = tclass[31:16];     run_locked = 1'b1; end
+                7'h14: begin read_value = cand_cut;          run_locked = 1'b1; end
+                7'h30: read_value = 16'd0;
+                7'h40: read_value = {14'd0, mem_select};
+                7'h41: read_value = mem_index[15:0];
+                7'h42: read_value = mem_index[31:16];
+                7'h43: read_value = 16'd0;
+                7'h50: read_value = {7'd0, spy_ctrl};
+                7'h51: begin read_value = {13'd0, spy_status}; writable = 1'b0; end
+                7'h60: begin read_value = {7'd0, busy, 3'd0, derand_waiting}; writable = 1'b0; end
+                7'h61: begin read_value = trunc_count;  writable = 1'b0; end
+                7'h62: begin read_value = accept_count; writable = 1'b0; end
+                7'h70: begin read_value = bc0_errors;   writable = 1'b0; end
+                7'h71: begin read_value = cmd_errors;   writable = 1'b0; end
+                7'h72: begin read_value = lane_errors;  writable = 1'b0; end
+                default:  mapped = 1'b0;
+            endcase
+        end
+    end
+
+    reg [15:0] decoded_value;
+    reg        decoded_error;
+    reg        decoded_mem;
+
+    // handshake and access sequencer
+    localparam [2:0] H_IDLE   = 3'd0,
+                     H_PRE    = 3'd5,
+                     H_DECODE = 3'd1,
+                     H_EXEC   = 3'd2,
+                     H_MEM    = 3'd3,
+                     H_ACK    = 3'd4;
+
+    reg [2:0] state;
+    reg       armed;
+    reg       abandoned;
+    reg [5:0] mem_timer;
+
+    wire mem_write_refused = !access_read &&
+                             ((mem_select == 2'd0 && run) ||
+                              (mem_select == 2'd1 && shadow_blocked) ||
+                              (mem_select == 2'd2));
+
+    wire [15:0] unit_rdata = mem_rdata[16*mem_select +: 16];
+
+    always @(posedge clk120 or posedge rst) begin
+        if (rst) begin
+            state         <= H_IDLE;
+            armed         <= 1'b0;
+            abandoned     <= 1'b0;
+            ack           <= 1'b0;
+            rdata         <= 16'd0;
+            err           <= 1'b0;
+            access_addr   <= 16'd0;
+            access_data   <= 16'd0;
+            access_read   <= 1'b1;
+            decoded_value <= 16'd0;
+            decoded_error <= 1'b0;
+            decoded_mem   <= 1'b0;
+            mem_req       <= 4'd0;
+            mem_we        <= 1'b0;
+            mem_addr      <= 16'd0;
+            mem_wdata     <= 16'd0;
+            mem_timer     <= 6'd0;
+        end else begin
+            mem_req <= 4'd0;
+            if (state != H_IDLE && state != H_ACK && !req_sync)
+                abandoned <= 1'b1;
+
+            case (state)
+                H_IDLE: begin
+                    abandoned <= 1'b0;
+                    if (!req_sync)
+                        armed <= 1'b1;
+                    else if (armed) begin
+                        access_addr <= addr;
+                        access_data <= wdata;
+                        access_read <= rnw;
+                        state       <= H_PRE;
+                    end
+                end
+
+                H_PRE: state <= H_DECODE;
+
+                H_DECODE: begin
+                    decoded_value <= read_value;
+                    decoded_mem   <= (access_addr == 16'h0143);
+                    decoded_error <= !mapped ||
+                                     (!access_read && (!writable || (run_locked && run)));
+                    state         <= H_EXEC;
+                end
+
+                H_EXEC: begin
+                    rdata <= access_read ? decoded_value : 16'd0;
+                    err   <= decoded_error;
+                    state <= H_ACK;
+                    if (decoded_mem && !decoded_error) begin
+                        if (mem_index[31:16] != 16'd0 || mem_write_refused) begin
+                            err <= 1'b1;
+                        end else begin
+                            mem_req[mem_select] <= 1'b1;
+                            mem_we              <= !access_read;
+                            mem_addr            <= mem_index[15:0];
+                            mem_wdata           <= access_data;
+                            mem_timer           <= 6'd0;
+                            state               <= H_MEM;
+                        end
+                    end
+                end
+
+                H_MEM: begin
+                    mem_timer <= mem_timer + 6'd1;
+                    if (mem_ack[mem_select]) begin
+                        rdata <= access_read ? unit_rdata : 16'd0;
+                        err   <= mem_err[mem_select];
+                        state <= H_ACK;
+                    end else if (mem_timer == 6'd39) begin
+                        err   <= 1'b1;
+                        state <= H_ACK;
+                    end
+                end
+
+                // No acknowledge is raised once regbus has dropped the
+                // request, so a late answer cannot complete the next access.
+                H_ACK: begin
+                    if (!ack) begin
+                        if (abandoned || !req_sync)
+                            state <= H_IDLE;
+                        else
+                            ack <= 1'b1;
+                    end else if (!req_sync) begin
+                        ack   <= 1'b0;
+                        armed <= 1'b1;
+                        state <= H_IDLE;
+                    end
+                end
+
+                default: state <= H_IDLE;
+            endcase
+        end
+    end
+
+    // register writes
+    wire write_cycle = (state == H_EXEC) && !access_read && !decoded_error && !decoded_mem;
+    wire mem_done    = (state == H_MEM) && mem_ack[mem_select] && !mem_err[mem_select];
+
+    integer k;
+
+    always @(posedge clk120 or posedge cfg_rst) begin
+        if (cfg_rst) begin
+            run           <= 1'b0;
+            accept_enable <= 1'b0;
+            ttc_phase     <= 2'd0;
+            rx_delay      <= 16'd0;
+            l1_latency    <= 12'd0;
+            lane_mask     <= 32'd0;
+            deep_start    <= 2'd1;
+            ratio_cut     <= 8'd0;
+            tclass        <= 32'd0;
+            cand_cut      <= 16'd0;
+            weights       <= 96'd0;
+            spy_ctrl      <= 9'd0;
+            mem_select    <= 2'd0;
+            mem_index     <= 32'd0;
+            for (k = 0; k < 12; k = k + 1)
+                shift_value[k] <= 4'd0;
+        end else begin
+            if (mem_done)
+                mem_index <= mem_index + 32'd1;
+            if (write_cycle) begin
+                for (k = 0; k < 12; k = k + 1) begin
+                    if (in_weights && weight_index == k[3:0])
+                        weights[8*k +: 8] <= access_data[7:0];
+                    if (in_shifts && shift_index == k[3:0])
+                        shift_value[k] <= access_data[3:0];
+                end
+                case (access_addr)
+                    16'h0100: begin run <= access_data[0]; accept_enable <= access_data[1]; end
+                    16'h0103: ttc_phase  <= access_data[1:0];
+                    16'h0104: rx_delay   <= access_data;
+                    16'h0105: l1_latency <= access_data[11:0];
+                    16'h0106: lane_mask[15:0]  <= access_data;
+                    16'h0107: lane_mask[31:16] <= access_data;
+                    16'h0110: deep_start <= access_data[1:0];
+                    16'h0111: ratio_cut  <= access_data[7:0];
+                    16'h0112: tclass[15:0]  <= access_data;
+                    16'h0113: tclass[31:16] <= access_data;
+                    16'h0114: cand_cut   <= access_data;
+                    16'h0140: mem_select <= access_data[1:0];
+                    16'h0141: mem_index[15:0]  <= access_data;
+                    16'h0142: mem_index[31:16] <= access_data;
+                    16'h0150: spy_ctrl <= {access_data[8], 1'b0, access_data[6:0]};
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // command pulses
+    always @(posedge clk120 or posedge rst) begin
+        if (rst) begin
+            lane_reset <= 32'd0;
+            bank_arm   <= 1'b0;
+        end else begin
+            lane_reset <= 32'd0;
+            bank_arm   <= 1'b0;
+            if (write_cycle) begin
+                if (access_addr == 16'h010A) lane_reset[15:0]  <= access_data;
+                if (access_addr == 16'h010B) lane_reset[31:16] <= access_data;
+                if (access_addr == 16'h0130) bank_arm <= access_data[0];
+            end
+        end
+    end
+
+endmodule

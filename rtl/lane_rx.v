@@ -1,0 +1,269 @@
+// One input lane in clk120. The lane checks one 72-bit offset per frame and
+// moves one bit later when the CRC fails. It is aligned after 64 good frames
+// in a row and locked once the marker is read in event 0, and four invalid
+// frames in a row send it back to search. Every frame is also written to one
+// of two skew-buffer slots, which link_rx reads on the card's event frame.
+module lane_rx (
+    input  wire       clk,
+    input  wire       rst,
+    input  wire       lane_reset,
+    input  wire [3:0] nib_in,
+
+    input  wire       rd_slot,
+    input  wire [4:0] rd_index,
+    input  wire       rd_last,
+    input  wire       rd_event0,
+    input  wire [9:0] rd_number,
+    input  wire       rd_fvalid,
+
+    output reg  [3:0] rx_nib,
+    output reg        rx_ok,
+    output reg        aligned,
+    output reg        locked
+);
+
+    // CRC-8, polynomial 0x07, one nibble with bit 0 first
+    function [7:0] crc_nibble;
+        input [7:0] crc;
+        input [3:0] data;
+        integer i;
+        reg [7:0] c;
+        begin
+            c = crc;
+            for (i = 0; i < 4; i = i + 1)
+                c = {c[6:0], 1'b0} ^ ((c[7] ^ data[i]) ? 8'h07 : 8'h00);
+            crc_nibble = c;
+        end
+    endfunction
+
+    // Bit alignment
+    reg [3:1] nib_prev;
+    reg [1:0] shift;
+    reg [3:0] a_nib;
+    reg       skip;
+    reg [4:0] index;
+    reg [7:0] crc;
+    reg       crc_hi_ok;
+    reg       frame_end;
+
+    wire [6:0] window = {nib_in, nib_prev[3:1]};
+    wire [1:0] shift_next = shift + 2'd1;
+    wire       crc_ok = crc_hi_ok && a_nib == {crc[0], crc[1], crc[2], crc[3]};
+    wire       slip = frame_end && !aligned && !crc_ok;
+
+    // Shift 0 takes the last three bits of the previous nibble and the first
+    // of the new one, so the newest nibble always holds the last bit of the
+    // aligned one. Shift 3 takes the new nibble itself, and stepping from 3 to
+    // 0 moves the frame by a whole nibble, which costs one skipped cycle. The
+    // new shift already applies to the nibble formed in the slip cycle, so no
+    // frame is lost between two offsets.
+    function [3:0] pick;
+        input [6:0] w;
+        input [1:0] s;
+        case (s)
+            2'd0: pick = w[3:0];
+            2'd1: pick = w[4:1];
+            2'd2: pick = w[5:2];
+            default: pick = w[6:3];
+        endcase
+    endfunction
+
+    always @(posedge clk) begin
+        nib_prev <= nib_in[3:1];
+        a_nib <= slip ? pick(window, shift_next) : pick(window, shift);
+    end
+
+    // Frame counter and CRC
+    always @(posedge clk) begin
+        if (rst || lane_reset) begin
+            shift <= 2'd3;
+            skip <= 1'b0;
+            index <= 5'd0;
+            crc <= 8'hFF;
+            crc_hi_ok <= 1'b0;
+            frame_end <= 1'b0;
+        end else begin
+            skip <= slip && shift == 2'd3;
+            frame_end <= !skip && index == 5'd16;
+            if (slip)
+                shift <= shift_next;
+
+            if (!skip) begin
+                index <= index == 5'd17 ? 5'd0 : index + 5'd1;
+                if (index == 5'd0)
+                    crc <= crc_nibble(8'hFF, a_nib);
+                else if (index < 5'd16)
+                    crc <= crc_nibble(crc, a_nib);
+                if (index == 5'd16)
+                    crc_hi_ok <= a_nib == {crc[4], crc[5], crc[6], crc[7]};
+            end
+        end
+    end
+
+    // Skew buffer write side
+    //
+    // frame_count is the lane's own event number, restarted by every frame
+    // whose marker is set. Its parity selects the slot, and the slot keeps the
+    // whole number so that a frame left over from an earlier event is never
+    // taken for the one being read.
+    reg [9:0] frame_count;
+    reg       frame_marker;
+    reg       counted;
+    reg [1:0] tag;
+    reg [1:0] slot_crc_ok;
+    reg [1:0] slot_marker;
+    reg [1:0] slot_counted;
+    reg [9:0] slot_event0;
+    reg [9:0] slot_event1;
+
+    wire       first = !skip && index == 5'd0;
+    wire [9:0] count_now = !first ? frame_count
+                         : a_nib[0] ? 10'd0 : frame_count + 10'd1;
+    wire       slot_now = count_now[0];
+    wire       wr_slot = frame_count[0];
+    wire       write = !skip;
+    wire       counted_now = counted || (frame_marker && crc_ok);
+
+    reg [3:0] ram_slot0 [0:15];
+    reg [3:0] ram_slot1 [0:15];
+    reg [3:0] ram_check [0:3];
+
+    always @(posedge clk) begin
+        if (write && !index[4] && !slot_now)
+            ram_slot0[index[3:0]] <= a_nib;
+        if (write && !index[4] && slot_now)
+            ram_slot1[index[3:0]] <= a_nib;
+        if (write && index[4])
+            ram_check[{slot_now, index[0]}] <= a_nib;
+    end
+
+    always @(posedge clk) begin
+        if (rst || lane_reset) begin
+            frame_count <= 10'd0;
+            frame_marker <= 1'b0;
+            slot_crc_ok <= 2'b00;
+            slot_marker <= 2'b00;
+            slot_counted <= 2'b00;
+            slot_event0 <= 10'd0;
+            slot_event1 <= 10'd0;
+        end else begin
+            if (first) begin
+                frame_count <= count_now;
+                frame_marker <= a_nib[0];
+            end
+            if (frame_end) begin
+                slot_crc_ok[wr_slot] <= crc_ok;
+                slot_marker[wr_slot] <= frame_marker;
+                slot_counted[wr_slot] <= counted_now;
+                if (wr_slot)
+                    slot_event1 <= frame_count;
+                else
+                    slot_event0 <= frame_count;
+            end
+        end
+    end
+
+    // Skew buffer read side
+    wire [3:0] rd_data = rd_index[4] ? ram_check[{rd_slot, rd_index[0]}]
+                       : rd_slot ? ram_slot1[rd_index[3:0]]
+                       : ram_slot0[rd_index[3:0]];
+
+    wire [9:0] rd_slot_event = rd_slot ? slot_event1 : slot_event0;
+    wire rd_valid = tag[rd_slot] && slot_crc_ok[rd_slot];
+    wire rd_marker_ok = slot_marker[rd_slot] == rd_event0;
+    wire rd_in_step = !slot_counted[rd_slot] || rd_slot_event == rd_number;
+    wire rd_frame_ok = rd_valid && rd_marker_ok;
+    wire rd_good = rd_frame_ok && rd_in_step;
+
+    always @(posedge clk)
+        rx_nib <= rd_data;
+
+    // Tags are set by the last nibble and cleared by the read of the last
+    // nibble. Inside the skew window the two never meet on one slot. When a
+    // lane is exactly one cycle late they do, and the clear must win, or the
+    // tag would survive to pass the stale slot at the next read.
+    always @(posedge clk) begin
+        if (rst || lane_reset) begin
+            tag <= 2'b00;
+        end else begin
+            if (frame_end)
+                tag[wr_slot] <= 1'b1;
+            if (rd_last)
+                tag[rd_slot] <= 1'b0;
+        end
+    end
+
+    // Read result, acted on one cycle after the read. A frame out of step
+    // with the event number drops the lock like a misplaced marker, but it
+    // does not count as an invalid frame towards the loss of alignment.
+    reg read_done;
+    reg read_good;
+    reg read_misplaced;
+    reg read_lockable;
+
+    always @(posedge clk) begin
+        if (rst || lane_reset) begin
+            read_done <= 1'b0;
+            read_good <= 1'b0;
+            read_misplaced <= 1'b0;
+            read_lockable <= 1'b0;
+            rx_ok <= 1'b0;
+        end else begin
+            read_done <= rd_last && rd_fvalid;
+            read_good <= rd_frame_ok;
+            read_misplaced <= rd_valid && !rd_good;
+            read_lockable <= rd_good && rd_event0;
+            if (rd_last)
+                rx_ok <= aligned && rd_fvalid && rd_good && (locked || rd_event0);
+        end
+    end
+
+    // Lock and loss
+    reg [5:0] good_count;
+    reg [1:0] bad_count;
+
+    wire check_write = frame_end && !rd_fvalid;
+    wire frame_bad = read_done ? !read_good : check_write && !crc_ok;
+    wire frame_good = read_done ? read_good : check_write && crc_ok;
+    wire lose = aligned && frame_bad && bad_count == 2'd3;
+
+    always @(posedge clk) begin
+        if (rst || lane_reset) begin
+            good_count <= 6'd0;
+            bad_count <= 2'd0;
+            aligned <= 1'b0;
+            locked <= 1'b0;
+            counted <= 1'b0;
+        end else begin
+            if (!aligned) begin
+                if (frame_end) begin
+                    good_count <= crc_ok ? good_count + 6'd1 : 6'd0;
+                    if (crc_ok && good_count == 6'd63)
+                        aligned <= 1'b1;
+                end
+                bad_count <= 2'd0;
+            end else if (lose) begin
+                aligned <= 1'b0;
+                good_count <= 6'd0;
+                bad_count <= 2'd0;
+            end else if (frame_bad) begin
+                bad_count <= bad_count + 2'd1;
+            end else if (frame_good) begin
+                bad_count <= 2'd0;
+            end
+
+            if (slip || lose)
+                counted <= 1'b0;
+            else if (frame_end && frame_marker && crc_ok)
+                counted <= 1'b1;
+
+            if (!aligned || lose || !rd_fvalid)
+                locked <= 1'b0;
+            else if (read_done && read_lockable)
+                locked <= 1'b1;
+            else if (read_done && read_misplaced)
+                locked <= 1'b0;
+        end
+    end
+
+endmodule

@@ -1,0 +1,433 @@
+// Overlap removal and ranking of the 40 scored windows of an event.
+// The six scorer streams follow the fixed entry schedule, so every window has
+// a known scorer and a known phase within the event. We compare each of the
+// 288 overlapping pairs in the cycle the later of its two windows arrives,
+// then find the survivors, the winner of each of the 8 blocks, and rank the
+// winners with 28 comparators. The event opens when scorer 0 delivers window
+// 4 and closes 10 cycles later, so r_valid follows the last window (phase 10
+// on the scorer ports) by exactly 5 cycles.
+module overlap_rank (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire [5:0]   s_valid,
+    input  wire [95:0]  s_score,
+    input  wire [35:0]  s_win,
+    input  wire [5:0]   s_cand,
+    input  wire [47:0]  s_ebin,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [59:0]  s_fn,
+    input  wire [5:0]   s_bank,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg          r_valid,
+    output reg  [9:0]   r_fn,
+    output reg          r_bank,
+    output reg  [303:0] r_cands,
+    output reg          r_sched_err
+);
+
+    // Phases count from entry cycle 6, so the entries at cycles 6, 7, 8 and
+    // 13 to 16 arrive in phases 0 to 2 and 7 to 10.
+    localparam [3:0] LAST_PHASE = 4'd10;
+
+    // Window of scorer s at position k of its entry order, 63 for none
+    function integer order_window(input integer s, input integer k);
+        begin
+            if (s < 4)
+                order_window = (s == 3 && k == 0) ? 63 :
+                               4 * ((k < 3) ? k + 1 : k + 3) + s;
+            else if (s == 4)
+                case (k)
+                    0: order_window = 0;
+                    1: order_window = 1;
+                    2: order_window = 7;
+                    3: order_window = 16;
+                    4: order_window = 17;
+                    5: order_window = 20;
+                    default: order_window = 21;
+                endcase
+            else
+                case (k)
+                    0: order_window = 63;
+                    1: order_window = 2;
+                    2: order_window = 3;
+                    3: order_window = 18;
+                    4: order_window = 19;
+                    5: order_window = 22;
+                    default: order_window = 23;
+                endcase
+        end
+    endfunction
+
+    function integer window_scorer(input integer w);
+        case (w)
+            0, 1, 7, 16, 17, 20, 21: window_scorer = 4;
+            2, 3, 18, 19, 22, 23:    window_scorer = 5;
+            default:                 window_scorer = w % 4;
+        endcase
+    endfunction
+
+    function integer window_phase(input integer w);
+        case (w)
+            0:           window_phase = 0;
+            1, 2:        window_phase = 1;
+            3, 7:        window_phase = 2;
+            16, 18:      window_phase = 7;
+            17, 19:      window_phase = 8;
+            20, 22:      window_phase = 9;
+            21, 23:      window_phase = 10;
+            default:     window_phase = (w / 4 <= 3) ? w / 4 - 1 : w / 4 + 1;
+        endcase
+    endfunction
+
+    function overlapping(input integer a, input integer b);
+        integer di, dj;
+        begin
+            di = a / 4 - b / 4;
+            dj = a % 4 - b % 4;
+            overlapping = a != b && di >= -2 && di <= 2 && dj >= -2 && dj <= 2;
+        end
+    endfunction
+
+    function integer window_block(input integer w);
+        window_block = 2 * (w / 4 / 3) + (w % 4) / 3;
+    endfunction
+
+    function [39:0] block_members(input integer blk);
+        integer w;
+        begin
+            block_members = 40'd0;
+            for (w = 0; w < 40; w = w + 1)
+                if (window_block(w) == blk)
+                    block_members[w] = 1'b1;
+        end
+    endfunction
+
+    localparam [319:0] BLOCK_MASK = {block_members(7), block_members(6), block_members(5),
+                                     block_members(4), block_members(3), block_members(2),
+                                     block_members(1), block_members(0)};
+
+    // Input registers
+    reg [5:0]  in_valid;
+    reg [95:0] in_score;
+    reg [35:0] in_win;
+    reg [5:0]  in_cand;
+    reg [47:0] in_ebin;
+    reg [9:0]  in_fn;
+    reg        in_bank;
+    reg        in_start;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            in_valid <= 6'd0;
+            in_start <= 1'b0;
+        end else begin
+            in_valid <= s_valid;
+            in_start <= s_valid[0] && s_win[5:0] == 6'd4;
+        end
+        in_score <= s_score;
+        in_win <= s_win;
+        in_cand <= s_cand;
+        in_ebin <= s_ebin;
+        in_fn <= s_fn[9:0];
+        in_bank <= s_bank[0];
+    end
+
+    // Event phase
+    // The event is framed by the schedule rather than by a count of 40
+    // windows, so a lost window leaves an empty slot and raises r_sched_err
+    // instead of holding the event open into the next one. Event number and
+    // bank are taken from scorer 0.
+    reg       active;
+    reg [3:0] count;
+    reg [9:0] event_fn;
+    reg       event_bank;
+
+    wire       start = in_start;
+    wire [3:0] phase = start ? 4'd0 : count;
+    wire       live = start || active;
+    wire       close = live && phase == LAST_PHASE;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            active <= 1'b0;
+            count <= 4'd0;
+        end else if (start) begin
+            active <= 1'b1;
+            count <= 4'd1;
+        end else if (active) begin
+            active <= count != LAST_PHASE;
+            count <= count + 4'd1;
+        end
+        if (start) begin
+            event_fn <= in_fn;
+            event_bank <= in_bank;
+        end
+    end
+
+    // Schedule check
+    wire [5:0] stream_err;
+
+    genvar g, p;
+    generate
+        for (g = 0; g < 6; g = g + 1) begin : stream
+            wire [65:0] expected;
+
+            for (p = 0; p <= LAST_PHASE; p = p + 1) begin : entry
+                localparam integer WINDOW = (p < 3) ? order_window(g, p) :
+                                            (p >= 7) ? order_window(g, p - 4) : 63;
+                assign expected[6*p +: 6] = WINDOW[5:0];
+            end
+
+            wire [5:0] window_expected = expected[6*phase +: 6];
+            assign stream_err[g] = live && (in_valid[g] != (window_expected != 6'd63) ||
+                                            (in_valid[g] && in_win[6*g +: 6] != window_expected));
+        end
+    endgenerate
+
+    // Window slots and pair compares
+    reg [39:0]   slot_cand;
+    reg [639:0]  slot_score;
+    reg [319:0]  slot_ebin;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [1599:0] beats;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [39:0]   survive_next;
+    wire [39:0]   leader_next;
+
+    genvar w, v;
+    generate
+        for (w = 0; w < 40; w = w + 1) begin : window
+            localparam SOURCE = window_scorer(w);
+            localparam integer PHASE = window_phase(w);
+            wire [39:0] term;
+
+            always @(posedge clk)
+                if (live && phase == PHASE[3:0]) begin
+                    slot_cand[w] <= in_valid[SOURCE] && in_cand[SOURCE];
+                    slot_score[16*w +: 16] <= in_score[16*SOURCE +: 16];
+                    slot_ebin[8*w +: 8] <= in_ebin[8*SOURCE +: 8];
+                end
+
+            for (v = 0; v < 40; v = v + 1) begin : pair
+                if (w < v && overlapping(w, v)) begin : compare
+                    localparam SOURCE_V = window_scorer(v);
+                    localparam integer PHASE_V = window_phase(v);
+                    localparam integer LATER = (PHASE > PHASE_V) ? PHASE : PHASE_V;
+
+                    // The earlier window is read from its slot, a window
+                    // arriving in this cycle from the input register.
+                    wire [15:0] score_w = (PHASE < PHASE_V) ? slot_score[16*w +: 16]
+                                                            : in_score[16*SOURCE +: 16];
+                    wire [15:0] score_v = (PHASE_V < PHASE) ? slot_score[16*v +: 16]
+                                                            : in_score[16*SOURCE_V +: 16];
+                    reg w_beats_v;
+
+                    // Signed compare as unsigned with the sign bits inverted,
+                    // which leaves the carry chain without a sign fix-up.
+                    always @(posedge clk)
+                        if (live && phase == LATER[3:0])
+                            w_beats_v <= {~score_w[15], score_w[14:0]} >= {~score_v[15], score_v[14:0]};
+
+                    assign beats[40*w + v] = w_beats_v;
+                end else begin : none
+                    assign beats[40*w + v] = 1'b0;
+                end
+
+                if (overlapping(w, v)) begin : rival
+                    if (w < v) begin : lower
+                        assign term[v] = !slot_cand[v] || beats[40*w + v];
+                    end else begin : higher
+                        assign term[v] = !slot_cand[v] || !beats[40*v + w];
+                    end
+                end else begin : apart
+                    assign term[v] = 1'b1;
+                end
+            end
+
+            assign survive_next[w] = slot_cand[w] && &term;
+            assign leader_next[w] = slot_cand[w] && &(term | ~BLOCK_MASK[40*window_block(w) +: 40]);
+        end
+    endgenerate
+
+    reg       stage2_valid;
+    reg [9:0] stage2_fn;
+    reg       stage2_bank;
+    reg       sched_fault;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            stage2_valid <= 1'b0;
+            sched_fault <= 1'b0;
+            r_sched_err <= 1'b0;
+        end else begin
+            stage2_valid <= close;
+            sched_fault <= |stream_err;
+            if (sched_fault)
+                r_sched_err <= 1'b1;
+        end
+        stage2_fn <= event_fn;
+        stage2_bank <= event_bank;
+    end
+
+    // Survivors and block leaders
+    // The leader of a block beats every other candidate of its block, so it
+    // is the only window that can survive there. Its record is selected
+    // here, one stage before we know whether it survives, to keep the
+    // record multiplexer and the rank compares in separate stages. A record
+    // is {inverted window index, score, energy bin}.
+    reg [39:0]  survive;
+    reg [39:0]  leader;
+    reg [239:0] leader_record;
+    reg [239:0] record_next;
+    reg [5:0]   index;
+    reg         stage3_valid;
+    reg [9:0]   stage3_fn;
+    reg         stage3_bank;
+    integer a, b;
+
+    always @* begin
+        record_next = 240'd0;
+        index = 6'd0;
+        for (a = 0; a < 40; a = a + 1)
+            if (leader_next[a]) begin
+                index = a[5:0];
+                record_next[30*window_block(a) +: 30] = record_next[30*window_block(a) +: 30] |
+                    {~index, slot_score[16*a +: 16], slot_ebin[8*a +: 8]};
+            end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            stage3_valid <= 1'b0;
+        else
+            stage3_valid <= stage2_valid;
+        survive <= survive_next;
+        leader <= leader_next;
+        leader_record <= record_next;
+        stage3_fn <= stage2_fn;
+        stage3_bank <= stage2_bank;
+    end
+
+    // Count of blocks ahead
+    // The count is split over two stages and built from full adders rather
+    // than adder chains, so that it stays within a few LUT levels.
+    function [2:0] count_four(input [3:0] bits);
+        reg sum_low, sum_high;
+        begin
+            sum_low = bits[0] ^ bits[1];
+            sum_high = bits[2] ^ bits[3];
+            count_four[0] = sum_low ^ sum_high;
+            count_four[1] = (bits[0] & bits[1]) ^ (bits[2] & bits[3]) ^ (sum_low & sum_high);
+            count_four[2] = &bits;
+        end
+    endfunction
+
+    function [1:0] count_three(input [2:0] bits);
+        count_three = {(bits[0] & bits[1]) | (bits[2] & (bits[0] ^ bits[1])), ^bits};
+    endfunction
+
+    function [2:0] count_sum(input [2:0] low, input [1:0] high);
+        reg carry;
+        begin
+            count_sum[0] = low[0] ^ high[0];
+            carry = low[0] & high[0];
+            count_sum[1] = low[1] ^ high[1] ^ carry;
+            count_sum[2] = low[2] ^ ((low[1] & high[1]) | (carry & (low[1] ^ high[1])));
+        end
+    endfunction
+
+    // Block winners, rank compares and counts
+    // Block a is ahead of block b (a < b) with a winner against none, or on
+    // a higher score, then a lower window index. Equal keys occur only
+    // between empty blocks and fall back to block order, so the ranks are
+    // always distinct.
+    reg [7:0]   found_next;
+    reg [63:0]  ahead_next;
+    reg [7:0]   found;
+    reg [239:0] winner;
+    reg [6:0]   behind;
+    reg [39:0]  count_next;
+    reg [39:0]  count_part;
+    reg         stage4_valid;
+    reg [9:0]   stage4_fn;
+    reg         stage4_bank;
+    reg [21:0]  key_a, key_b;
+
+    always @* begin
+        found_next = 8'd0;
+        for (a = 0; a < 40; a = a + 1)
+            if (leader[a] && survive[a])
+                found_next[window_block(a)] = 1'b1;
+
+        ahead_next = 64'd0;
+        key_a = 22'd0;
+        key_b = 22'd0;
+        for (a = 0; a < 8; a = a + 1)
+            for (b = a + 1; b < 8; b = b + 1) begin
+                key_a = {~leader_record[30*a + 23], leader_record[30*a + 8 +: 15],
+                         leader_record[30*a + 24 +: 6]};
+                key_b = {~leader_record[30*b + 23], leader_record[30*b + 8 +: 15],
+                         leader_record[30*b + 24 +: 6]};
+                ahead_next[8*a + b] = (found_next[a] && !found_next[b]) ||
+                                      (found_next[a] == found_next[b] && key_a >= key_b);
+            end
+
+        behind = 7'd0;
+        for (a = 0; a < 8; a = a + 1) begin
+            for (b = 0; b < 8; b = b + 1)
+                if (b < a)
+                    behind[b] = ahead_next[8*b + a];
+                else if (b > a)
+                    behind[b - 1] = !ahead_next[8*a + b];
+            count_next[5*a +: 5] = {count_three(behind[6:4]), count_four(behind[3:0])};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            stage4_valid <= 1'b0;
+        else
+            stage4_valid <= stage3_valid;
+        found <= found_next;
+        winner <= leader_record;
+        count_part <= count_next;
+        stage4_fn <= stage3_fn;
+        stage4_bank <= stage3_bank;
+    end
+
+    // Rank order
+    reg [23:0]  rank;
+    reg [303:0] ranked;
+    reg [29:0]  record;
+
+    always @* begin
+        for (a = 0; a < 8; a = a + 1)
+            rank[3*a +: 3] = count_sum(count_part[5*a +: 3], count_part[5*a + 3 +: 2]);
+
+        ranked = 304'd0;
+        for (b = 0; b < 8; b = b + 1) begin
+            record = 30'd0;
+            for (a = 0; a < 8; a = a + 1)
+                if (found[a] && rank[3*a +: 3] == b[2:0])
+                    record = record | winner[30*a +: 30];
+            ranked[38*b +: 38] = {8'd0, record[7:0], record[23:8], ~record[29:24]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            r_valid <= 1'b0;
+            r_fn <= 10'd0;
+            r_bank <= 1'b0;
+            r_cands <= {8{38'h000000003F}};
+        end else begin
+            r_valid <= stage4_valid;
+            if (stage4_valid) begin
+                r_fn <= stage4_fn;
+                r_bank <= stage4_bank;
+                r_cands <= ranked;
+            end
+        end
+    end
+
+endmodule

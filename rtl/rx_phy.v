@@ -1,0 +1,277 @@
+// Receive gearing for the 16 lanes of one side.
+//
+// Each lane passes a DELAYF and a 1:4 IDDRX2F on the side's edge clock, and a
+// four-entry buffer carries its nibbles from the divided clock into clk120.
+// The gearing start-up and the delay taps are run from clk50, because the edge
+// clock must be stopped while the divider is reset and nothing on the divided
+// clock can do that. Nibble bit 0 is the earliest bit on the line.
+module rx_phy #(
+    // 0 on the left side, 1 on the right. Both sides are built alike, and the
+    // value only tells the two instances apart in netlists and reports.
+    parameter SIDE = 0
+) (
+    input  wire [15:0]  rx_p,
+    input  wire         eclk_src,
+    input  wire         clk120,
+    input  wire         rst120,
+    input  wire         clk50,
+    input  wire         rst50,
+    input  wire         pll_lock,
+    input  wire         phy_start,
+    input  wire [111:0] tap,
+    output wire [63:0]  rx_nib,
+    output wire         phy_ready
+);
+
+    // Edge clock and divider
+    reg  eclk_stop;
+    reg  div_rst;
+    reg  iddr_rst;
+    wire eclk;
+    wire sclk;
+
+    ECLKSYNCB eclk_sync (
+        .ECLKI(eclk_src),
+        .STOP(eclk_stop),
+        .ECLKO(eclk)
+    );
+
+    CLKDIVF #(
+        .DIV("2.0")
+    ) divider (
+        .CLKI(eclk),
+        .RST(div_rst),
+        .ALIGNWD(1'b0),
+        .CDIVX(sclk)
+    );
+
+    // Start-up sequence
+    localparam S_IDLE = 3'd0;
+    localparam S_STOP = 3'd1;
+    localparam S_DIV_RESET = 3'd2;
+    localparam S_DIV_RELEASE = 3'd3;
+    localparam S_START = 3'd4;
+    localparam S_READY = 3'd5;
+
+    (* ASYNC_REG = "TRUE" *) reg [1:0] lock_sync;
+    reg [2:0] state;
+    reg [3:0] wait_count;
+    reg       start_seen;
+
+    wire locked50 = lock_sync[1];
+    wire step = wait_count == 4'd15;
+
+    always @(posedge clk50 or posedge rst50) begin
+        if (rst50)
+            lock_sync <= 2'b00;
+        else
+            lock_sync <= {lock_sync[0], pll_lock};
+    end
+
+    always @(posedge clk50 or posedge rst50) begin
+        if (rst50) begin
+            state <= S_IDLE;
+            wait_count <= 4'd0;
+            start_seen <= 1'b0;
+            eclk_stop <= 1'b1;
+            div_rst <= 1'b1;
+            iddr_rst <= 1'b1;
+        end else if (!locked50) begin
+            state <= S_IDLE;
+            wait_count <= 4'd0;
+            start_seen <= 1'b0;
+            eclk_stop <= 1'b1;
+            div_rst <= 1'b1;
+            iddr_rst <= 1'b1;
+        end else begin
+            wait_count <= state == S_IDLE || step ? 4'd0 : wait_count + 4'd1;
+            start_seen <= phy_start;
+
+            case (state)
+                S_IDLE: begin
+                    eclk_stop <= 1'b1;
+                    div_rst <= 1'b1;
+                    iddr_rst <= 1'b1;
+                    if (phy_start)
+                        state <= S_STOP;
+                end
+                S_STOP: begin
+                    if (step)
+                        state <= S_DIV_RESET;
+                end
+                S_DIV_RESET: begin
+                    div_rst <= 1'b1;
+                    if (step) begin
+                        div_rst <= 1'b0;
+                        state <= S_DIV_RELEASE;
+                    end
+                end
+                S_DIV_RELEASE: begin
+                    if (step) begin
+                        eclk_stop <= 1'b0;
+                        state <= S_START;
+                    end
+                end
+                S_START: begin
+                    if (step) begin
+                        iddr_rst <= 1'b0;
+                        state <= S_READY;
+                    end
+                end
+                default: begin
+                    // A new request restarts the gearing
+                    if (phy_start && !start_seen) begin
+                        eclk_stop <= 1'b1;
+                        iddr_rst <= 1'b1;
+                        state <= S_STOP;
+                    end
+                end
+            endcase
+        end
+    end
+
+    assign phy_ready = state == S_READY;
+
+    // Delay tap control
+    //
+    // Every four clk50 cycles each lane moves one tap toward its target, with
+    // DIRECTION set a cycle before the MOVE pulse. LOADN after a clk50 reset
+    // puts every delay at tap 0 to match the counters.
+    reg [1:0] tap_phase;
+    reg       tap_load;
+
+    always @(posedge clk50 or posedge rst50) begin
+        if (rst50) begin
+            tap_phase <= 2'd0;
+            tap_load <= 1'b1;
+        end else begin
+            tap_phase <= tap_phase + 2'd1;
+            if (tap_phase == 2'd3)
+                tap_load <= 1'b0;
+        end
+    end
+
+    // Lanes
+    reg [1:0] wr_ptr;
+    reg [1:0] rd_ptr;
+    reg       wr_running;
+    (* ASYNC_REG = "TRUE" *) reg [1:0] rst_sclk;
+
+    genvar l;
+    generate
+        for (l = 0; l < 16; l = l + 1) begin : lane
+            reg  [6:0] tap_now;
+            reg        move;
+            reg        direction;
+            wire [6:0] tap_target = tap[7 * l +: 7];
+            wire       delayed;
+            wire [3:0] q;
+            reg  [15:0] entries = 16'd0;
+            reg  [3:0] nib_out;
+
+            always @(posedge clk50 or posedge rst50) begin
+                if (rst50) begin
+                    tap_now <= 7'd0;
+                    move <= 1'b0;
+                    direction <= 1'b0;
+                end else if (tap_load) begin
+                    tap_now <= 7'd0;
+                    move <= 1'b0;
+                    direction <= 1'b0;
+                end else begin
+                    case (tap_phase)
+                        2'd0: direction <= tap_target < tap_now;
+                        2'd1: begin
+                            if (tap_target != tap_now) begin
+                                move <= 1'b1;
+                                tap_now <= direction ? tap_now - 7'd1 : tap_now + 7'd1;
+                            end
+                        end
+                        default: move <= 1'b0;
+                    endcase
+                end
+            end
+
+            DELAYF #(
+                .DEL_MODE("USER_DEFINED"),
+                .DEL_VALUE(0)
+            ) delay (
+                .A(rx_p[l]),
+                .LOADN(!tap_load),
+                .MOVE(move),
+                .DIRECTION(direction),
+                .Z(delayed),
+                .CFLAG()
+            );
+
+            IDDRX2F gearing (
+                .D(delayed),
+                .SCLK(sclk),
+                .ECLK(eclk),
+                .RST(iddr_rst),
+                .ALIGNWD(1'b0),
+                .Q0(q[0]),
+                .Q1(q[1]),
+                .Q2(q[2]),
+                .Q3(q[3])
+            );
+
+            always @(posedge sclk) begin
+                if (rst_sclk[1])
+                    entries <= 16'd0;
+                else
+                    entries[4 * wr_ptr +: 4] <= q;
+            end
+
+            always @(posedge clk120) begin
+                if (rst120)
+                    nib_out <= 4'd0;
+                else
+                    nib_out <= entries[4 * rd_ptr +: 4];
+            end
+
+            assign rx_nib[4 * l +: 4] = nib_out;
+        end
+    endgenerate
+
+    // Phase-compensation buffer
+    //
+    // sclk and clk120 have the same frequency and a phase that is fixed for
+    // each start of the gearing but unknown. The write pointer starts with the
+    // IDDRs, and the read pointer starts at entry 1 two clk120 edges after it
+    // sees the write side running. An entry is therefore read between one and
+    // three clk120 periods after it was written, whatever the phase, and it is
+    // rewritten four periods after. The two pointers run at exactly the same
+    // rate, so that distance never changes and the buffer cannot slip. On the
+    // right side the two clocks come from two PLLs locked to one reference,
+    // whose jitter is far smaller than the margin of one period.
+    always @(posedge sclk or posedge iddr_rst) begin
+        if (iddr_rst)
+            rst_sclk <= 2'b11;
+        else
+            rst_sclk <= {rst_sclk[0], 1'b0};
+    end
+
+    always @(posedge sclk) begin
+        if (rst_sclk[1]) begin
+            wr_ptr <= 2'd0;
+            wr_running <= 1'b0;
+        end else begin
+            wr_ptr <= wr_ptr + 2'd1;
+            wr_running <= 1'b1;
+        end
+    end
+
+    (* ASYNC_REG = "TRUE" *) reg [1:0] running_sync;
+
+    always @(posedge clk120) begin
+        if (rst120) begin
+            running_sync <= 2'b00;
+            rd_ptr <= 2'd1;
+        end else begin
+            running_sync <= {running_sync[0], wr_running};
+            rd_ptr <= running_sync[1] ? rd_ptr + 2'd1 : 2'd1;
+        end
+    end
+
+endmodule

@@ -1,0 +1,316 @@
+`timescale 1ns / 1ps
+
+// Tree-ensemble scorer for the windows of one summer.
+//
+// Sixteen tree pipelines walk every window from root to leaf in step, and the
+// taken leaves of trees 0 to TREE_COUNT-1 are summed into the score. A window
+// is registered in the cycle of f_valid, is at the root one cycle later and
+// reads levels 1 to 4 two, four, six and eight cycles after f_valid. The
+// taken leaves are registered at stage 10 and summed in two stages, so the
+// score leaves exactly L_SC = 13 cycles after f_valid. Every host access to a
+// tree takes port B of its node memory in a cycle without a level read.
+
+module scorer #(
+    parameter NFEAT = 8
+) (
+    input  wire               clk,
+    input  wire               rst,
+
+    input  wire               f_valid,
+    input  wire [8*NFEAT-1:0] f_vec,
+    input  wire [5:0]         f_win,
+    input  wire               f_cand,
+    input  wire [9:0]         f_fn,
+    input  wire               bank_in,
+
+    input  wire               mem_req,
+    input  wire               mem_we,
+    input  wire [15:0]        mem_addr,
+    input  wire [15:0]        mem_wdata,
+    input  wire               mem_shadow,
+    output reg                mem_ack,
+    output reg  [15:0]        mem_rdata,
+    output reg                mem_err,
+
+    output reg                s_valid,
+    output reg  signed [15:0] s_score,
+    output reg  [5:0]         s_win,
+    output reg                s_cand,
+    output reg  [7:0]         s_ebin,
+    output reg  [9:0]         s_fn,
+    output reg                s_bank
+);
+
+    localparam FW    = 8 * NFEAT;
+    localparam META  = 6 + 1 + 10 + 8;
+
+    // stage valid and bank, stage k is k cycles after f_valid
+    reg [12:1] v;
+    reg [12:1] bk;
+
+    always @(posedge clk) begin
+        if (rst)
+            v <= 12'd0;
+        else
+            v <= {v[11:1], f_valid};
+        bk <= {bk[11:1], bank_in};
+    end
+
+    // window features, kept up to the last level read
+    reg [FW-1:0] feat [1:7];
+    reg [FW-1:0] feat_a;
+    reg [FW-1:0] feat_b;
+    reg          bank_a;
+    reg          bank_b;
+    integer k, m, g, n;
+
+    always @(posedge clk) begin
+        feat[1] <= f_vec;
+        for (k = 2; k <= 7; k = k + 1)
+            feat[k] <= feat[k-1];
+
+        // port A serves stage 2 or 6 next cycle, port B stage 4 or 8
+        feat_a <= v[1] ? feat[1] : feat[5];
+        bank_a <= v[1] ? bk[1] : bk[5];
+        feat_b <= v[3] ? feat[3] : feat[7];
+        bank_b <= v[3] ? bk[3] : bk[7];
+    end
+
+    // window identity, carried to the output
+    reg [META-1:0] meta [1:12];
+
+    always @(posedge clk) begin
+        meta[1] <= {f_fn, f_cand, f_win, f_vec[7:0]};
+        for (m = 2; m <= 12; m = m + 1)
+            meta[m] <= meta[m-1];
+    end
+
+    // host access
+    localparam S_IDLE   = 3'd0;
+    localparam S_DECODE = 3'd1;
+    localparam S_EXEC   = 3'd2;
+    localparam S_NODE   = 3'd3;
+    localparam S_HOLD   = 3'd4;
+    localparam S_GATHER = 3'd5;
+    localparam S_SELECT = 3'd6;
+
+    reg  [2:0]  state;
+    reg         h_we;
+    reg         h_shadow;
+    reg         h_bank;
+    reg         h_bad;
+    reg  [10:0] h_addr;
+    reg  [15:0] h_wdata;
+
+    wire [3:0]  h_tree   = h_addr[9:6];
+    wire [5:0]  h_word   = h_addr[5:0];
+
+    // decoded request, registered so that the memories see only flops
+    reg         d_refuse;
+    reg         d_count;
+    reg         d_root;
+    reg         d_leaf;
+    reg  [15:0] d_tree;
+    reg  [15:0] d_wdata;
+    reg  [15:0] port_b_we;
+    reg         port_b_host;
+    reg         node_capture;
+
+    reg  [4:0]  count0, count1;
+    reg  [15:0] mask0, mask1;
+    reg  [15:0] mask_new;
+
+    wire        slot_next = (state == S_NODE) & ~port_b_host & ~v[3] & ~v[7];
+    wire [15:0] counted   = bk[9] ? mask1 : mask0;
+
+    wire [16*16-1:0] node_rdata;
+    wire [16*12-1:0] leaves;
+    reg  [15:0] group [0:3];
+
+    always @(posedge clk) begin
+        if (state == S_DECODE) begin
+            d_refuse <= h_bad | (h_we & ~h_shadow) |
+                        (h_addr[10] & h_we & ((h_wdata == 16'd0) | (h_wdata > 16'd16)));
+            d_count  <= h_addr[10];
+            d_root   <= h_word[5:1] == 5'd0;
+            d_leaf   <= h_word[5];
+            d_tree   <= 16'd1 << h_tree;
+            if (h_word == 6'd1)
+                d_wdata <= {8'd0, h_wdata[7:0]};
+            else if (h_word == 6'd0 || h_word[5])
+                d_wdata <= {4'd0, h_wdata[11:0]};
+            else
+                d_wdata <= h_wdata;
+            for (n = 0; n < 16; n = n + 1)
+                mask_new[n] <= (n < h_wdata);
+        end
+        port_b_host  <= slot_next;
+        port_b_we    <= {16{slot_next & h_we}} & d_tree;
+        node_capture <= port_b_host & ~h_we;
+    end
+
+    always @(posedge clk) begin
+        mem_ack <= 1'b0;
+        mem_err <= 1'b0;
+
+        if (rst)
+            state <= S_IDLE;
+        else
+            case (state)
+                S_IDLE:
+                    if (mem_req) begin
+                        h_we     <= mem_we;
+                        h_shadow <= mem_shadow;
+                        // bank_in is the active bank outside the entry of a swap
+                        h_bank   <= bank_in ^ mem_shadow;
+                        h_bad    <= (|mem_addr[15:11]) | (mem_addr[10] & (|mem_addr[9:0]));
+                        h_addr   <= mem_addr[10:0];
+                        h_wdata  <= mem_wdata;
+                        state    <= S_DECODE;
+                    end
+
+                S_DECODE:
+                    state <= S_EXEC;
+
+                S_EXEC:
+                    if (d_refuse) begin
+                        mem_ack   <= 1'b1;
+                        mem_err   <= 1'b1;
+                        mem_rdata <= 16'd0;
+                        state     <= S_IDLE;
+                    end else if (d_count) begin
+                        if (h_we & h_bank) begin
+                            count1 <= h_wdata[4:0];
+                            mask1  <= mask_new;
+                        end
+                        if (h_we & ~h_bank) begin
+                            count0 <= h_wdata[4:0];
+                            mask0  <= mask_new;
+                        end
+                        mem_ack   <= 1'b1;
+                        mem_rdata <= h_we ? 16'd0 : {11'd0, h_bank ? count1 : count0};
+                        state     <= S_IDLE;
+                    end else
+                        state <= S_NODE;
+
+                S_NODE:
+                    if (port_b_host) begin
+                        if (h_we) begin
+                            mem_ack   <= 1'b1;
+                            mem_rdata <= 16'd0;
+                            state     <= S_IDLE;
+                        end else
+                            state <= S_HOLD;
+                    end
+
+                S_HOLD:
+                    state <= S_GATHER;
+
+                S_GATHER:
+                    state <= S_SELECT;
+
+                default: begin
+                    mem_ack   <= 1'b1;
+                    mem_rdata <= group[h_tree[3:2]];
+                    state     <= S_IDLE;
+                end
+            endcase
+    end
+
+    // read data in two registered steps, four trees at a time first
+    always @(posedge clk)
+        if (state == S_GATHER)
+            for (g = 0; g < 4; g = g + 1)
+                group[g] <= node_rdata[64*g + 16*h_tree[1:0] +: 16];
+
+    // trees
+    genvar t;
+    generate
+        for (t = 0; t < 16; t = t + 1) begin : tree
+            tree_pipe #(.NFEAT(NFEAT)) pipe (
+                .clk          (clk),
+                .bank_in      (bank_in),
+                .bk1          (bk[1]),
+                .bank_a       (bank_a),
+                .bank_b       (bank_b),
+                .bank9        (bk[9]),
+                .v1           (v[1]),
+                .v2           (v[2]),
+                .v4           (v[4]),
+                .counted      (counted[t]),
+                .feat1        (feat[1]),
+                .feat_a       (feat_a),
+                .feat_b       (feat_b),
+                .host_bank    (h_bank),
+                .host_word    (h_word),
+                .host_wdata   (d_wdata),
+                .host_root    (d_root),
+                .host_leaf    (d_leaf),
+                .port_b_host  (port_b_host),
+                .port_b_we    (port_b_we[t]),
+                .node_capture (node_capture),
+                .port_b_rdata (node_rdata[16*t +: 16]),
+                .leaf         (leaves[12*t +: 12])
+            );
+        end
+    endgenerate
+
+    // Leaf sum, 16 to 4 at stage 11 and 4 to 1 at stage 12. Each sum is kept
+    // as its own carry chain instead of a LUT adder tree from synthesis.
+    (* keep *) wire signed [12:0] pair0 = $signed(leaves[0*12 +: 12]) + $signed(leaves[1*12 +: 12]);
+    (* keep *) wire signed [12:0] pair1 = $signed(leaves[2*12 +: 12]) + $signed(leaves[3*12 +: 12]);
+    (* keep *) wire signed [12:0] pair2 = $signed(leaves[4*12 +: 12]) + $signed(leaves[5*12 +: 12]);
+    (* keep *) wire signed [12:0] pair3 = $signed(leaves[6*12 +: 12]) + $signed(leaves[7*12 +: 12]);
+    (* keep *) wire signed [12:0] pair4 = $signed(leaves[8*12 +: 12]) + $signed(leaves[9*12 +: 12]);
+    (* keep *) wire signed [12:0] pair5 = $signed(leaves[10*12 +: 12]) + $signed(leaves[11*12 +: 12]);
+    (* keep *) wire signed [12:0] pair6 = $signed(leaves[12*12 +: 12]) + $signed(leaves[13*12 +: 12]);
+    (* keep *) wire signed [12:0] pair7 = $signed(leaves[14*12 +: 12]) + $signed(leaves[15*12 +: 12]);
+    reg signed [13:0] quad0, quad1, quad2, quad3;
+
+    always @(posedge clk) begin
+        quad0 <= pair0 + pair1;
+        quad1 <= pair2 + pair3;
+        quad2 <= pair4 + pair5;
+        quad3 <= pair6 + pair7;
+    end
+
+    (* keep *) wire signed [14:0] half0 = quad0 + quad1;
+    (* keep *) wire signed [14:0] half1 = quad2 + quad3;
+
+    always @(posedge clk) begin
+        if (rst)
+            s_valid <= 1'b0;
+        else
+            s_valid <= v[12];
+        s_score <= half0 + half1;
+        s_bank  <= bk[12];
+        {s_fn, s_cand, s_win, s_ebin} <= meta[12];
+    end
+
+`ifndef SYNTHESIS
+    // port and comparator sharing checks
+    integer check_failures;
+    initial check_failures = 0;
+
+    always @(posedge clk)
+        if (!rst) begin
+            if (v[2] && v[6]) begin
+                check_failures <= check_failures + 1;
+                $display("%t scorer: port A has level 1 and level 3 reads", $time);
+            end
+            if (v[4] && v[8]) begin
+                check_failures <= check_failures + 1;
+                $display("%t scorer: port B has level 2 and level 4 reads", $time);
+            end
+            if (port_b_host && (v[4] || v[8])) begin
+                check_failures <= check_failures + 1;
+                $display("%t scorer: host access meets a level read on port B", $time);
+            end
+            if (port_b_we != 16'd0 && !port_b_host) begin
+                check_failures <= check_failures + 1;
+                $display("%t scorer: node write outside a host slot", $time);
+            end
+        end
+`endif
+
+endmodule

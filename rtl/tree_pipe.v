@@ -1,0 +1,204 @@
+`timescale 1ns / 1ps
+
+// One tree of the ensemble: root registers, node block RAM, leaf RAMs.
+//
+// A window spends one cycle at the root and two at each of levels 1 to 4. In
+// the read cycle the parent's compare is finished, the RAM address is applied
+// and the node's feature is selected. In the next cycle the RAM delivers the
+// node record, which is only registered. Port A serves levels 1 and 3, port B
+// levels 2 and 4 and the host, so each port is shared by two windows four
+// stages apart. The leaf pair below the level-4 node is read while its record
+// arrives and the taken leaf is chosen and registered one cycle later.
+
+module tree_pipe #(
+    parameter NFEAT = 8
+) (
+    input  wire               clk,
+
+    // shared pipeline state
+    input  wire               bank_in,
+    input  wire               bk1,
+    input  wire               bank_a,
+    input  wire               bank_b,
+    input  wire               bank9,
+    input  wire               v1,
+    input  wire               v2,
+    input  wire               v4,
+    input  wire               counted,
+    input  wire [8*NFEAT-1:0] feat1,
+    input  wire [8*NFEAT-1:0] feat_a,
+    input  wire [8*NFEAT-1:0] feat_b,
+
+    // host access, always through port B
+    input  wire               host_bank,
+    input  wire [5:0]         host_word,
+    input  wire [15:0]        host_wdata,
+    input  wire               host_root,
+    input  wire               host_leaf,
+    input  wire               port_b_host,
+    input  wire               port_b_we,
+    input  wire               node_capture,
+    output reg  [15:0]        port_b_rdata,
+
+    output reg  signed [11:0] leaf
+);
+
+    localparam FPAD = 16 - NFEAT;
+
+    function [7:0] pick;
+        input [8*NFEAT-1:0] features;
+        input [3:0]         index;
+        reg   [127:0]       padded;
+        begin
+            padded = {{(8*FPAD){1'b0}}, features};
+            pick = padded[8*index +: 8];
+        end
+    endfunction
+
+    // x > h as the borrow of h - x, which maps onto the carry chain alone
+    function greater;
+        input [7:0] x;
+        input [7:0] h;
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg   [8:0] difference;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
+            difference = {1'b0, h} - {1'b0, x};
+            greater = difference[8];
+        end
+    endfunction
+
+    // root records of banks 0 and 1
+    reg [11:0] root0, root1;
+    reg [7:0]  child0, child1;
+
+    always @(posedge clk) begin
+        if (port_b_we & host_root & ~host_word[0] & ~host_bank)
+            root0 <= host_wdata[11:0];
+        if (port_b_we & host_root & ~host_word[0] & host_bank)
+            root1 <= host_wdata[11:0];
+        if (port_b_we & host_root & host_word[0] & ~host_bank)
+            child0 <= host_wdata[7:0];
+        if (port_b_we & host_root & host_word[0] & host_bank)
+            child1 <= host_wdata[7:0];
+    end
+
+    // stage 0: pick the root feature of the entering window's bank
+    reg [3:0] root_index;
+    always @(posedge clk)
+        root_index <= bank_in ? root1[11:8] : root0[11:8];
+
+    // Stage 1: root feature and threshold, compared in the port B comparator.
+    // The bank muxes stay separate nets so that the late RAM outputs pass
+    // only the last 2:1 mux into h_b and child_a.
+    wire [7:0] root_x  = (root_index >= NFEAT) ? 8'd0 : pick(feat1, root_index);
+    (* keep *) wire [7:0] root_h  = bk1 ? root1[7:0] : root0[7:0];
+    (* keep *) wire [7:0] root_cf = bk1 ? child1 : child0;
+
+    // Node memory, one bank in each half, word n of a bank at host word n:
+    // root copy at 0 and 1, node (L, j) at 2^L + j, leaf copies from 32.
+    // The host writes only the shadow bank while level reads use the other,
+    // so ports A and B never meet on one word and collisions need no care.
+    (* ram_style = "block", no_rw_check *)
+    reg [15:0] nodes [0:127];
+    reg [15:0] rec_a;
+    reg [15:0] rec_b;
+
+    reg  [7:0] x_a, x_b;
+    reg  [7:0] x_a_held, x_b_held, x_leaf;
+    reg  [7:0] h_a, h_b, h_leaf;
+    reg  [3:0] child_a_hi, child_a_lo;
+    reg  [7:0] child_b;
+
+    // The RAM output arrives late, so the cycle after a read only registers
+    // the threshold and the compare is made at the start of the next read.
+    // The port B comparator also makes the root compare for a window entering
+    // stage 2, which never meets a level 2 window because no two entries are
+    // four cycles apart. The level 4 compare has its own comparator, because
+    // entries eight cycles apart do occur.
+    wire       ga = greater(x_a_held, h_a);
+    wire       gb = greater(x_b_held, h_b);
+    wire       gl = greater(x_leaf, h_leaf);
+
+    // branch bits of the window at each stage, newest bit excluded
+    reg        path3, path4;
+    reg [1:0]  path5, path6;
+    reg [2:0]  path7, path8;
+    reg [3:0]  path9;
+
+    // port A: level 1 at stage 2, level 3 at stage 6
+    wire [3:0] index_a  = gb ? child_a_hi : child_a_lo;
+    wire [5:0] word_a   = v2 ? {5'b00001, gb} : {3'b001, path6, gb};
+
+    // port B: level 2 at stage 4, level 4 at stage 8, host otherwise
+    wire [3:0] index_b  = ga ? child_b[7:4] : child_b[3:0];
+    wire [5:0] word_b   = v4 ? {4'b0001, path4, ga} : {2'b01, path8, ga};
+    wire [6:0] addr_a   = {bank_a, word_a};
+    wire [6:0] addr_b   = port_b_host ? {host_bank, host_word} : {bank_b, word_b};
+
+    always @(posedge clk)
+        rec_a <= nodes[addr_a];
+
+    always @(posedge clk) begin
+        if (port_b_we)
+            nodes[addr_b] <= host_wdata;
+        rec_b <= nodes[addr_b];
+    end
+
+    always @(posedge clk) begin
+        // feature select beside the RAM access
+        x_a <= (index_a >= NFEAT) ? 8'd0 : pick(feat_a, index_a);
+        x_b <= (index_b >= NFEAT) ? 8'd0 : pick(feat_b, index_b);
+
+        h_a      <= rec_a[7:0];
+        x_a_held <= x_a;
+        h_b      <= v1 ? root_h : rec_b[7:0];
+        x_b_held <= v1 ? root_x : x_b;
+        h_leaf   <= rec_b[7:0];
+        x_leaf   <= x_b;
+
+        child_a_hi <= v1 ? root_cf[7:4] : rec_b[15:12];
+        child_a_lo <= v1 ? root_cf[3:0] : rec_b[11:8];
+        child_b    <= rec_a[15:8];
+
+        path3 <= gb;
+        path4 <= path3;
+        path5 <= {path4, ga};
+        path6 <= path5;
+        path7 <= {path6, gb};
+        path8 <= path7;
+        path9 <= {path8, ga};
+    end
+
+    // host read data is held at once because the RAM output is late
+    always @(posedge clk)
+        if (node_capture)
+            port_b_rdata <= rec_b;
+
+    // leaves: even and odd children of each level-4 node
+    reg [11:0] leaf_even [0:31];
+    reg [11:0] leaf_odd  [0:31];
+    reg [11:0] pair_even;
+    reg [11:0] pair_odd;
+    reg        take_leaf;
+    wire [4:0] leaf_waddr = {host_bank, host_word[4:1]};
+    wire [4:0] leaf_raddr = {bank9, path9};
+
+    always @(posedge clk) begin
+        if (port_b_we & host_leaf & ~host_word[0])
+            leaf_even[leaf_waddr] <= host_wdata[11:0];
+        if (port_b_we & host_leaf & host_word[0])
+            leaf_odd[leaf_waddr] <= host_wdata[11:0];
+    end
+
+    always @(posedge clk) begin
+        pair_even <= leaf_even[leaf_raddr];
+        pair_odd  <= leaf_odd[leaf_raddr];
+        take_leaf <= counted;
+    end
+
+    // stage 10: leaf taken by the level-4 compare, zero beyond the tree count
+    always @(posedge clk)
+        leaf <= take_leaf ? (gl ? pair_odd : pair_even) : 12'd0;
+
+endmodule

@@ -1,0 +1,48 @@
+#!/bin/bash
+# Builds the card testbench with Verilator and plays one case: run_top.sh CASE [OUTDIR] [+plusargs]
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+case_name=${1:?usage: tb/run_top.sh CASE [OUTDIR] [+plusargs]}
+out=${2:-build/verif/top}
+shift $(( $# >= 2 ? 2 : 1 ))
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+
+# Vectors from the model, or a directory that already holds them
+if [ -f "$case_name/meta.hex" ]; then
+    vectors=$case_name
+else
+    case_file=$case_name
+    [ -f "$case_file" ] || case_file=tests/cases/$case_name.json
+    [ -f "$case_file" ] || { echo "run_top: no case $case_name" >&2; exit 1; }
+    vectors=$out/vectors/$(basename "$case_file" .json)
+    rm -rf "$vectors"
+    PYTHONPATH=model python3 -m djtmodel.vectors --case "$case_file" --out "$vectors"
+fi
+
+# Sources
+rtl_files=${RTL_FILES:-$(ls rtl/*.v 2>/dev/null || true)}
+sim_files=${SIM_FILES:-$(ls sim/ecp5/*.v 2>/dev/null || true)}
+[ -n "$rtl_files" ] || { echo "run_top: no RTL in rtl/" >&2; exit 1; }
+
+# The RTL is Verilog-2005 and has a module named clocking, a SystemVerilog
+# keyword. A synthesized netlist needs the Yosys cell models, which are
+# SystemVerilog, instead.
+language="--default-language 1364-2005"
+cells=""
+if [ -n "${ECP5_CELLS:-}" ]; then
+    yosys_ecp5=$(yosys-config --datdir)/ecp5
+    language=""
+    cells="-I$yosys_ecp5 -v $yosys_ecp5/cells_sim.v"
+fi
+
+# Build
+verilator --binary --timing -j 2 -O2 -CFLAGS -O2 $language --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module tb_top -Irtl -Mdir "$out/obj" -o tb_top \
+    tb/tb_top.v $sim_files $rtl_files $cells > "$out/build.log" 2>&1 \
+    || { tail -40 "$out/build.log"; echo "run_top: build failed" >&2; exit 1; }
+
+# Run
+"$out/obj/tb_top" +verilator+quiet +vec="$vectors" "$@" 2>&1 | tee "$out/sim.log"
+exit "${PIPESTATUS[0]}"

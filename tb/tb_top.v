@@ -1,0 +1,829 @@
+// Card-level testbench: plays model vectors at the pins of avocado_top
+// The keyword set lets Verilator accept $fatal while the RTL is read as Verilog-2005
+`begin_keywords "1800-2005"
+`timescale 1ns/1ps
+
+module tb_top;
+
+  parameter MAX_CYCLES = 262144;
+  parameter MAX_CONFIG = 32768;
+  parameter MAX_BUSRUN = 4096;
+  parameter RING = 256;
+  parameter SEARCH = 8;
+
+  localparam real CROSSING = 25.0;
+  localparam real CYCLE = 25.0 / 3.0;
+  localparam real BIT = 25.0 / 12.0;
+  localparam real CLK40_START = 5.0;
+  localparam real ACK_TIMEOUT = 20000.0;
+
+  // Pins
+  wire        clk40_p;
+  reg         clk50 = 1'b0;
+  reg         rst_n = 1'b0;
+  reg  [31:0] rx_p = 32'b0;
+  wire [5:0]  tx_p;
+  wire [15:0] bus_ad;
+  reg  [15:0] bus_out = 16'h0000;
+  reg         bus_oe = 1'b0;
+  reg         bus_ale = 1'b0;
+  reg         bus_rnw = 1'b1;
+  reg         bus_stb_n = 1'b1;
+  wire        bus_ack_n;
+  wire        bus_err_n;
+  reg         ttc_l1a = 1'b0;
+  reg         ttc_cmd = 1'b0;
+  reg  [4:0]  ga = 5'd0;
+  wire        busy;
+  wire [3:0]  led;
+  wire        flash_cs_n;
+  wire        flash_mosi;
+  reg         flash_miso = 1'b1;
+
+  assign bus_ad = bus_oe ? bus_out : 16'bz;
+
+  avocado_top dut (
+    .clk40_p(clk40_p), .clk50(clk50), .rst_n(rst_n),
+    .rx_p(rx_p), .tx_p(tx_p),
+    .bus_ad(bus_ad), .bus_ale(bus_ale), .bus_rnw(bus_rnw), .bus_stb_n(bus_stb_n),
+    .bus_ack_n(bus_ack_n), .bus_err_n(bus_err_n),
+    .ttc_l1a(ttc_l1a), .ttc_cmd(ttc_cmd), .ga(ga),
+    .busy(busy), .led(led),
+    .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso)
+  );
+
+  // Check counters
+  integer frames_passed = 0;
+  integer frames_failed = 0;
+  integer bus_passed = 0;
+  integer bus_failed = 0;
+  integer reset_passed = 0;
+  integer reset_failed = 0;
+  integer other_failed = 0;
+  integer detail_lines = 0;
+
+  task summary_and_exit(input timed_out);
+    integer passed, failed;
+    begin
+      passed = frames_passed + bus_passed + reset_passed;
+      failed = frames_failed + bus_failed + reset_failed + other_failed;
+      $display("frames: %0d passed, %0d failed", frames_passed, frames_failed);
+      $display("bus accesses: %0d passed, %0d failed", bus_passed, bus_failed);
+      $display("reset checks: %0d passed, %0d failed", reset_passed, reset_failed);
+      if (timed_out) $display("ERROR: time-out at %0.1f ns", $realtime);
+      if (passed + failed == 0) $display("ERROR: nothing was checked");
+      $display("%0d passed, %0d failed", passed, failed);
+      if (failed != 0 || timed_out || passed == 0)
+        $fatal(1);
+      $finish;
+    end
+  endtask
+
+  task fail_now(input [8*120-1:0] reason);
+    begin
+      $display("ERROR: %0s", reason);
+      other_failed = other_failed + 1;
+      summary_and_exit(1'b0);
+    end
+  endtask
+
+  task automatic wait_until(input real target);
+    begin
+      if (target > $realtime) #(target - $realtime);
+    end
+  endtask
+
+  // Bunch clock
+  // The reference keeps running while clk40_p is stopped, and the gate
+  // changes only while the reference is low, so the clock resumes on the
+  // same 25 ns grid without a runt pulse.
+  reg clk40_ref = 1'b0;
+  reg clk40_gate = 1'b1;
+  reg clk40_stop = 1'b0;
+
+  initial begin
+    #(CLK40_START);
+    forever begin
+      clk40_ref = ~clk40_ref;
+      #(CROSSING / 2.0);
+    end
+  end
+
+  always @(negedge clk40_ref) clk40_gate <= ~clk40_stop;
+  assign clk40_p = clk40_ref & clk40_gate;
+
+  // Local oscillator, own phase and frequency offset
+  integer clk50_ppm;
+  real    clk50_half;
+  integer clk50_edges;
+
+  initial begin
+    if (!$value$plusargs("clk50_ppm=%d", clk50_ppm)) clk50_ppm = 0;
+    clk50_half = 10.0 / (1.0 + clk50_ppm * 1.0e-6);
+    if (clk50_ppm != 0) $display("clk50 offset %0d ppm", clk50_ppm);
+    clk50_edges = 0;
+    forever begin
+      wait_until(3.3 + clk50_edges * clk50_half);
+      clk50 = ~clk50;
+      clk50_edges = clk50_edges + 1;
+    end
+  end
+
+  // Vectors
+  reg [8*400-1:0] vec_dir;
+  reg [8*480-1:0] path;
+  reg [31:0]  meta [0:5];
+  reg [51:0]  config_mem [0:MAX_CONFIG-1];
+  reg [75:0]  busrun_mem [0:MAX_BUSRUN-1];
+  reg [3:0]   ttc_mem [0:MAX_CYCLES/3];
+  reg [127:0] lanes_mem [0:MAX_CYCLES-1];
+  reg [15:0]  skew_mem [0:31];
+  reg [31:0]  expect_mem [0:MAX_CYCLES-1];
+
+  integer ncyc, ncross, nconfig, rx_delay, nbusrun, latency, slot;
+  integer max_skew;
+  integer frame_phase;
+  integer bc0_crossing;
+  reg     vectors_loaded = 1'b0;
+
+  task open_vector(input [8*32-1:0] name);
+    integer fd;
+    begin
+      $sformat(path, "%0s/%0s", vec_dir, name);
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        $display("ERROR: cannot open %0s", path);
+        fail_now("vector file missing");
+      end
+      $fclose(fd);
+    end
+  endtask
+
+  // Finds the first BC0 with good parity on the command line
+  task find_bc0;
+    integer x, k, code, arg, parity;
+    begin
+      bc0_crossing = -1;
+      x = 0;
+      while (x + 17 < ncross && bc0_crossing < 0) begin
+        if (ttc_mem[x][0] === 1'b1) begin
+          code = 0;
+          for (k = 1; k <= 4; k = k + 1) code = code * 2 + ttc_mem[x + k][0];
+          arg = 0;
+          for (k = 5; k <= 16; k = k + 1) arg = arg * 2 + ttc_mem[x + k][0];
+          parity = ttc_mem[x + 17][0];
+          if (code == 1 && ((^code[3:0]) ^ (^arg[11:0]) ^ parity[0]) == 1'b1)
+            bc0_crossing = x;
+          x = x + 18;
+        end else begin
+          x = x + 1;
+        end
+      end
+    end
+  endtask
+
+  initial begin : load
+    integer i, first_enabled;
+    if (!$value$plusargs("vec=%s", vec_dir)) begin
+      $display("ERROR: no +vec=DIR given");
+      fail_now("no vectors");
+    end
+
+    open_vector("meta.hex");
+    $readmemh(path, meta, 0, 5);
+    ncyc = meta[0];
+    nconfig = meta[1];
+    rx_delay = meta[2];
+    ga = meta[3][4:0];
+    nbusrun = meta[4];
+    latency = meta[5];
+    ncross = ncyc / 3;
+    slot = meta[3] % 6;
+    if (ncyc <= 0 || ncyc > MAX_CYCLES || nconfig > MAX_CONFIG || nbusrun > MAX_BUSRUN) begin
+      $display("ERROR: meta.hex out of range: %0d cycles, %0d config, %0d busrun",
+               ncyc, nconfig, nbusrun);
+      fail_now("vector sizes");
+    end
+
+    if (nconfig > 0) begin
+      open_vector("config.hex");
+      $readmemh(path, config_mem, 0, nconfig - 1);
+    end
+    if (nbusrun > 0) begin
+      open_vector("busrun.hex");
+      $readmemh(path, busrun_mem, 0, nbusrun - 1);
+    end
+    open_vector("ttc.hex");
+    $readmemh(path, ttc_mem, 0, ncross - 1);
+    open_vector("lanes.hex");
+    $readmemh(path, lanes_mem, 0, ncyc - 1);
+    open_vector("skew.hex");
+    $readmemh(path, skew_mem, 0, 31);
+
+    // Bits 31:30 are never set by the generator and mark a short file
+    for (i = 0; i < ncyc; i = i + 1) expect_mem[i] = 32'hC000_0000;
+    open_vector("expect.hex");
+    $readmemh(path, expect_mem, 0, ncyc - 1);
+    if (expect_mem[ncyc - 1][31:30] !== 2'b00) fail_now("expect.hex is shorter than meta.hex says");
+
+    max_skew = 0;
+    for (i = 0; i < 32; i = i + 1)
+      if (skew_mem[i] > max_skew) max_skew = skew_mem[i];
+
+    // Output frames of the card's events start RX_DELAY + latency cycles
+    // after their crossing, counted from the first BC0 on the command line.
+    find_bc0;
+    first_enabled = -1;
+    for (i = 0; i < ncyc && first_enabled < 0; i = i + 1)
+      if (expect_mem[i][29:24] != 6'b0) first_enabled = i;
+    if (bc0_crossing >= 0) begin
+      frame_phase = (3 * bc0_crossing + 3 * slot + rx_delay + latency) % 18;
+      $display("vectors: %0d cycles, BC0 at crossing %0d, slot %0d, output frames at cycle %0d mod 18",
+               ncyc, bc0_crossing, slot, frame_phase);
+      if (first_enabled >= 0 && (first_enabled + 18 - frame_phase) % 18 != 0)
+        $display("note: first checked nibble at cycle %0d is not at a frame start", first_enabled);
+    end else if (first_enabled >= 0) begin
+      frame_phase = first_enabled % 18;
+      $display("vectors: %0d cycles, no BC0, output frames taken from the first checked cycle %0d",
+               ncyc, first_enabled);
+    end else begin
+      frame_phase = 0;
+      $display("vectors: %0d cycles, no BC0 and no checked output", ncyc);
+    end
+    vectors_loaded = 1'b1;
+  end
+
+  // Register bus
+  reg        bus_ack_seen;
+  reg        bus_err_seen;
+  reg [15:0] bus_rdata;
+  reg        stop_clock_on_strobe = 1'b0;
+  reg        bus_trace;
+
+  initial bus_trace = $test$plusargs("bus_trace");
+
+  task bus_cycle(input rnw, input [15:0] addr, input [15:0] wdata);
+    real start;
+    begin
+      bus_out = addr;
+      bus_oe = 1'b1;
+      #5;
+      bus_ale = 1'b1;
+      #100;
+      bus_ale = 1'b0;
+      #20;
+      bus_rnw = rnw;
+      if (rnw) bus_oe = 1'b0;
+      else bus_out = wdata;
+      #20;
+      bus_stb_n = 1'b0;
+
+      start = $realtime;
+      while (bus_ack_n !== 1'b0 && $realtime - start < ACK_TIMEOUT) #1;
+      bus_ack_seen = (bus_ack_n === 1'b0);
+      #1;
+      bus_err_seen = (bus_err_n === 1'b0);
+      bus_rdata = bus_ad;
+      bus_stb_n = 1'b1;
+
+      start = $realtime;
+      while ((bus_ack_n !== 1'b1 || bus_err_n !== 1'b1) && $realtime - start < ACK_TIMEOUT) #1;
+      if (bus_ack_n !== 1'b1 || bus_err_n !== 1'b1) begin
+        $display("ERROR: bus at 0x%04h not released after strobe", addr);
+        bus_ack_seen = 1'b0;
+      end
+      bus_oe = 1'b0;
+      bus_rnw = 1'b1;
+      if (bus_trace)
+        $display("bus %s 0x%04h: ack %b err %b data 0x%04h at %0.1f ns", rnw ? "read " : "write",
+                 addr, bus_ack_seen, bus_err_seen, rnw ? bus_rdata : wdata, $realtime);
+      #20;
+    end
+  endtask
+
+  // op 1 write, 2 read and compare, 3 write expecting an error, 4 read expecting an error
+  task bus_op(input [3:0] op, input [15:0] addr, input [15:0] data, input [15:0] mask);
+    reg ok;
+    begin
+      bus_cycle(op == 2 || op == 4, addr, data);
+      case (op)
+        4'd1: ok = bus_ack_seen && !bus_err_seen;
+        4'd2: ok = bus_ack_seen && !bus_err_seen && ((bus_rdata ^ data) & mask) === 16'h0000;
+        4'd3, 4'd4: ok = bus_ack_seen && bus_err_seen;
+        default: ok = 1'b0;
+      endcase
+      if (ok) begin
+        bus_passed = bus_passed + 1;
+      end else begin
+        bus_failed = bus_failed + 1;
+        $display("ERROR: bus op %0d at 0x%04h, data 0x%04h mask 0x%04h: ack %b err %b read 0x%04h at %0.1f ns",
+                 op, addr, data, mask, bus_ack_seen, bus_err_seen, bus_rdata, $realtime);
+      end
+    end
+  endtask
+
+  task bus_read(input [15:0] addr, output ack, output err, output [15:0] data);
+    begin
+      bus_cycle(1'b1, addr, 16'h0000);
+      ack = bus_ack_seen;
+      err = bus_err_seen;
+      data = bus_rdata;
+    end
+  endtask
+
+  // Polls a status bit until it has the wanted value, false on time-out
+  task bus_poll(input [15:0] addr, input integer bit_index, input wanted, input real limit_ns,
+                output ok);
+    real start;
+    reg ack, err;
+    reg [15:0] data;
+    begin
+      start = $realtime;
+      ok = 1'b0;
+      while (!ok && $realtime - start < limit_ns) begin
+        bus_read(addr, ack, err, data);
+        if (ack && !err && data[bit_index] === wanted) ok = 1'b1;
+        else #500;
+      end
+    end
+  endtask
+
+  // Timeline
+  real    t0;
+  reg     timeline_started = 1'b0;
+  reg     timeline_done = 1'b0;
+  reg     bus_done = 1'b0;
+  reg     frames_enabled = 1'b1;
+  real    rx_phase;
+  real    ttc_delay;
+  real    deadline;
+  integer reset_relock_us;
+  reg     watch_errors = 1'b0;
+  integer error_frames = 0;
+  integer error_frames_bad = 0;
+
+  initial begin : watchdog
+    deadline = 3.0e6;
+    forever begin
+      #1000;
+      if ($realtime > deadline) summary_and_exit(1'b1);
+    end
+  end
+
+  // Start-up, configuration and the bus operations of the run
+  reg reset_test;
+  integer reset_cycle;
+
+  // Busy pin against the derandomizer status
+  task check_busy;
+    reg ack, err;
+    reg [15:0] data;
+    reg pin;
+    begin
+      pin = busy;
+      bus_read(16'h0160, ack, err, data);
+      if (ack && !err && pin === data[8] && busy === data[8] && data[8] === (data[4:0] >= 10)) begin
+        bus_passed = bus_passed + 1;
+      end else begin
+        bus_failed = bus_failed + 1;
+        $display("ERROR: busy pin %b, DERAND_STATUS 0x%04h (ack %b err %b) at %0.1f ns",
+                 pin, data, ack, err, $realtime);
+      end
+    end
+  endtask
+
+  initial begin : host
+    integer i, ps;
+    reg ok;
+    reset_test = $test$plusargs("reset_test");
+    // The gearing and core clocks have edges exactly on the bit and crossing
+    // boundaries, so the lanes are delayed by a quarter bit and the timing
+    // line by 2 ns to keep every input change off a clock edge.
+    if (!$value$plusargs("rx_phase_ps=%d", ps)) ps = 521;
+    rx_phase = ps / 1000.0;
+    if (rx_phase < 0.0 || rx_phase >= BIT / 2.0) fail_now("rx_phase_ps must lie in 0 to 1041");
+    if (!$value$plusargs("ttc_delay_ps=%d", ps)) ps = 2000;
+    ttc_delay = ps / 1000.0;
+    if (ttc_delay < 0.0 || ttc_delay >= CYCLE) fail_now("ttc_delay_ps must lie in 0 to 8332");
+    if (!$value$plusargs("relock_us=%d", reset_relock_us)) reset_relock_us = 250;
+
+    wait (vectors_loaded);
+    #200;
+    rst_n = 1'b1;
+    #1000;
+
+    bus_poll(16'h0003, 0, 1'b1, 2.0e6, ok);
+    if (!ok) fail_now("core not ready after power-up");
+    $display("core ready at %0.1f ns", $realtime);
+    deadline = $realtime + nconfig * 2000.0 + 1.0e6;
+
+    for (i = 0; i < nconfig; i = i + 1)
+      bus_op(config_mem[i][51:48], config_mem[i][47:32], config_mem[i][31:16], config_mem[i][15:0]);
+    $display("configuration done: %0d accesses, %0d failed", nconfig, bus_failed);
+
+    // t0 is a bunch clock rising edge far enough ahead for the earliest lane
+    t0 = $realtime + (max_skew + 8) * BIT;
+    t0 = CLK40_START + CROSSING * $ceil((t0 - CLK40_START) / CROSSING);
+    deadline = t0 + (ncyc + 2 * SEARCH + 36) * CYCLE + 2.0e5 + (reset_test ? 3.0e6 : 0.0);
+    timeline_started = 1'b1;
+
+    // The reset test takes the bus from its start cycle, and later operations are dropped
+    if (!$value$plusargs("reset_cycle=%d", reset_cycle)) reset_cycle = 1 << 30;
+    for (i = 0; i < nbusrun && busrun_mem[i][75:52] < reset_cycle; i = i + 1) begin
+      wait_until(t0 + busrun_mem[i][75:52] * CYCLE);
+      bus_op(busrun_mem[i][51:48], busrun_mem[i][47:32], busrun_mem[i][31:16], busrun_mem[i][15:0]);
+    end
+    if (i < nbusrun) $display("%0d run operations from cycle %0d on are left out", nbusrun - i, reset_cycle);
+
+    check_busy;
+    if (reset_test) begin
+      if (reset_cycle < ncyc) wait_until(t0 + reset_cycle * CYCLE);
+      reset_sequence;
+    end
+    bus_done = 1'b1;
+  end
+
+  // Lanes and output sampling, one bit time per step
+  reg [3:0] actual [0:6*RING-1];
+  integer   sampled_cycles = 0;
+
+  initial begin : lanes
+    integer n, l, m, q, c;
+    reg [3:0] nibble [0:5];
+    wait (timeline_started);
+    for (n = -max_skew; n < 4 * (ncyc + SEARCH + 18); n = n + 1) begin
+      wait_until(t0 + n * BIT + rx_phase);
+      for (l = 0; l < 32; l = l + 1) begin
+        m = n + skew_mem[l];
+        if (m >= 0 && m < 4 * ncyc) rx_p[l] = lanes_mem[m / 4][4 * l + m % 4];
+        else rx_p[l] = 1'b0;
+      end
+
+      wait_until(t0 + n * BIT + BIT / 2.0);
+      if (n >= 0) begin
+        c = n / 4;
+        for (q = 0; q < 6; q = q + 1) nibble[q][n % 4] = tx_p[q];
+        if (n % 4 == 3) begin
+          for (q = 0; q < 6; q = q + 1) actual[q * RING + c % RING] = nibble[q];
+          sampled_cycles = c + 1;
+          if (c >= 17 + SEARCH) check_frame(c - 17 - SEARCH);
+          if (watch_errors && c >= 17 && (c - 17 + 18 - frame_phase) % 18 == 0) check_error_frame(c - 17);
+        end
+      end
+    end
+    timeline_done = 1'b1;
+  end
+
+  // Timing line, one digit per crossing
+  initial begin : ttc
+    integer x;
+    wait (timeline_started);
+    for (x = 0; x < ncross; x = x + 1) begin
+      wait_until(t0 + x * CROSSING + ttc_delay);
+      ttc_cmd = ttc_mem[x][0];
+      ttc_l1a = ttc_mem[x][1];
+    end
+    #(CROSSING);
+    ttc_cmd = 1'b0;
+    ttc_l1a = 1'b0;
+  end
+
+  // Frame checks
+  function actual_bit(input integer q, input integer position);
+    begin
+      if (position < 0 || position >= 4 * sampled_cycles || position < 4 * (sampled_cycles - RING))
+        actual_bit = 1'bx;
+      else
+        actual_bit = actual[q * RING + (position / 4) % RING][position % 4];
+    end
+  endfunction
+
+  function enabled(input integer q, input integer cycle);
+    begin
+      enabled = cycle >= 0 && cycle < ncyc && expect_mem[cycle][24 + q] === 1'b1;
+    end
+  endfunction
+
+  function frame_matches(input integer q, input integer start, input integer shift);
+    integer c, b;
+    begin
+      frame_matches = 1'b1;
+      for (c = start; c < start + 18; c = c + 1)
+        if (enabled(q, c))
+          for (b = 0; b < 4; b = b + 1)
+            if (actual_bit(q, 4 * c + b + shift) !== expect_mem[c][4 * q + b]) frame_matches = 1'b0;
+    end
+  endfunction
+
+  task check_frame(input integer start);
+    integer q, c, k, shift, checked, first_shift;
+    reg any, found, same;
+    reg [8*200-1:0] text;
+    begin
+      if ((start + 18 - frame_phase) % 18 == 0 && frames_enabled) begin
+        checked = 0;
+        same = 1;
+        first_shift = 0;
+        text = "";
+        for (q = 0; q < 6; q = q + 1) begin
+          any = 1'b0;
+          for (c = start; c < start + 18; c = c + 1) any = any | enabled(q, c);
+          if (any) begin
+            if (frame_matches(q, start, 0)) begin
+              frames_passed = frames_passed + 1;
+              shift = 0;
+              found = 1'b1;
+            end else begin
+              frames_failed = frames_failed + 1;
+              if (detail_lines < 40) begin
+                detail_lines = detail_lines + 1;
+                for (c = start; c < start + 18; c = c + 1)
+                  if (enabled(q, c) && actual[q * RING + c % RING] !== expect_mem[c][4 * q +: 4]) begin
+                    $display("ERROR: lane %0d frame at cycle %0d: nibble %0d is %h, expected %h",
+                             q, start, c - start, actual[q * RING + c % RING], expect_mem[c][4 * q +: 4]);
+                    c = start + 18;
+                  end
+              end
+              found = 0;
+              for (k = 1; k <= 4 * SEARCH && !found; k = k + 1) begin
+                if (frame_matches(q, start, k)) begin shift = k; found = 1; end
+                else if (frame_matches(q, start, -k)) begin shift = -k; found = 1; end
+              end
+            end
+            if (!found) same = 0;
+            else if (checked == 0) first_shift = shift;
+            else if (shift != first_shift) same = 0;
+            checked = checked + 1;
+            if (found && shift % 4 == 0)
+              $sformat(text, "%0s %0d:%0d", text, q, latency + shift / 4);
+            else if (found && shift > 0)
+              $sformat(text, "%0s %0d:%0d+%0db", text, q, latency + shift / 4, shift % 4);
+            else if (found)
+              $sformat(text, "%0s %0d:%0d-%0db", text, q, latency + shift / 4, -(shift % 4));
+            else
+              $sformat(text, "%0s %0d:none", text, q);
+          end
+        end
+        if (checked > 0 && same && first_shift == 0)
+          $display("frame at cycle %0d: latency %0d cycles", start, latency);
+        else if (checked > 0)
+          $display("frame at cycle %0d: latency by lane%0s", start, text);
+      end
+    end
+  endtask
+
+  // Error-marked output frames, checked at the pins without the model
+  reg [63:0] white;
+
+  // Whitening bits of the frame of event n, bit j for line bit j
+  task whitening_of(input integer n);
+    reg [14:0] state;
+    reg bit_out;
+    integer i;
+    begin
+      state = 15'h7FFF;
+      for (i = 0; i < 64 * n + 64; i = i + 1) begin
+        bit_out = state[14] ^ state[13];
+        state = {state[13:0], bit_out};
+        if (i >= 64 * n) white[i - 64 * n] = bit_out;
+      end
+    end
+  endtask
+
+  function [7:0] crc8(input [63:0] line);
+    integer i;
+    reg feedback;
+    begin
+      crc8 = 8'hFF;
+      for (i = 0; i < 64; i = i + 1) begin
+        feedback = crc8[7] ^ line[i];
+        crc8 = {crc8[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
+      end
+    end
+  endfunction
+
+  // Output lane 0 carries the header and candidate 0, which must be the
+  // data error flag and an empty slot (window 63, other fields 0)
+  task parse_error_frame(input integer start, input integer shift, output crc_good, output marked);
+    reg [71:0] line;
+    reg [63:0] plain;
+    reg [7:0]  check, sent;
+    integer k, b, crossing, n;
+    begin
+      for (k = 0; k < 72; k = k + 1) line[k] = actual_bit(0, 4 * start + k + shift);
+      crossing = (start - rx_delay - latency) / 3 - bc0_crossing;
+      b = ((crossing % 3564) + 3564) % 3564;
+      n = (b - slot) / 6;
+      whitening_of(n);
+      plain = line[63:0] ^ {white[63:1], 1'b0};
+      check = crc8(line[63:0]);
+      for (k = 0; k < 8; k = k + 1) sent[k] = check[7 - k];
+      crc_good = (^line !== 1'bx) && line[71:64] === sent;
+      marked = crc_good && plain[9] === 1'b1 && plain[49:12] === 38'd63;
+    end
+  endtask
+
+  task check_error_frame(input integer start);
+    reg crc_good, marked;
+    integer shift;
+    begin
+      parse_error_frame(start, 0, crc_good, marked);
+      error_frames = error_frames + 1;
+      if (!crc_good || !marked) begin
+        error_frames_bad = error_frames_bad + 1;
+        if (error_frames_bad <= 3) begin
+          $display("ERROR: output frame at cycle %0d is not an error-marked empty frame (check %b, marked %b)",
+                   start, crc_good, marked);
+          for (shift = -8; shift <= 8; shift = shift + 1) begin
+            parse_error_frame(start, shift, crc_good, marked);
+            if (shift != 0 && crc_good)
+              $display("  a frame %0s error-marked passes its check %0d bits off", marked ? "that is" : "not", shift);
+          end
+        end
+      end
+    end
+  endtask
+
+  // Reset sequence, each reset alone in mid-traffic
+  task expect_reset(input ok, input [8*100-1:0] what);
+    begin
+      if (ok) begin
+        reset_passed = reset_passed + 1;
+      end else begin
+        reset_failed = reset_failed + 1;
+        $display("ERROR: %0s at %0.1f ns", what, $realtime);
+      end
+    end
+  endtask
+
+  localparam [15:0] ID = 16'h0000;
+  localparam [15:0] GLOBAL_CTRL = 16'h0002;
+  localparam [15:0] GLOBAL_STATUS = 16'h0003;
+  localparam [15:0] SLOT_REG = 16'h0102;
+  localparam [15:0] LANE_MASK_LO = 16'h0106;
+  localparam [15:0] LANE_LOCK_LO = 16'h0108;
+  localparam [15:0] LANE_RESET_LO = 16'h010A;
+  localparam [15:0] LANE_ERRORS = 16'h0172;
+  localparam [15:0] DELAY_TAP_31 = 16'h019F;
+  localparam [15:0] CORE_CTRL = 16'h0100;
+  localparam [15:0] RX_DELAY_REG = 16'h0104;
+  localparam integer RESET_LANE = 3;
+
+  // Every output lane is driven low while the core is in reset
+  task expect_outputs_low;
+    integer k;
+    reg low;
+    begin
+      low = 1'b1;
+      for (k = 0; k < 400; k = k + 1) begin
+        #2.5;
+        if (tx_p !== 6'b0) low = 1'b0;
+      end
+      expect_reset(low, "output lanes not low during core reset");
+    end
+  endtask
+
+  // A core read right after a reset may see the core not yet ready, so a
+  // bus error is accepted there, but wrong data or a hang never is.
+  task expect_slot_or_error(input [8*60-1:0] when);
+    reg ack, err;
+    reg [15:0] data;
+    begin
+      bus_read(SLOT_REG, ack, err, data);
+      expect_reset(ack && (err || data === slot), {"SLOT read ", when});
+    end
+  endtask
+
+  task expect_slot(input [8*60-1:0] when);
+    reg ack, err;
+    reg [15:0] data;
+    begin
+      bus_read(SLOT_REG, ack, err, data);
+      expect_reset(ack && !err && data === slot, {"SLOT read ", when});
+    end
+  endtask
+
+  task reset_sequence;
+    reg ack, err, ok;
+    reg [15:0] data, lock_before, mask, errors_before;
+    begin
+      $display("reset test from %0.1f ns", $realtime);
+      frames_enabled = 1'b0;
+
+      // Lane reset
+      bus_read(LANE_LOCK_LO, ack, err, lock_before);
+      expect_reset(ack && !err && lock_before[RESET_LANE] === 1'b1, "lane not locked before its reset");
+      bus_read(LANE_MASK_LO, ack, err, mask);
+      bus_read(LANE_ERRORS, ack, err, errors_before);
+      bus_cycle(1'b0, LANE_RESET_LO, 16'h0001 << RESET_LANE);
+      expect_reset(bus_ack_seen && !bus_err_seen, "LANE_RESET_LO write");
+      bus_read(LANE_LOCK_LO, ack, err, data);
+      expect_reset(ack && !err && data[RESET_LANE] === 1'b0, "lane still locked after its reset");
+      expect_reset((data | (16'h0001 << RESET_LANE)) === lock_before, "other lanes lost lock on a lane reset");
+      expect_slot("after a lane reset");
+
+      // Relock takes at least 64 frames, so the events that leave in the
+      // next 20 frames, after those already past the receivers, are all errors
+      if (!mask[RESET_LANE]) begin
+        #(6 * 18 * CYCLE);
+        watch_errors = 1'b1;
+        #(20 * 18 * CYCLE);
+        watch_errors = 1'b0;
+        expect_reset(error_frames >= 19 && error_frames_bad == 0, "output not error-marked while the lane realigned");
+      end
+
+      bus_poll(LANE_LOCK_LO, RESET_LANE, 1'b1, reset_relock_us * 1000.0, ok);
+      expect_reset(ok && !timeline_done, "lane did not relock while traffic ran");
+      if (!mask[RESET_LANE]) begin
+        bus_read(LANE_ERRORS, ack, err, data);
+        if (errors_before === 16'hFFFF)
+          $display("note: LANE_ERRORS was already saturated before the lane reset");
+        else
+          expect_reset(ack && !err && data !== errors_before, "no data error counted while the lane realigned");
+      end
+
+      // Core soft reset
+      bus_op(4'd1, GLOBAL_CTRL, 16'h0001, 16'hFFFF);
+      bus_op(4'd2, ID, 16'hD17A, 16'hFFFF);
+      bus_read(SLOT_REG, ack, err, data);
+      expect_reset(ack && err, "core register answered while the core was in reset");
+      bus_read(GLOBAL_STATUS, ack, err, data);
+      expect_reset(ack && !err && data[0] === 1'b0, "core ready during soft reset");
+      expect_outputs_low;
+      bus_op(4'd1, GLOBAL_CTRL, 16'h0000, 16'hFFFF);
+      expect_slot_or_error("in the first cycle after a soft reset");
+      bus_poll(GLOBAL_STATUS, 0, 1'b1, 1.0e5, ok);
+      expect_reset(ok, "core not ready after soft reset");
+      expect_slot("after a soft reset");
+      bus_op(4'd2, RX_DELAY_REG, rx_delay, 16'hFFFF);
+
+      // Bunch clock stop during a core access
+      @(posedge clk50);
+      stop_clock_on_strobe = 1'b1;
+      bus_read(SLOT_REG, ack, err, data);
+      expect_reset(ack && (err || data === slot), "core access during a clock stop did not end cleanly");
+      wait (!clk40_stop);
+      @(posedge clk40_ref);
+      @(posedge clk50);
+      bus_op(4'd2, ID, 16'hD17A, 16'hFFFF);
+      bus_read(GLOBAL_STATUS, ack, err, data);
+      expect_reset(ack && !err && data[4] === 1'b1, "clock loss not flagged");
+      expect_slot_or_error("right after the bunch clock returned");
+      bus_poll(GLOBAL_STATUS, 0, 1'b1, 1.0e6, ok);
+      expect_reset(ok, "core not ready after the bunch clock returned");
+      expect_slot("after a clock stop");
+      bus_op(4'd2, RX_DELAY_REG, rx_delay, 16'hFFFF);
+      bus_op(4'd1, GLOBAL_STATUS, 16'h0010, 16'hFFFF);
+      bus_op(4'd2, GLOBAL_STATUS, 16'h0000, 16'h0010);
+
+      // Reset pin
+      bus_op(4'd1, DELAY_TAP_31, 16'h0001, 16'hFFFF);
+      bus_op(4'd2, DELAY_TAP_31, 16'h0001, 16'h007F);
+      @(negedge clk50);
+      rst_n = 1'b0;
+      bus_out = ID;
+      bus_oe = 1'b1;
+      #5 bus_ale = 1'b1;
+      #100 bus_ale = 1'b0;
+      #20 bus_oe = 1'b0;
+      #20 bus_stb_n = 1'b0;
+      #800;
+      expect_reset(bus_ack_n === 1'b1 && bus_err_n === 1'b1, "bus answered during the reset pin");
+      bus_stb_n = 1'b1;
+      #200;
+      @(negedge clk50);
+      rst_n = 1'b1;
+      @(posedge clk50);
+      bus_op(4'd2, ID, 16'hD17A, 16'hFFFF);
+      bus_op(4'd2, GLOBAL_CTRL, 16'h0000, 16'h0001);
+      bus_poll(GLOBAL_STATUS, 0, 1'b1, 1.0e6, ok);
+      expect_reset(ok, "core not ready after the reset pin");
+      expect_slot("after the reset pin");
+      bus_op(4'd2, CORE_CTRL, 16'h0000, 16'h0003);
+      bus_op(4'd2, DELAY_TAP_31, 16'h0000, 16'h007F);
+      $display("reset test done at %0.1f ns", $realtime);
+    end
+  endtask
+
+  // Stops the bunch clock at the strobe of the marked access
+  initial begin : clock_stop
+    integer stop_ns;
+    forever begin
+      @(negedge bus_stb_n);
+      if (stop_clock_on_strobe) begin
+        if (!$value$plusargs("clock_stop_ns=%d", stop_ns)) stop_ns = 10000;
+        stop_clock_on_strobe = 1'b0;
+        clk40_stop = 1'b1;
+        #(stop_ns);
+        clk40_stop = 1'b0;
+      end
+    end
+  end
+
+  initial begin : finish
+    wait (timeline_done && bus_done);
+    summary_and_exit(1'b0);
+  end
+
+endmodule
+`end_keywords
