@@ -16,12 +16,14 @@ export TMPDIR ?= /tmp
 
 .PHONY: ci lint model unit sim xcheck synth pack pincheck pnr ooc bitstream clean
 
+# Synthesis, the longest stage, runs beside the simulations: make -j4 ci
 ci: lint model pincheck unit sim xcheck synth pack
 
 # Lint
 lint:
+	@mkdir -p $(BUILD)
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	    -Wno-PINCONNECTEMPTY -Irtl --top-module $(TOP) --timing $(SIM_FILES) $(RTL_FILES) \
+	    -Wno-PINCONNECTEMPTY --timescale 1ns/1ps -Irtl --top-module $(TOP) --timing $(SIM_FILES) $(RTL_FILES) \
 	    2>&1 | tee $(BUILD)/lint.log
 	@! grep -q '%Error' $(BUILD)/lint.log
 
@@ -59,6 +61,7 @@ synth: $(BUILD)/full/$(TOP).json
 
 pack: $(BUILD)/full/$(TOP).json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/full/pack.log
+	@grep -A14 'Device utilisation' $(BUILD)/full/pack.log
 
 # Full place and route, seeds side by side
 pnr: $(BUILD)/full/$(TOP).json

@@ -142,9 +142,16 @@ Playback word written while it    The order is free. The host writes the
 is being played                   memory only while playback is idle.
 Accept when 16 full records wait  A truncated record of 2 frames is queued in
                                   accept order and counted in TRUNC_COUNT.
-Accept for an event no longer in  A truncated record, as above.
-the accept buffer
-Two accepts for one event         Each gives its own record.
+Accept for an event not yet, or   A truncated record with the data error set,
+no longer, in the accept buffer   counted in TRUNC_COUNT.
+Accept with 31 records queued     No record. The accept number, ACCEPT_COUNT
+                                  and TRUNC_COUNT still advance, so the gap
+                                  shows in the next header.
+Two accepts for one event         Each gives its own record. A second accept
+within 16 cycles                  within 16 cycles of the first gets a
+                                  truncated record.
+Write to MEM_DATA that ends in a  MEM_ADDR does not advance, so the host can
+bus error                         repeat the access.
 Any core access while the core    Bus error, ``bus_err_n`` with ``bus_ack_n``.
 is in reset or not ready
 ================================  ============================================
@@ -159,12 +166,15 @@ Reset              Clears                                 Keeps
 power-up           every unit
 Core reset (soft   pipelines, lane states, crossing       configuration
 reset bit, or a    counter and synchronization, accept    registers, tables,
-bunch-clock loss)  buffer, derandomizer, spy state, bank  both ensemble banks
-                   swap state                             and the active bank
+bunch-clock loss)  buffer, derandomizer, spy state        both ensemble banks,
+                                                          the active bank and
+                                                          an armed swap
 Lane reset         that lane's alignment and lock, its    every other lane
 (LANE_RESET)       skew-buffer tags
 =================  =====================================  ====================
 
 No port accepts a transfer while the logic behind it is in reset: core
 accesses end with a bus error, the lanes' frames are not read, accepts are
-not taken, and output lanes are driven low.
+not taken, output lanes are driven low, and ``busy`` is asserted until the
+core is ready again. The active ensemble bank and an armed swap belong to
+the configuration and survive a core reset.

@@ -113,6 +113,17 @@ sees 4 invalid frames in a row (failed CRC, slot not written, or marker where
 it is not expected or missing where it is) returns to search and relocks by
 itself.
 
+Each lane numbers its own frames with 10 bits. A frame whose marker is set
+restarts the number at 0, and every other frame takes the previous number
+plus one. The lane counts from the first marker frame that passes its check
+while it is aligned, and stops when alignment is lost. Each skew-buffer slot
+keeps the number of its frame and whether the lane was counting. When event
+``n`` is read from a slot whose frame is valid but was numbered other than
+``n``, the frame is out of step. The lane is then no longer locked and gives
+no valid frame for that event, but it stays aligned, because an out-of-step
+frame counts as valid for the loss rule. A lane that arrives later than the
+skew window therefore stays aligned and never locks.
+
 An event has a data error when any lane that is not masked (``LANE_MASK``) is
 not locked, or its frame of that event is missing or fails its check. The
 results of such an event are sent with every candidate empty and the data
@@ -199,20 +210,30 @@ in trees 0 to ``TREE_COUNT - 1``, a signed 16-bit value. Sixteen leaves of
 -2048 to 2047 sum to -32768 to 32752, so the score cannot overflow and is not
 saturated.
 
-Each tree keeps levels 1 to 4 of both banks in one block RAM (1024 x 18, both
-ports read), its leaves in distributed RAM and its root in registers. Within a
-bank, node ``(L, j)`` is word ``2^L - 2 + j`` of levels 1 to 4. Level 1 and 3
-records are read on port A, levels 2 and 4 on port B.
+Each tree keeps both banks in one block RAM (1024 x 18, both ports read), its
+leaves in distributed RAM and its root in registers. Word ``64 b + n`` of the
+block RAM holds word ``n`` of the tree in bank ``b`` as the host addresses it
+through MEM_DATA, so node ``(L, j)`` of bank ``b`` is word ``64 b + 2^L + j``.
+Words 0, 1 and 32 to 63 of each bank are copies of the root and the leaves
+kept for read-back. Level 1 and 3 records are read on port A, level 2 and 4
+records and every host access on port B.
 
-A window takes one cycle at the root and two cycles at each of levels 1 to 4
-(read, then compare), reading levels 1 to 4 at 1, 3, 5 and 7 cycles after it
-enters. Six scorers each take the windows of one summer. They share the entry
+A window enters in cycle 0, the cycle of its ``f_valid``, in which its root
+feature is selected, and its root compare is made in cycle 1. Level ``L`` is
+addressed in cycle ``2L - 1``, its record is registered in cycle ``2L`` and
+its compare is made in cycle ``2L + 1`` together with the next read. The two
+leaves below the level-4 node are read in cycle 8, the level-4 compare picks
+one in cycle 9, the leaves are summed in cycles 10 and 11, and the score is
+presented in cycle 12. A host access takes port B in a cycle in which no
+window is in cycle 3 or 7.
+
+Six scorers each take the windows of one summer. They share the entry
 pattern below. Its cycles are counted so that window row ``i`` completes at
 the nibble number listed under the lane bit map, and every unit between the
 skew buffers and the scorers has a fixed latency, so the pattern holds for
 every event. No two entries of one scorer are 4 cycles apart, modulo 18, so
-ports A and B each see at most one read per cycle. Ports are free for host
-access in at least four cycles of every event.
+port A and port B each see at most one level read per cycle, and port B is
+free for the host in at least four cycles of every event.
 
 ======  ===========================================  ========================
 Scorer  Windows, in entry order                      Entry cycles
@@ -233,7 +254,8 @@ order.
 Banks
 ~~~~~
 
-The ensemble has two banks. The host writes the shadow bank, then arms a
+The ensemble has two banks. Bank 0 is active after a ``clk50`` reset, and a
+core reset keeps the active bank. The host writes the shadow bank, then arms a
 swap. The bank-swap command on the timing line makes the shadow bank active
 for the first event whose first window enters after the command. Every window
 carries its bank through root, node memory and leaves. Shadow writes get a bus
@@ -338,7 +360,10 @@ crossing phase is measured at start-up by sampling the PLL's 40 MHz output in
 broadcast commands, one bit per crossing: a start bit of 1, a 4-bit code
 (most significant first), a 12-bit argument (most significant first) and an
 odd parity bit over code and argument, 18 crossings in all, followed by at
-least one 0. A command takes effect for the crossing of its start bit.
+least one 0. A command is decoded 17 crossings after its start bit and
+refers to the crossing of its start bit. The card is synchronized from the
+decode of its first BC0, and every event read before then is sent with the
+timing error set.
 
 ====  ==================  ==================================================
 Code  Command             Action
@@ -369,7 +394,9 @@ the data for a write, and pulls ``bus_stb_n`` low. The card answers with
 data on ``bus_ad``. The host raises ``bus_stb_n`` and the card releases
 ``bus_ack_n``, ``bus_err_n`` and ``bus_ad``. Every input is synchronized into
 ``clk50``. Addresses below 0x0100 are served in ``clk50`` and always answer.
-The others reach the core by a four-phase handshake, and end with a bus error
+The DELAY_TAP registers are also held in ``clk50``, next to the delay
+controllers, but answer with a bus error while the core is not ready. The
+others reach the core by a four-phase handshake, and end with a bus error
 while the core is in reset, when the core is not ready, or after 256 ``clk50``
 cycles without an answer.
 
@@ -412,6 +439,7 @@ Addr   Name           Acc  Content
 0x0140 MEM_SELECT     RW   0 decode tables, 1 shadow bank, 2 active bank
                            (read only), 3 spy and playback
 0x0141 MEM_ADDR       RW   word index, increments after each MEM_DATA access
+                           that completes without a bus error
 0x0142 MEM_ADDR_HI    RW   bits 31:16 of the word index
 0x0143 MEM_DATA       RW   memory word
 0x0150 SPY_CTRL       RW   bits 6:0 frames minus 1, bit 8 playback mode

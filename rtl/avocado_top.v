@@ -6,8 +6,8 @@
 // last input word. Accepted events are read out on the sixth lane. The
 // register bus runs in clk50 and reaches the core through a handshake.
 module avocado_top #(
-    parameter P_RX      = 8,
-    parameter OUT_START = 27
+    parameter P_RX      = 6,
+    parameter OUT_START = 28
 ) (
     input  wire        clk40_p,
     input  wire        clk50,
@@ -197,39 +197,52 @@ module avocado_top #(
     );
 
     // Tower decode
-    wire         row_valid;
-    wire [3:0]   row_index;
-    wire [9:0]   row_fn;
-    wire [6*62-1:0] row_towers;
+    wire           row_valid;
+    wire [3:0]     row_index;
+    wire [9:0]     row_fn;
+    wire [6*40-1:0] row_energy;
+    wire [6*12-1:0] row_total;
+    wire [6*60-1:0] row_moment;
+    wire [6*8-1:0] row_ratio;
+    wire [5:0]     row_delayed, row_pass;
 
     tower_decode u_decode (
         .clk(clk120), .rst(core_rst), .pl_nib(pl_nib), .pl_fc(pl_fc), .pl_fn(pl_fn), .pl_valid(pl_valid),
-        .deep_start(deep_start), .ratio_cut(ratio_cut), .tclass(tclass), .run(run),
+        .deep_start(deep_start), .ratio_cut(ratio_cut), .tclass(tclass), .weights(weights), .run(run),
         .mem_req(mem_req[0]), .mem_we(mem_we), .mem_addr(mem_addr), .mem_wdata(mem_wdata),
         .mem_ack(mem_ack[0]), .mem_rdata(mem_rdata[15:0]), .mem_err(mem_err[0]),
-        .row_valid(row_valid), .row_index(row_index), .row_fn(row_fn), .row_towers(row_towers)
+        .row_valid(row_valid), .row_index(row_index), .row_fn(row_fn), .row_energy(row_energy),
+        .row_delayed(row_delayed), .row_total(row_total), .row_moment(row_moment),
+        .row_ratio(row_ratio), .row_pass(row_pass)
     );
 
     // Window summers
-    wire [5:0]     f_valid, f_cand;
+    wire [5:0]      f_valid, f_cand;
     wire [6*64-1:0] f_vec;
-    wire [6*6-1:0] f_win;
+    wire [6*6-1:0]  f_win;
     wire [6*10-1:0] f_fn;
-    wire           f_first, f_last;
+    wire            f_first, f_last;
 
     window_summer u_summer (
         .clk(clk120), .rst(core_rst), .row_valid(row_valid), .row_index(row_index), .row_fn(row_fn),
-        .row_towers(row_towers), .weights(weights), .shifts(shifts), .cand_cut(cand_cut),
+        .row_energy(row_energy), .row_delayed(row_delayed), .row_total(row_total),
+        .row_moment(row_moment), .row_ratio(row_ratio), .row_pass(row_pass),
+        .shifts(shifts), .cand_cut(cand_cut),
         .f_valid(f_valid), .f_vec(f_vec), .f_win(f_win), .f_cand(f_cand), .f_fn(f_fn),
         .f_first(f_first), .f_last(f_last)
     );
 
     // Bank control
-    wire bank_now, swap_ignored;
+    // The active bank is configuration, so only a clk50 reset clears it and
+    // the card keeps its ensemble through a bunch-clock loss.
+    wire bank_now, swap_ignored, config_rst;
+    wire [5:0] bank_copy;
+
+    sync_reset u_config_rst (.clk(clk120), .rst_in(rst50), .rst_out(config_rst));
 
     bank_ctrl u_bank (
-        .clk(clk120), .rst(core_rst), .arm(bank_arm), .swap_cmd(bank_swap),
-        .f_first(f_first), .f_last(f_last), .bank(bank_now), .armed(swap_armed),
+        .clk(clk120), .rst(config_rst), .arm(bank_arm), .swap_cmd(bank_swap),
+        .f_first(f_first), .f_last(f_last), .bank(bank_now), .bank_copy(bank_copy), .armed(swap_armed),
         .shadow_blocked(shadow_blocked), .active(active_bank), .swap_ignored(swap_ignored)
     );
 
@@ -249,7 +262,7 @@ module avocado_top #(
             scorer u_scorer (
                 .clk(clk120), .rst(core_rst),
                 .f_valid(f_valid[s]), .f_vec(f_vec[64*s +: 64]), .f_win(f_win[6*s +: 6]),
-                .f_cand(f_cand[s]), .f_fn(f_fn[10*s +: 10]), .bank_in(bank_now),
+                .f_cand(f_cand[s]), .f_fn(f_fn[10*s +: 10]), .bank_in(bank_copy[s]), .active_bank(active_bank),
                 .mem_req(s == 0 ? ensemble_req : (mem_req[1] & mem_we)), .mem_we(mem_we),
                 .mem_addr(mem_addr), .mem_wdata(mem_wdata), .mem_shadow(mem_req[1]),
                 .mem_ack(scorer_ack[s]), .mem_rdata(scorer_rdata[16*s +: 16]), .mem_err(scorer_err[s]),
@@ -311,32 +324,9 @@ module avocado_top #(
     wire [23:0]  tx_nib;
     wire [62:0]  ro_payload;
     wire         ro_marker, ro_next, late_result;
-    // Event payload for the accept buffer, formed as the output lanes form it
-    reg  [1:0]   flag_table [0:7];
-    reg          pay_valid, pay_data_err, pay_timing_err, pay_bank;
-    reg  [9:0]   pay_fn;
-    reg  [314:0] pay_payload;
-    wire [1:0]   pay_flags = flag_table[r_fn[2:0]];
-    wire [11:0]  pay_bx = {9'd0, slot} + {r_fn, 1'b0} + {1'b0, r_fn, 2'b00};
-    integer      q;
-
-    always @(posedge clk120) begin
-        if (ev_flag_valid)
-            flag_table[ev_flag_fn[2:0]] <= {ev_timing_err, ev_data_err};
-    end
-
-    always @(posedge clk120) begin
-        pay_valid <= !core_rst && r_valid;
-        if (r_valid) begin
-            pay_fn         <= r_fn;
-            pay_bank       <= r_bank;
-            pay_data_err   <= pay_flags[0];
-            pay_timing_err <= pay_flags[1];
-            pay_payload[10:0] <= {r_bank, pay_flags[1], pay_flags[0], pay_bx[7:0]};
-            for (q = 0; q < 8; q = q + 1)
-                pay_payload[11 + 38*q +: 38] <= pay_flags[0] ? 38'h3F : r_cands[38*q +: 38];
-        end
-    end
+    wire         pay_valid, pay_data_err, pay_timing_err, pay_bank;
+    wire [9:0]   pay_fn;
+    wire [314:0] pay_payload;
 
     tx_frame #(.OUT_START(OUT_START)) u_tx_frame (
         .clk(clk120), .rst(core_rst), .fc(fc), .fn(fn), .fvalid(fvalid),
@@ -344,6 +334,8 @@ module avocado_top #(
         .ev_flag_valid(ev_flag_valid), .ev_flag_fn(ev_flag_fn), .ev_data_err(ev_data_err),
         .ev_timing_err(ev_timing_err), .slot(slot),
         .ro_next(ro_next), .ro_payload(ro_payload), .ro_marker(ro_marker),
+        .pay_valid(pay_valid), .pay_fn(pay_fn), .pay_payload(pay_payload),
+        .pay_data_err(pay_data_err), .pay_timing_err(pay_timing_err), .pay_bank(pay_bank),
         .tx_nib(tx_nib), .late_err(late_result)
     );
 
@@ -362,8 +354,11 @@ module avocado_top #(
     );
 
     // Status pins
-    assign busy       = derand_busy;
-    assign led        = {late_result | r_sched_err, &lane_locked, synced, core_ready};
+    // Busy is held while the core is not ready, because accepts are not taken
+    // then, and it masks the core flags before the core clock has run.
+    assign busy = !core_ready | derand_busy;
+    assign led  = {core_ready & (late_result | r_sched_err), core_ready & (&lane_locked),
+                   core_ready & synced, core_ready};
 
     // The configuration flash port is idle in this image.
     assign flash_cs_n = 1'b1;

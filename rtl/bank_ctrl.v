@@ -6,11 +6,15 @@
 // first f_first strictly after the command, and that event's windows are the
 // first of the new bank. Shadow writes stay blocked while armed and then until
 // DRAIN cycles after the last entry of the old bank, so every old window has
-// read its leaf before the host may overwrite that bank.
+// read its leaf before the host may overwrite that bank. The bank output is a
+// register formed from the next state, because the scorers select their root
+// features with it in the entry cycle and it reaches all six of them.
 
 module bank_ctrl #(
     // scorer latency, which covers the last leaf read of a window
-    parameter DRAIN = 13
+    parameter DRAIN = 12,
+    // one bank register per scorer, placed beside it
+    parameter COPIES = 6
 ) (
     input  wire clk,
     input  wire rst,
@@ -18,7 +22,8 @@ module bank_ctrl #(
     input  wire swap_cmd,
     input  wire f_first,
     input  wire f_last,
-    output wire bank,
+    output reg  bank,
+    output reg  [COPIES-1:0] bank_copy,
     output reg  armed,
     output wire shadow_blocked,
     output reg  active,
@@ -28,34 +33,49 @@ module bank_ctrl #(
     localparam CW = $clog2(DRAIN + 1);
 
     reg          pending;
+    reg          in_event;
     reg [CW-1:0] tail;
     reg [CW-1:0] drain;
 
     wire take = f_first & pending;
-
-    // windows of the event taking the swap already use the new bank
-    assign bank = active ^ take;
     assign shadow_blocked = armed | (drain != 0);
+
+    // A window that opens an event takes a pending swap, and the rest of the
+    // event keeps the bank that its first window took.
+    wire active_next   = active ^ take;
+    wire pending_next  = ~take & (pending | (swap_cmd & armed));
+    wire in_event_next = (f_first | in_event) & ~f_last;
+
+    // The copies keep their own flip-flops, because Yosys would otherwise
+    // merge them into one register driving six scorers across the die.
+    wire bank_next = active_next ^ (pending_next & ~in_event_next);
+
+    (* keep *)
+    always @(posedge clk) begin
+        if (rst)
+            bank_copy <= {COPIES{1'b0}};
+        else
+            bank_copy <= {COPIES{bank_next}};
+    end
 
     always @(posedge clk) begin
         if (rst) begin
+            bank         <= 1'b0;
             active       <= 1'b0;
             armed        <= 1'b0;
             pending      <= 1'b0;
-            tail   <= 0;
+            in_event     <= 1'b0;
+            tail         <= 0;
             drain        <= 0;
             swap_ignored <= 1'b0;
         end else begin
             swap_ignored <= swap_cmd & ~(armed & ~pending);
 
-            if (take) begin
-                active  <= ~active;
-                armed   <= arm;
-                pending <= 1'b0;
-            end else begin
-                armed   <= armed | arm;
-                pending <= pending | (swap_cmd & armed);
-            end
+            active   <= active_next;
+            pending  <= pending_next;
+            in_event <= in_event_next;
+            bank     <= bank_next;
+            armed    <= take ? arm : armed | arm;
 
             // cycles left until the last entry so far has read its leaf
             if (f_last)

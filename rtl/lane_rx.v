@@ -2,7 +2,8 @@
 // moves one bit later when the CRC fails. It is aligned after 64 good frames
 // in a row and locked once the marker is read in event 0, and four invalid
 // frames in a row send it back to search. Every frame is also written to one
-// of two skew-buffer slots, which link_rx reads on the card's event frame.
+// of two skew-buffer slots, which link_rx reads on the card's event frame, and
+// a nibble that is written in the cycle it is read goes straight to rx_nib.
 module lane_rx (
     input  wire       clk,
     input  wire       rst,
@@ -39,8 +40,8 @@ module lane_rx (
     // Bit alignment
     reg [3:1] nib_prev;
     reg [1:0] shift;
-    reg [3:0] a_nib;
     reg       skip;
+    wire [3:0] a_nib;
     reg [4:0] index;
     reg [7:0] crc;
     reg       crc_hi_ok;
@@ -48,15 +49,53 @@ module lane_rx (
 
     wire [6:0] window = {nib_in, nib_prev[3:1]};
     wire [1:0] shift_next = shift + 2'd1;
-    wire       crc_ok = crc_hi_ok && a_nib == {crc[0], crc[1], crc[2], crc[3]};
-    wire       slip = frame_end && !aligned && !crc_ok;
+    wire [3:0] crc_low = {crc[0], crc[1], crc[2], crc[3]};
+
+    // Check of the last nibble, prepared a cycle ahead to keep the aligned
+    // nibble off the CRC result. The CRC is complete one cycle before the
+    // last nibble, and the bits that the last nibble takes from the previous
+    // input are known then, so only the bits from the new input are compared
+    // in the last cycle.
+    reg [3:0] low_expect;
+    reg [3:0] low_mask;
+    reg       low_prev_ok;
+    reg [3:0] expect_next;
+    reg [3:0] mask_next;
+    reg       prev_ok_next;
+    integer   i;
+    integer   bit_index;
+
+    always @* begin
+        expect_next = 4'd0;
+        mask_next = 4'd0;
+        prev_ok_next = 1'b1;
+        for (i = 0; i < 4; i = i + 1) begin
+            bit_index = {30'd0, shift} + i;
+            if (bit_index >= 3) begin
+                mask_next[bit_index - 3] = 1'b1;
+                expect_next[bit_index - 3] = crc_low[i];
+            end else if (nib_in[bit_index + 1] != crc_low[i]) begin
+                prev_ok_next = 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        low_expect <= expect_next;
+        low_mask <= mask_next;
+        low_prev_ok <= prev_ok_next;
+    end
+
+    wire crc_ok = crc_hi_ok && low_prev_ok && ((nib_in ^ low_expect) & low_mask) == 4'd0;
+    wire slip = frame_end && !aligned && !crc_ok;
 
     // Shift 0 takes the last three bits of the previous nibble and the first
     // of the new one, so the newest nibble always holds the last bit of the
     // aligned one. Shift 3 takes the new nibble itself, and stepping from 3 to
     // 0 moves the frame by a whole nibble, which costs one skipped cycle. The
-    // new shift already applies to the nibble formed in the slip cycle, so no
-    // frame is lost between two offsets.
+    // aligned nibble is not registered, to save a cycle, and a slip applies
+    // from the nibble after the one checked, so no frame is lost between two
+    // offsets.
     function [3:0] pick;
         input [6:0] w;
         input [1:0] s;
@@ -68,10 +107,10 @@ module lane_rx (
         endcase
     endfunction
 
-    always @(posedge clk) begin
+    assign a_nib = pick(window, shift);
+
+    always @(posedge clk)
         nib_prev <= nib_in[3:1];
-        a_nib <= slip ? pick(window, shift_next) : pick(window, shift);
-    end
 
     // Frame counter and CRC
     always @(posedge clk) begin
@@ -164,14 +203,36 @@ module lane_rx (
     end
 
     // Skew buffer read side
-    wire [3:0] rd_data = rd_index[4] ? ram_check[{rd_slot, rd_index[0]}]
-                       : rd_slot ? ram_slot1[rd_index[3:0]]
-                       : ram_slot0[rd_index[3:0]];
+    //
+    // The latest lane that can be read writes each nibble in the cycle that
+    // reads it, and its last nibble sets the slot status in that cycle too, so
+    // both are forwarded from the write side.
+    wire forward = write && index == rd_index && slot_now == rd_slot;
+    wire forward_frame = frame_end && wr_slot == rd_slot;
 
-    wire [9:0] rd_slot_event = rd_slot ? slot_event1 : slot_event0;
-    wire rd_valid = tag[rd_slot] && slot_crc_ok[rd_slot];
-    wire rd_marker_ok = slot_marker[rd_slot] == rd_event0;
-    wire rd_in_step = !slot_counted[rd_slot] || rd_slot_event == rd_number;
+    wire [3:0] ram_data = rd_index[4] ? ram_check[{rd_slot, rd_index[0]}]
+                        : rd_slot ? ram_slot1[rd_index[3:0]]
+                        : ram_slot0[rd_index[3:0]];
+    wire [3:0] rd_data = forward ? a_nib : ram_data;
+
+    // Event number compares, one cycle ahead of the read. A slot whose frame
+    // ends in that cycle takes the compare of the lane's own count instead.
+    reg       count_in_step;
+    reg [1:0] slot_in_step;
+
+    always @(posedge clk) begin
+        count_in_step <= frame_count == rd_number;
+        slot_in_step[0] <= frame_end && !wr_slot ? frame_count == rd_number
+                                                 : slot_event0 == rd_number;
+        slot_in_step[1] <= frame_end && wr_slot ? frame_count == rd_number
+                                                : slot_event1 == rd_number;
+    end
+
+    wire rd_marker = forward_frame ? frame_marker : slot_marker[rd_slot];
+    wire rd_counted = forward_frame ? counted_now : slot_counted[rd_slot];
+    wire rd_valid = forward_frame ? crc_ok : tag[rd_slot] && slot_crc_ok[rd_slot];
+    wire rd_marker_ok = rd_marker == rd_event0;
+    wire rd_in_step = !rd_counted || (forward_frame ? count_in_step : slot_in_step[rd_slot]);
     wire rd_frame_ok = rd_valid && rd_marker_ok;
     wire rd_good = rd_frame_ok && rd_in_step;
 
@@ -179,9 +240,8 @@ module lane_rx (
         rx_nib <= rd_data;
 
     // Tags are set by the last nibble and cleared by the read of the last
-    // nibble. Inside the skew window the two never meet on one slot. When a
-    // lane is exactly one cycle late they do, and the clear must win, or the
-    // tag would survive to pass the stale slot at the next read.
+    // nibble. The clear must win when both meet on one slot, because the
+    // frame has then been forwarded and used.
     always @(posedge clk) begin
         if (rst || lane_reset) begin
             tag <= 2'b00;
@@ -219,12 +279,22 @@ module lane_rx (
     end
 
     // Lock and loss
+    //
+    // The CRC result is registered before it is counted, to keep the aligned
+    // nibble and its check off the paths into the lock state.
     reg [5:0] good_count;
     reg [1:0] bad_count;
+    reg       frame_done;
+    reg       frame_passed;
 
-    wire check_write = frame_end && !rd_fvalid;
-    wire frame_bad = read_done ? !read_good : check_write && !crc_ok;
-    wire frame_good = read_done ? read_good : check_write && crc_ok;
+    always @(posedge clk) begin
+        frame_done <= frame_end && !rst && !lane_reset;
+        frame_passed <= crc_ok;
+    end
+
+    wire check_write = frame_done && !rd_fvalid;
+    wire frame_bad = read_done ? !read_good : check_write && !frame_passed;
+    wire frame_good = read_done ? read_good : check_write && frame_passed;
     wire lose = aligned && frame_bad && bad_count == 2'd3;
 
     always @(posedge clk) begin
@@ -236,9 +306,9 @@ module lane_rx (
             counted <= 1'b0;
         end else begin
             if (!aligned) begin
-                if (frame_end) begin
-                    good_count <= crc_ok ? good_count + 6'd1 : 6'd0;
-                    if (crc_ok && good_count == 6'd63)
+                if (frame_done) begin
+                    good_count <= frame_passed ? good_count + 6'd1 : 6'd0;
+                    if (frame_passed && good_count == 6'd63)
                         aligned <= 1'b1;
                 end
                 bad_count <= 2'd0;
@@ -252,9 +322,9 @@ module lane_rx (
                 bad_count <= 2'd0;
             end
 
-            if (slip || lose)
+            if (!aligned || lose)
                 counted <= 1'b0;
-            else if (frame_end && frame_marker && crc_ok)
+            else if (frame_done && frame_marker && frame_passed)
                 counted <= 1'b1;
 
             if (!aligned || lose || !rd_fvalid)

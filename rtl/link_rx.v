@@ -1,9 +1,9 @@
 // The 32 lane receivers and the skew-buffer read control they have in common.
 //
-// The latest lane that can still be read has its nibble 17 on rx_nib three
-// cycles after it is on rx_nib_l or rx_nib_r, and eight cycles after the
-// clk120 cycle in which it is at the pins (P_rx, simulated with rx_phy and the
-// ECP5 models). Lanes may arrive up to 24 cycles earlier than that.
+// The latest lane that can still be read has its nibble 17 on rx_nib one
+// cycle after it is on rx_nib_l or rx_nib_r, and six cycles after the clk120
+// cycle in which it is at the pins (P_rx, simulated with rx_phy and the ECP5
+// models). Lanes may arrive up to 24 cycles earlier than that.
 module link_rx (
     input  wire         clk120,
     input  wire         rst,
@@ -33,14 +33,17 @@ module link_rx (
     generate
         for (g = 0; g < GROUPS; g = g + 1) begin : group
             // One copy of the read control per group of lanes to keep the
-            // fan-out of each register at eight lanes.
-            (* keep *) reg       rd_slot;
-            (* keep *) reg [4:0] rd_index;
-            (* keep *) reg       rd_last;
-            (* keep *) reg       rd_event0;
-            (* keep *) reg [9:0] rd_number;
-            (* keep *) reg       rd_fvalid;
+            // fan-out of each register at eight lanes. The keep goes on the
+            // process, because Yosys merges equal flip-flops whatever the
+            // attributes of their output wires.
+            reg       rd_slot;
+            reg [4:0] rd_index;
+            reg       rd_last;
+            reg       rd_event0;
+            reg [9:0] rd_number;
+            reg       rd_fvalid;
 
+            (* keep *)
             always @(posedge clk120) begin
                 if (rst) begin
                     rd_slot <= 1'b0;

@@ -106,6 +106,18 @@ module overlap_rank (
                                      block_members(4), block_members(3), block_members(2),
                                      block_members(1), block_members(0)};
 
+    function [39:0] phase_members(input integer phase);
+        integer w;
+        begin
+            phase_members = 40'd0;
+            for (w = 0; w < 40; w = w + 1)
+                if (window_phase(w) == phase)
+                    phase_members[w] = 1'b1;
+        end
+    endfunction
+
+    localparam [39:0] LAST_MASK = phase_members({28'd0, LAST_PHASE});
+
     // Input registers
     reg [5:0]  in_valid;
     reg [95:0] in_score;
@@ -190,9 +202,13 @@ module overlap_rank (
     reg [319:0]  slot_ebin;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [1599:0] beats;
+    wire [1599:0] unbeaten;
+    wire [39:0]   cand_now;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [39:0]   survive_next;
-    wire [39:0]   leader_next;
+    wire [39:0]   early_next;
+    wire [39:0]   last_leader;
+    reg  [39:0]   early_leader;
 
     genvar w, v;
     generate
@@ -200,6 +216,8 @@ module overlap_rank (
             localparam SOURCE = window_scorer(w);
             localparam integer PHASE = window_phase(w);
             wire [39:0] term;
+
+            assign cand_now[w] = LAST_MASK[w] ? in_valid[SOURCE] && in_cand[SOURCE] : slot_cand[w];
 
             always @(posedge clk)
                 if (live && phase == PHASE[3:0]) begin
@@ -224,12 +242,40 @@ module overlap_rank (
 
                     // Signed compare as unsigned with the sign bits inverted,
                     // which leaves the carry chain without a sign fix-up.
+                    wire w_beats_v_next = {~score_w[15], score_w[14:0]} >= {~score_v[15], score_v[14:0]};
+
                     always @(posedge clk)
                         if (live && phase == LATER[3:0])
-                            w_beats_v <= {~score_w[15], score_w[14:0]} >= {~score_v[15], score_v[14:0]};
+                            w_beats_v <= w_beats_v_next;
 
                     assign beats[40*w + v] = w_beats_v;
-                end else begin : none
+
+                    // For block mates that include a last-phase window we
+                    // also register whether each is a candidate that the
+                    // other does not outrank, so that the block leader in
+                    // the next cycle is a plain AND.
+                    if (LATER[3:0] == LAST_PHASE && window_block(w) == window_block(v)) begin : last
+                        reg w_unbeaten, v_unbeaten;
+
+                        always @(posedge clk) begin
+                            w_unbeaten <= cand_now[w] && (!cand_now[v] || w_beats_v_next);
+                            v_unbeaten <= cand_now[v] && (!cand_now[w] || !w_beats_v_next);
+                        end
+
+                        assign unbeaten[40*w + v] = w_unbeaten;
+                        assign unbeaten[40*v + w] = v_unbeaten;
+                    end else begin : early
+                        assign unbeaten[40*w + v] = 1'b1;
+                        assign unbeaten[40*v + w] = 1'b1;
+                    end
+                end else if (w < v) begin : none
+                    assign beats[40*w + v] = 1'b0;
+                    assign unbeaten[40*w + v] = 1'b1;
+                    assign unbeaten[40*v + w] = 1'b1;
+                end else if (w == v) begin : self
+                    assign beats[40*w + v] = 1'b0;
+                    assign unbeaten[40*w + v] = 1'b1;
+                end else begin : mirror
                     assign beats[40*w + v] = 1'b0;
                 end
 
@@ -244,8 +290,19 @@ module overlap_rank (
                 end
             end
 
+            wire [39:0] mates = BLOCK_MASK[40*window_block(w) +: 40];
+
             assign survive_next[w] = slot_cand[w] && &term;
-            assign leader_next[w] = slot_cand[w] && &(term | ~BLOCK_MASK[40*window_block(w) +: 40]);
+
+            // Windows of the last phase are ranked within their block a cycle
+            // after the others, whose leader is kept in early_leader.
+            if (LAST_MASK[w]) begin : last
+                assign early_next[w] = 1'b0;
+                assign last_leader[w] = slot_cand[w] && &(unbeaten[40*w +: 40] | ~mates);
+            end else begin : early
+                assign early_next[w] = slot_cand[w] && &(term | ~(mates & ~LAST_MASK));
+                assign last_leader[w] = 1'b0;
+            end
         end
     endgenerate
 
@@ -271,14 +328,21 @@ module overlap_rank (
 
     // Survivors and block leaders
     // The leader of a block beats every other candidate of its block, so it
-    // is the only window that can survive there. Its record is selected
-    // here, one stage before we know whether it survives, to keep the
-    // record multiplexer and the rank compares in separate stages. A record
-    // is {inverted window index, score, energy bin}.
+    // is the only window that can survive there, and a block has a winner
+    // when any of its windows survives. The leader's record is selected here,
+    // one stage before we know whether it survives, to keep the record
+    // multiplexer and the rank compares in separate stages. A record is
+    // {inverted window index, score, energy bin}.
+    //
+    // The early leader of every block is found in the cycle that the last
+    // windows arrive, so its record multiplexer is selected from a register.
+    // A window of the last phase replaces it when it beats the whole block.
     reg [39:0]  survive;
-    reg [39:0]  leader;
     reg [239:0] leader_record;
     reg [239:0] record_next;
+    reg [239:0] early_record;
+    reg [239:0] last_record;
+    reg [7:0]   last_found;
     reg [5:0]   index;
     reg         stage3_valid;
     reg [9:0]   stage3_fn;
@@ -286,31 +350,42 @@ module overlap_rank (
     integer a, b;
 
     always @* begin
-        record_next = 240'd0;
+        early_record = 240'd0;
+        last_record = 240'd0;
+        last_found = 8'd0;
         index = 6'd0;
-        for (a = 0; a < 40; a = a + 1)
-            if (leader_next[a]) begin
-                index = a[5:0];
-                record_next[30*window_block(a) +: 30] = record_next[30*window_block(a) +: 30] |
+        for (a = 0; a < 40; a = a + 1) begin
+            index = a[5:0];
+            if (last_leader[a]) begin
+                last_found[window_block(a)] = 1'b1;
+                last_record[30*window_block(a) +: 30] = last_record[30*window_block(a) +: 30] |
                     {~index, slot_score[16*a +: 16], slot_ebin[8*a +: 8]};
             end
+            if (!LAST_MASK[a] && early_leader[a])
+                early_record[30*window_block(a) +: 30] = early_record[30*window_block(a) +: 30] |
+                    {~index, slot_score[16*a +: 16], slot_ebin[8*a +: 8]};
+        end
+        for (b = 0; b < 8; b = b + 1)
+            record_next[30*b +: 30] = last_found[b] ? last_record[30*b +: 30]
+                                                    : early_record[30*b +: 30];
     end
 
     always @(posedge clk) begin
+        early_leader <= early_next;
         if (rst)
             stage3_valid <= 1'b0;
         else
             stage3_valid <= stage2_valid;
         survive <= survive_next;
-        leader <= leader_next;
         leader_record <= record_next;
         stage3_fn <= stage2_fn;
         stage3_bank <= stage2_bank;
     end
 
     // Count of blocks ahead
-    // The count is split over two stages and built from full adders rather
-    // than adder chains, so that it stays within a few LUT levels.
+    // Each block's count is split into a binary count over its first four
+    // comparisons and a one-hot count over its last three, so that the slot
+    // select in the next stage is an AND-OR of two LUT levels.
     function [2:0] count_four(input [3:0] bits);
         reg sum_low, sum_high;
         begin
@@ -322,18 +397,8 @@ module overlap_rank (
         end
     endfunction
 
-    function [1:0] count_three(input [2:0] bits);
-        count_three = {(bits[0] & bits[1]) | (bits[2] & (bits[0] ^ bits[1])), ^bits};
-    endfunction
-
-    function [2:0] count_sum(input [2:0] low, input [1:0] high);
-        reg carry;
-        begin
-            count_sum[0] = low[0] ^ high[0];
-            carry = low[0] & high[0];
-            count_sum[1] = low[1] ^ high[1] ^ carry;
-            count_sum[2] = low[2] ^ ((low[1] & high[1]) | (carry & (low[1] ^ high[1])));
-        end
+    function [3:0] ones_three(input [2:0] bits);
+        ones_three = {&bits, ~^bits & |bits, ^bits & ~&bits, ~|bits};
     endfunction
 
     // Block winners, rank compares and counts
@@ -341,13 +406,19 @@ module overlap_rank (
     // a higher score, then a lower window index. Equal keys occur only
     // between empty blocks and fall back to block order, so the ranks are
     // always distinct.
+    // The keep attributes hold the block-found OR, the slot selects and the
+    // first level of the slot multiplexers as their own nets. Without them
+    // the mapper folds these into deeper shared logic, one or two LUT levels
+    // more on the paths into count_high and r_cands.
+    (* keep *)
     reg [7:0]   found_next;
     reg [63:0]  ahead_next;
-    reg [7:0]   found;
     reg [239:0] winner;
     reg [6:0]   behind;
-    reg [39:0]  count_next;
-    reg [39:0]  count_part;
+    reg [23:0]  low_next;
+    reg [31:0]  high_next;
+    reg [23:0]  count_low;
+    reg [31:0]  count_high;
     reg         stage4_valid;
     reg [9:0]   stage4_fn;
     reg         stage4_bank;
@@ -356,7 +427,7 @@ module overlap_rank (
     always @* begin
         found_next = 8'd0;
         for (a = 0; a < 40; a = a + 1)
-            if (leader[a] && survive[a])
+            if (survive[a])
                 found_next[window_block(a)] = 1'b1;
 
         ahead_next = 64'd0;
@@ -379,7 +450,10 @@ module overlap_rank (
                     behind[b] = ahead_next[8*b + a];
                 else if (b > a)
                     behind[b - 1] = !ahead_next[8*a + b];
-            count_next[5*a +: 5] = {count_three(behind[6:4]), count_four(behind[3:0])};
+            // A block without a winner gets no high count bit, so it
+            // selects no slot.
+            low_next[3*a +: 3] = count_four(behind[3:0]);
+            high_next[4*a +: 4] = {4{found_next[a]}} & ones_three(behind[6:4]);
         end
     end
 
@@ -388,28 +462,42 @@ module overlap_rank (
             stage4_valid <= 1'b0;
         else
             stage4_valid <= stage3_valid;
-        found <= found_next;
         winner <= leader_record;
-        count_part <= count_next;
+        count_low <= low_next;
+        count_high <= high_next;
         stage4_fn <= stage3_fn;
         stage4_bank <= stage3_bank;
     end
 
     // Rank order
-    reg [23:0]  rank;
+    (* keep *)
+    reg [63:0]  select;
+    (* keep *)
+    reg [959:0] pair_record;
     reg [303:0] ranked;
     reg [29:0]  record;
+    integer     j, k;
 
     always @* begin
+        select = 64'd0;
         for (a = 0; a < 8; a = a + 1)
-            rank[3*a +: 3] = count_sum(count_part[5*a +: 3], count_part[5*a + 3 +: 2]);
+            for (b = 0; b < 8; b = b + 1)
+                for (j = 0; j < 4; j = j + 1) begin
+                    k = b - j;
+                    if (k >= 0 && k <= 4)
+                        select[8*b + a] = select[8*b + a] |
+                                          (count_high[4*a + j] && count_low[3*a +: 3] == k[2:0]);
+                end
 
         ranked = 304'd0;
         for (b = 0; b < 8; b = b + 1) begin
             record = 30'd0;
-            for (a = 0; a < 8; a = a + 1)
-                if (found[a] && rank[3*a +: 3] == b[2:0])
-                    record = record | winner[30*a +: 30];
+            for (j = 0; j < 4; j = j + 1) begin
+                pair_record[30*(4*b + j) +: 30] =
+                    ({30{select[8*b + 2*j]}} & winner[60*j +: 30]) |
+                    ({30{select[8*b + 2*j + 1]}} & winner[60*j + 30 +: 30]);
+                record = record | pair_record[30*(4*b + j) +: 30];
+            end
             ranked[38*b +: 38] = {8'd0, record[7:0], record[23:8], ~record[29:24]};
         end
     end

@@ -134,63 +134,64 @@ module rx_phy #(
 
     // Delay tap control
     //
-    // Every four clk50 cycles each lane moves one tap toward its target, with
-    // DIRECTION set a cycle before the MOVE pulse. LOADN after a clk50 reset
-    // puts every delay at tap 0 to match the counters.
-    reg [1:0] tap_phase;
-    reg       tap_load;
+    // One controller serves the 16 lanes in turn, four clk50 cycles each, and
+    // steps the lane it serves one tap toward its target, with DIRECTION set a
+    // cycle before the MOVE pulse. A lane therefore moves one tap every 64
+    // cycles (1.3 us). After a clk50 reset LOADN holds every delay at tap 0
+    // for one full pass, which also clears the current taps kept in
+    // tap_now.
+    reg [1:0]  tap_phase;
+    reg [3:0]  tap_lane;
+    reg        tap_load;
+    reg        direction;
+    reg [15:0] move;
+    reg [6:0]  tap_now [0:15];
+
+    wire [6:0] now = tap_now[tap_lane];
+    wire [6:0] target = tap[7 * tap_lane +: 7];
+    wire       step_tap = tap_phase == 2'd1 && target != now;
 
     always @(posedge clk50 or posedge rst50) begin
         if (rst50) begin
             tap_phase <= 2'd0;
+            tap_lane <= 4'd0;
             tap_load <= 1'b1;
+            direction <= 1'b0;
+            move <= 16'd0;
         end else begin
             tap_phase <= tap_phase + 2'd1;
-            if (tap_phase == 2'd3)
-                tap_load <= 1'b0;
+            if (tap_phase == 2'd3) begin
+                tap_lane <= tap_lane + 4'd1;
+                if (tap_lane == 4'd15)
+                    tap_load <= 1'b0;
+            end
+
+            if (tap_phase == 2'd0)
+                direction <= target < now;
+            move <= step_tap && !tap_load ? 16'd1 << tap_lane : 16'd0;
         end
+    end
+
+    always @(posedge clk50) begin
+        if (tap_load && tap_phase == 2'd1)
+            tap_now[tap_lane] <= 7'd0;
+        else if (step_tap)
+            tap_now[tap_lane] <= direction ? now - 7'd1 : now + 7'd1;
     end
 
     // Lanes
     reg [1:0] wr_ptr;
     reg [1:0] rd_ptr;
-    reg       wr_running;
+    reg       wr_running = 1'b0;
     (* ASYNC_REG = "TRUE" *) reg [1:0] rst_sclk;
 
     genvar l;
     generate
         for (l = 0; l < 16; l = l + 1) begin : lane
-            reg  [6:0] tap_now;
-            reg        move;
-            reg        direction;
-            wire [6:0] tap_target = tap[7 * l +: 7];
             wire       delayed;
             wire [3:0] q;
             reg  [15:0] entries = 16'd0;
             reg  [3:0] nib_out;
-
-            always @(posedge clk50 or posedge rst50) begin
-                if (rst50) begin
-                    tap_now <= 7'd0;
-                    move <= 1'b0;
-                    direction <= 1'b0;
-                end else if (tap_load) begin
-                    tap_now <= 7'd0;
-                    move <= 1'b0;
-                    direction <= 1'b0;
-                end else begin
-                    case (tap_phase)
-                        2'd0: direction <= tap_target < tap_now;
-                        2'd1: begin
-                            if (tap_target != tap_now) begin
-                                move <= 1'b1;
-                                tap_now <= direction ? tap_now - 7'd1 : tap_now + 7'd1;
-                            end
-                        end
-                        default: move <= 1'b0;
-                    endcase
-                end
-            end
 
             DELAYF #(
                 .DEL_MODE("USER_DEFINED"),
@@ -198,7 +199,7 @@ module rx_phy #(
             ) delay (
                 .A(rx_p[l]),
                 .LOADN(!tap_load),
-                .MOVE(move),
+                .MOVE(move[l]),
                 .DIRECTION(direction),
                 .Z(delayed),
                 .CFLAG()
@@ -239,12 +240,22 @@ module rx_phy #(
     // sclk and clk120 have the same frequency and a phase that is fixed for
     // each start of the gearing but unknown. The write pointer starts with the
     // IDDRs, and the read pointer starts at entry 1 two clk120 edges after it
-    // sees the write side running. An entry is therefore read between one and
-    // three clk120 periods after it was written, whatever the phase, and it is
-    // rewritten four periods after. The two pointers run at exactly the same
-    // rate, so that distance never changes and the buffer cannot slip. On the
+    // sees the write side running. An entry is therefore read more than one
+    // and at most two clk120 periods after it was written (three when the
+    // synchronizer resolves late), and it is rewritten four periods after.
+    // This is the least distance that is safe at every phase, because one
+    // entry less reads an entry just after its write at some phase. The two
+    // pointers run at exactly the same rate, so that distance never changes
+    // and the buffer cannot slip. On the
     // right side the two clocks come from two PLLs locked to one reference,
     // whose jitter is far smaller than the margin of one period.
+    //
+    // The read side must not be reset by the core reset. The core leaves
+    // reset long after the gearing has started, and a read pointer started
+    // then would land at an arbitrary distance from the write pointer, which
+    // changes the receive latency with the start time and can read an entry
+    // while it is written. The read side follows the write side instead, which
+    // holds wr_running low for many cycles during every start-up.
     always @(posedge sclk or posedge iddr_rst) begin
         if (iddr_rst)
             rst_sclk <= 2'b11;
@@ -262,16 +273,11 @@ module rx_phy #(
         end
     end
 
-    (* ASYNC_REG = "TRUE" *) reg [1:0] running_sync;
+    (* ASYNC_REG = "TRUE" *) reg [1:0] running_sync = 2'b00;
 
     always @(posedge clk120) begin
-        if (rst120) begin
-            running_sync <= 2'b00;
-            rd_ptr <= 2'd1;
-        end else begin
-            running_sync <= {running_sync[0], wr_running};
-            rd_ptr <= running_sync[1] ? rd_ptr + 2'd1 : 2'd1;
-        end
+        running_sync <= {running_sync[0], wr_running};
+        rd_ptr <= running_sync[1] ? rd_ptr + 2'd1 : 2'd1;
     end
 
 endmodule

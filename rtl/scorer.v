@@ -3,12 +3,11 @@
 // Tree-ensemble scorer for the windows of one summer.
 //
 // Sixteen tree pipelines walk every window from root to leaf in step, and the
-// taken leaves of trees 0 to TREE_COUNT-1 are summed into the score. A window
-// is registered in the cycle of f_valid, is at the root one cycle later and
-// reads levels 1 to 4 two, four, six and eight cycles after f_valid. The
-// taken leaves are registered at stage 10 and summed in two stages, so the
-// score leaves exactly L_SC = 13 cycles after f_valid. Every host access to a
-// tree takes port B of its node memory in a cycle without a level read.
+// taken leaves of trees 0 to TREE_COUNT-1 are summed into the score. The root
+// feature is selected from f_vec in the cycle of f_valid, levels 1 to 4 are
+// read one, three, five and seven cycles later, and the score leaves exactly
+// L_SC = 12 cycles after f_valid. Every host access to a tree takes port B of
+// its node memory in a cycle without a level read.
 
 module scorer #(
     parameter NFEAT = 8
@@ -16,12 +15,15 @@ module scorer #(
     input  wire               clk,
     input  wire               rst,
 
+    // These must come straight from registers, because the root feature is
+    // selected from them in their own cycle.
     input  wire               f_valid,
     input  wire [8*NFEAT-1:0] f_vec,
     input  wire [5:0]         f_win,
     input  wire               f_cand,
     input  wire [9:0]         f_fn,
     input  wire               bank_in,
+    input  wire               active_bank,
 
     input  wire               mem_req,
     input  wire               mem_we,
@@ -45,43 +47,48 @@ module scorer #(
     localparam META  = 6 + 1 + 10 + 8;
 
     // stage valid and bank, stage k is k cycles after f_valid
-    reg [12:1] v;
-    reg [12:1] bk;
+    reg [11:1] v;
+    reg [11:1] bk;
 
     always @(posedge clk) begin
         if (rst)
-            v <= 12'd0;
+            v <= 11'd0;
         else
-            v <= {v[11:1], f_valid};
-        bk <= {bk[11:1], bank_in};
+            v <= {v[10:1], f_valid};
+        bk <= {bk[10:1], bank_in};
     end
 
     // window features, kept up to the last level read
-    reg [FW-1:0] feat [1:7];
+    reg [FW-1:0] feat [1:6];
     reg [FW-1:0] feat_a;
     reg [FW-1:0] feat_b;
     reg          bank_a;
     reg          bank_b;
-    integer k, m, g, n;
+    integer k, m, g;
 
     always @(posedge clk) begin
         feat[1] <= f_vec;
-        for (k = 2; k <= 7; k = k + 1)
+        for (k = 2; k <= 6; k = k + 1)
             feat[k] <= feat[k-1];
 
-        // port A serves stage 2 or 6 next cycle, port B stage 4 or 8
-        feat_a <= v[1] ? feat[1] : feat[5];
-        bank_a <= v[1] ? bk[1] : bk[5];
-        feat_b <= v[3] ? feat[3] : feat[7];
-        bank_b <= v[3] ? bk[3] : bk[7];
+        // port A serves stage 1 or 5 next cycle, port B stage 3 or 7
+        feat_a <= f_valid ? f_vec : feat[4];
+        bank_a <= f_valid ? bank_in : bk[4];
+        feat_b <= v[2] ? feat[2] : feat[6];
+        bank_b <= v[2] ? bk[2] : bk[6];
     end
 
+    // The bank input runs ahead of the active bank while a swap waits for
+    // its event, so host accesses take the active bank from bank control.
+    // It survives a core reset, unlike the window pipeline.
+    wire latest_bank = active_bank;
+
     // window identity, carried to the output
-    reg [META-1:0] meta [1:12];
+    reg [META-1:0] meta [1:11];
 
     always @(posedge clk) begin
         meta[1] <= {f_fn, f_cand, f_win, f_vec[7:0]};
-        for (m = 2; m <= 12; m = m + 1)
+        for (m = 2; m <= 11; m = m + 1)
             meta[m] <= meta[m-1];
     end
 
@@ -120,17 +127,21 @@ module scorer #(
     reg  [15:0] mask0, mask1;
     reg  [15:0] mask_new;
 
-    wire        slot_next = (state == S_NODE) & ~port_b_host & ~v[3] & ~v[7];
-    wire [15:0] counted   = bk[9] ? mask1 : mask0;
+    wire        slot_next = (state == S_NODE) & ~port_b_host & ~v[2] & ~v[6];
+    wire [15:0] counted   = bk[8] ? mask1 : mask0;
 
     wire [16*16-1:0] node_rdata;
     wire [16*12-1:0] leaves;
     reg  [15:0] group [0:3];
 
+    // Tree count 1 to 16 and its mask are decoded from the bits, because
+    // comparing h_wdata with each tree number takes a carry chain apiece.
+    wire count_ok = (h_wdata[15:5] == 11'd0) &
+                    (h_wdata[4] ? (h_wdata[3:0] == 4'd0) : (h_wdata[3:0] != 4'd0));
+
     always @(posedge clk) begin
         if (state == S_DECODE) begin
-            d_refuse <= h_bad | (h_we & ~h_shadow) |
-                        (h_addr[10] & h_we & ((h_wdata == 16'd0) | (h_wdata > 16'd16)));
+            d_refuse <= h_bad | (h_we & ~h_shadow) | (h_addr[10] & h_we & ~count_ok);
             d_count  <= h_addr[10];
             d_root   <= h_word[5:1] == 5'd0;
             d_leaf   <= h_word[5];
@@ -141,8 +152,7 @@ module scorer #(
                 d_wdata <= {4'd0, h_wdata[11:0]};
             else
                 d_wdata <= h_wdata;
-            for (n = 0; n < 16; n = n + 1)
-                mask_new[n] <= (n < h_wdata);
+            mask_new <= h_wdata[4] ? 16'hffff : ~(16'hffff << h_wdata[3:0]);
         end
         port_b_host  <= slot_next;
         port_b_we    <= {16{slot_next & h_we}} & d_tree;
@@ -161,8 +171,7 @@ module scorer #(
                     if (mem_req) begin
                         h_we     <= mem_we;
                         h_shadow <= mem_shadow;
-                        // bank_in is the active bank outside the entry of a swap
-                        h_bank   <= bank_in ^ mem_shadow;
+                        h_bank   <= latest_bank ^ mem_shadow;
                         h_bad    <= (|mem_addr[15:11]) | (mem_addr[10] & (|mem_addr[9:0]));
                         h_addr   <= mem_addr[10:0];
                         h_wdata  <= mem_wdata;
@@ -211,17 +220,19 @@ module scorer #(
 
                 default: begin
                     mem_ack   <= 1'b1;
-                    mem_rdata <= group[h_tree[3:2]];
+                    mem_rdata <= group[0] | group[1] | group[2] | group[3];
                     state     <= S_IDLE;
                 end
             endcase
     end
 
-    // read data in two registered steps, four trees at a time first
+    // Read data in two registered steps, four trees at a time first. Trees
+    // other than the addressed one capture zero, so an OR replaces the mux.
     always @(posedge clk)
         if (state == S_GATHER)
             for (g = 0; g < 4; g = g + 1)
-                group[g] <= node_rdata[64*g + 16*h_tree[1:0] +: 16];
+                group[g] <= node_rdata[64*g +: 16] | node_rdata[64*g + 16 +: 16] |
+                            node_rdata[64*g + 32 +: 16] | node_rdata[64*g + 48 +: 16];
 
     // trees
     genvar t;
@@ -230,15 +241,14 @@ module scorer #(
             tree_pipe #(.NFEAT(NFEAT)) pipe (
                 .clk          (clk),
                 .bank_in      (bank_in),
-                .bk1          (bk[1]),
                 .bank_a       (bank_a),
                 .bank_b       (bank_b),
-                .bank9        (bk[9]),
+                .bank8        (bk[8]),
+                .v0           (f_valid),
                 .v1           (v[1]),
-                .v2           (v[2]),
-                .v4           (v[4]),
+                .v3           (v[3]),
                 .counted      (counted[t]),
-                .feat1        (feat[1]),
+                .feat0        (f_vec),
                 .feat_a       (feat_a),
                 .feat_b       (feat_b),
                 .host_bank    (h_bank),
@@ -249,42 +259,41 @@ module scorer #(
                 .port_b_host  (port_b_host),
                 .port_b_we    (port_b_we[t]),
                 .node_capture (node_capture),
+                .host_tree    (d_tree[t]),
                 .port_b_rdata (node_rdata[16*t +: 16]),
                 .leaf         (leaves[12*t +: 12])
             );
         end
     endgenerate
 
-    // Leaf sum, 16 to 4 at stage 11 and 4 to 1 at stage 12. Each sum is kept
-    // as its own carry chain instead of a LUT adder tree from synthesis.
-    (* keep *) wire signed [12:0] pair0 = $signed(leaves[0*12 +: 12]) + $signed(leaves[1*12 +: 12]);
-    (* keep *) wire signed [12:0] pair1 = $signed(leaves[2*12 +: 12]) + $signed(leaves[3*12 +: 12]);
-    (* keep *) wire signed [12:0] pair2 = $signed(leaves[4*12 +: 12]) + $signed(leaves[5*12 +: 12]);
-    (* keep *) wire signed [12:0] pair3 = $signed(leaves[6*12 +: 12]) + $signed(leaves[7*12 +: 12]);
-    (* keep *) wire signed [12:0] pair4 = $signed(leaves[8*12 +: 12]) + $signed(leaves[9*12 +: 12]);
-    (* keep *) wire signed [12:0] pair5 = $signed(leaves[10*12 +: 12]) + $signed(leaves[11*12 +: 12]);
-    (* keep *) wire signed [12:0] pair6 = $signed(leaves[12*12 +: 12]) + $signed(leaves[13*12 +: 12]);
-    (* keep *) wire signed [12:0] pair7 = $signed(leaves[14*12 +: 12]) + $signed(leaves[15*12 +: 12]);
+    // leaf sum, 16 to 4 at stage 10 and 4 to 1 at stage 11
+    function signed [13:0] leaf_of;
+        input integer index;
+        leaf_of = {{2{leaves[12*index + 11]}}, leaves[12*index +: 12]};
+    endfunction
+
+    function signed [15:0] quad_of;
+        input signed [13:0] quad;
+        quad_of = {{2{quad[13]}}, quad};
+    endfunction
+
     reg signed [13:0] quad0, quad1, quad2, quad3;
 
     always @(posedge clk) begin
-        quad0 <= pair0 + pair1;
-        quad1 <= pair2 + pair3;
-        quad2 <= pair4 + pair5;
-        quad3 <= pair6 + pair7;
+        quad0 <= leaf_of(0) + leaf_of(1) + leaf_of(2) + leaf_of(3);
+        quad1 <= leaf_of(4) + leaf_of(5) + leaf_of(6) + leaf_of(7);
+        quad2 <= leaf_of(8) + leaf_of(9) + leaf_of(10) + leaf_of(11);
+        quad3 <= leaf_of(12) + leaf_of(13) + leaf_of(14) + leaf_of(15);
     end
-
-    (* keep *) wire signed [14:0] half0 = quad0 + quad1;
-    (* keep *) wire signed [14:0] half1 = quad2 + quad3;
 
     always @(posedge clk) begin
         if (rst)
             s_valid <= 1'b0;
         else
-            s_valid <= v[12];
-        s_score <= half0 + half1;
-        s_bank  <= bk[12];
-        {s_fn, s_cand, s_win, s_ebin} <= meta[12];
+            s_valid <= v[11];
+        s_score <= quad_of(quad0) + quad_of(quad1) + quad_of(quad2) + quad_of(quad3);
+        s_bank  <= bk[11];
+        {s_fn, s_cand, s_win, s_ebin} <= meta[11];
     end
 
 `ifndef SYNTHESIS
@@ -294,15 +303,15 @@ module scorer #(
 
     always @(posedge clk)
         if (!rst) begin
-            if (v[2] && v[6]) begin
+            if (v[1] && v[5]) begin
                 check_failures <= check_failures + 1;
                 $display("%t scorer: port A has level 1 and level 3 reads", $time);
             end
-            if (v[4] && v[8]) begin
+            if (v[3] && v[7]) begin
                 check_failures <= check_failures + 1;
                 $display("%t scorer: port B has level 2 and level 4 reads", $time);
             end
-            if (port_b_host && (v[4] || v[8])) begin
+            if (port_b_host && (v[3] || v[7])) begin
                 check_failures <= check_failures + 1;
                 $display("%t scorer: host access meets a level read on port B", $time);
             end

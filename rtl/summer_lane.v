@@ -1,8 +1,7 @@
-// Summer lane: takes its scorer's windows from the shared window rows as they
-// complete, holds them in a few slots, and issues one window per cycle in the
-// scorer's entry order. Each issued window gets its three moments from 12
-// multipliers and all its features binned, and leaves at frame cycle
-// entry + 7.
+// Summer lane: keeps its scorer's windows from the binned window rows in a few
+// slots and hands one window per cycle to the scorer in its entry order. A
+// window whose row completes in its own entry cycle goes straight from the
+// window bus to the output registers.
 (* keep_hierarchy *)
 module summer_lane #(
     parameter LANE  = 0,
@@ -12,18 +11,11 @@ module summer_lane #(
     input  wire               rst,
 
     input  wire [4:0]         frame_cycle,
-    input  wire               sums_valid,
-    input  wire [3:0]         sums_row,
-    input  wire [9:0]         sums_fn,
-    input  wire [4*56-1:0]    sums,
-    input  wire               extras_valid,
-    input  wire [3:0]         extras_row,
-    input  wire [4*44-1:0]    extras,
-
-    input  wire [95:0]        weights,
-    input  wire [8*16-1:0]    shift_picks,
-    input  wire [8*23-1:0]    shift_overs,
-    input  wire [15:0]        cand_cut,
+    input  wire               bus_valid,
+    input  wire [3:0]         bus_row,
+    input  wire [9:0]         bus_fn,
+    input  wire [4*64-1:0]    bus_vec,
+    input  wire [3:0]         bus_cand,
 
     output reg                f_valid,
     output reg  [8*NFEAT-1:0] f_vec,
@@ -34,7 +26,7 @@ module summer_lane #(
     output reg                f_last
 );
 
-    integer i1, f1, n2, n3, s3, s4, p7, m7;
+    integer n2, n3, s3, s4;
 
     // Entry schedule of this lane's scorer
     localparam COUNT = (LANE == 3 || LANE == 5) ? 6 : 7;
@@ -72,218 +64,103 @@ module summer_lane #(
         end
     endfunction
 
-    // Bin of x >>> shift, clamped to 0 to 255. The shift comes decoded as a
-    // one-hot pick and a mask of the bits that overflow 255 after shifting.
-    function [7:0] bin_value;
-        input [23:0] x;
-        input [15:0] pick;
-        input [22:0] over;
-        integer b, t;
-        reg [7:0] bits;
+    // Frame cycle at which the window's row completes
+    function integer window_complete;
+        input integer n;
         begin
-            bits = 8'd0;
-            for (b = 0; b < 8; b = b + 1)
-                for (t = 0; t < 16; t = t + 1)
-                    if (b + t < 23)
-                        bits[b] = bits[b] | (pick[t] & x[b + t]);
-            if (x[23])
-                bin_value = 8'd0;
-            else if (|(x[22:0] & over))
-                bin_value = 8'd255;
-            else
-                bin_value = bits;
+            window_complete = (84 * (lane_window(n) / 4 + 2) + 99) / 64;
         end
     endfunction
 
-    // Configuration copies
-    reg signed [7:0] weight [0:11];
-    reg [15:0] shift_pick [0:7];
-    reg [22:0] shift_over [0:7];
-    reg [15:0] cand_cut_q;
+    // Column of the window that goes straight from the bus, if any
+    function integer direct_column;
+        input integer count;
+        integer n;
+        begin
+            direct_column = 0;
+            for (n = 0; n < count; n = n + 1)
+                if (lane_entry(n) == window_complete(n))
+                    direct_column = lane_window(n) % 4;
+        end
+    endfunction
+
+    localparam DIRECT = direct_column(COUNT);
+
+    // Entry decode
+    // Decoded a cycle ahead, so the selects below come straight from flops.
+    wire [4:0] frame_next = (frame_cycle == 5'd17) ? 5'd0 : frame_cycle + 5'd1;
+
+    reg             take, take_direct;
+    reg [SLOTS-1:0] take_slot;
+    reg [3:0]       take_row;
+    reg [2:0]       take_order;
 
     always @(posedge clk) begin
-        for (i1 = 0; i1 < 12; i1 = i1 + 1)
-            weight[i1] <= weights[8 * i1 +: 8];
-        for (f1 = 0; f1 < 8; f1 = f1 + 1) begin
-            shift_pick[f1] <= shift_picks[16 * f1 +: 16];
-            shift_over[f1] <= shift_overs[23 * f1 +: 23];
-        end
-        cand_cut_q <= cand_cut;
-    end
-
-    // Issue decode
-    // The lane keeps its own copy of the frame cycle and decodes each issue
-    // one cycle early, so the slot selects come straight from flops.
-    reg [4:0] cycle;
-
-    reg             issue, extras_issue;
-    reg [SLOTS-1:0] issue_slot, extras_slot;
-    reg [2:0]       issue_order;
-
-    always @(posedge clk) begin
-        cycle        <= (frame_cycle == 5'd17) ? 5'd0 : frame_cycle + 5'd1;
-        issue        <= 1'b0;
-        extras_issue <= 1'b0;
-        issue_slot   <= {SLOTS{1'b0}};
-        extras_slot  <= {SLOTS{1'b0}};
-        issue_order  <= 3'd0;
-        for (n2 = 0; n2 < COUNT; n2 = n2 + 1) begin
-            if (cycle == (lane_entry(n2) + 1) % 18) begin
-                issue       <= 1'b1;
-                issue_slot  <= 1 << (n2 % SLOTS);
-                issue_order <= n2;
+        take        <= 1'b0;
+        take_direct <= 1'b0;
+        take_slot   <= {SLOTS{1'b0}};
+        take_row    <= 4'd0;
+        take_order  <= 3'd0;
+        for (n2 = 0; n2 < COUNT; n2 = n2 + 1)
+            if (frame_next == lane_entry(n2) % 18) begin
+                take        <= 1'b1;
+                take_direct <= lane_entry(n2) == window_complete(n2);
+                take_slot   <= 1 << (n2 % SLOTS);
+                take_row    <= lane_window(n2) / 4;
+                take_order  <= n2;
             end
-            if (cycle == (lane_entry(n2) + 2) % 18) begin
-                extras_issue <= 1'b1;
-                extras_slot  <= 1 << (n2 % SLOTS);
-            end
-        end
     end
 
     // Window slots
-    reg [55:0]      slot_sums [0:SLOTS-1];
-    reg [43:0]      slot_extras [0:SLOTS-1];
+    reg [63:0]      slot_vec [0:SLOTS-1];
     reg [9:0]       slot_fn [0:SLOTS-1];
+    reg [SLOTS-1:0] slot_cand;
     reg [SLOTS-1:0] slot_full;
 
     always @(posedge clk) begin
         for (s3 = 0; s3 < SLOTS; s3 = s3 + 1)
-            if (issue && issue_slot[s3])
+            if (take && take_slot[s3])
                 slot_full[s3] <= 1'b0;
-        for (n3 = 0; n3 < COUNT; n3 = n3 + 1) begin
-            if (sums_valid && sums_row == lane_window(n3) / 4) begin
-                slot_sums[n3 % SLOTS] <= sums[56 * (lane_window(n3) % 4) +: 56];
-                slot_fn[n3 % SLOTS]   <= sums_fn;
+        for (n3 = 0; n3 < COUNT; n3 = n3 + 1)
+            if (bus_valid && bus_row == lane_window(n3) / 4 && lane_entry(n3) != window_complete(n3)) begin
+                slot_vec[n3 % SLOTS]  <= bus_vec[64 * (lane_window(n3) % 4) +: 64];
+                slot_cand[n3 % SLOTS] <= bus_cand[lane_window(n3) % 4];
+                slot_fn[n3 % SLOTS]   <= bus_fn;
                 slot_full[n3 % SLOTS] <= 1'b1;
             end
-            if (extras_valid && extras_row == lane_window(n3) / 4)
-                slot_extras[n3 % SLOTS] <= extras[44 * (lane_window(n3) % 4) +: 44];
-        end
         if (rst)
             slot_full <= {SLOTS{1'b0}};
     end
 
-    // Slot read
-    reg [55:0] issue_sums;
-    reg [43:0] issue_extras;
-    reg [9:0]  issue_fn;
-    reg        issue_full;
+    // Hand-over
+    reg [63:0] slot_vec_pick;
+    reg [9:0]  slot_fn_pick;
+    reg        slot_cand_pick, slot_full_pick;
 
     always @* begin
-        issue_sums   = 56'd0;
-        issue_extras = 44'd0;
-        issue_fn     = 10'd0;
-        issue_full   = 1'b0;
-        for (s4 = 0; s4 < SLOTS; s4 = s4 + 1) begin
-            if (issue_slot[s4]) begin
-                issue_sums = issue_sums | slot_sums[s4];
-                issue_fn   = issue_fn | slot_fn[s4];
-                issue_full = issue_full | slot_full[s4];
+        slot_vec_pick  = 64'd0;
+        slot_fn_pick   = 10'd0;
+        slot_cand_pick = 1'b0;
+        slot_full_pick = 1'b0;
+        for (s4 = 0; s4 < SLOTS; s4 = s4 + 1)
+            if (take_slot[s4]) begin
+                slot_vec_pick  = slot_vec_pick | slot_vec[s4];
+                slot_fn_pick   = slot_fn_pick | slot_fn[s4];
+                slot_cand_pick = slot_cand_pick | slot_cand[s4];
+                slot_full_pick = slot_full_pick | slot_full[s4];
             end
-            if (extras_slot[s4])
-                issue_extras = issue_extras | slot_extras[s4];
-        end
     end
 
-    // Moment products
-    // The slot multiplexer drives the multiplier input registers directly.
-    reg        mult_valid;
-    reg [2:0]  mult_order;
-    reg [9:0]  mult_fn;
+    wire take_ok = take && (take_direct ? bus_valid && bus_row == take_row : slot_full_pick);
 
     always @(posedge clk) begin
-        mult_valid <= !rst && issue && issue_full;
-        mult_order <= issue_order;
-        mult_fn    <= issue_fn;
-    end
-
-    wire signed [35:0] product [0:11];
-
-    genvar mg, dg;
-    generate
-        for (mg = 0; mg < 3; mg = mg + 1) begin : g_moment
-            for (dg = 0; dg < 4; dg = dg + 1) begin : g_depth
-                summer_mult u_mult (
-                    .clk(clk),
-                    .a({4'd0, issue_sums[14 * dg +: 14]}),
-                    .b({{10{weight[4 * mg + dg][7]}}, weight[4 * mg + dg]}),
-                    .p(product[4 * mg + dg])
-                );
-            end
-        end
-    endgenerate
-
-    // The multiplier outputs reach the fabric late, so they are registered
-    // again before the adders.
-    reg signed [22:0] product_q [0:11];
-    reg               product_valid, sum_valid;
-    reg [2:0]         product_order, sum_order;
-    reg [9:0]         product_fn, sum_fn;
-
-    always @(posedge clk) begin
-        for (p7 = 0; p7 < 12; p7 = p7 + 1)
-            product_q[p7] <= product[p7][22:0];
-        product_valid <= !rst && mult_valid;
-        product_order <= mult_order;
-        product_fn    <= mult_fn;
-        sum_valid     <= !rst && product_valid;
-        sum_order     <= product_order;
-        sum_fn        <= product_fn;
-    end
-
-    // Moments
-    reg signed [23:0] moment [0:2];
-    reg               moment_valid;
-    reg [2:0]         moment_order;
-    reg [9:0]         moment_fn;
-
-    always @(posedge clk) begin
-        for (m7 = 0; m7 < 3; m7 = m7 + 1)
-            moment[m7] <= (product_q[4 * m7] + product_q[4 * m7 + 1]) + (product_q[4 * m7 + 2] + product_q[4 * m7 + 3]);
-        moment_valid <= !rst && sum_valid;
-        moment_order <= sum_order;
-        moment_fn    <= sum_fn;
-    end
-
-    // Other features
-    reg [43:0] extras_issued, extras_q;
-    reg [7:0]  extras_bin [0:4];
-    reg        extras_cand;
-
-    always @(posedge clk) begin
-        extras_issued <= issue_extras;
-        extras_q      <= extras_issued;
-        extras_bin[0] <= bin_value({8'd0,  extras_q[15:0]},  shift_pick[0], shift_over[0]);
-        extras_bin[1] <= bin_value({16'd0, extras_q[43:36]}, shift_pick[4], shift_over[4]);
-        extras_bin[2] <= bin_value({20'd0, extras_q[31:28]}, shift_pick[5], shift_over[5]);
-        extras_bin[3] <= bin_value({20'd0, extras_q[35:32]}, shift_pick[6], shift_over[6]);
-        extras_bin[4] <= bin_value({12'd0, extras_q[27:16]}, shift_pick[7], shift_over[7]);
-        extras_cand   <= extras_q[15:0] >= cand_cut_q;
-    end
-
-    // Feature vector
-    reg [8*NFEAT-1:0] vector;
-
-    always @* begin
-        vector = {8*NFEAT{1'b0}};
-        vector[7:0]   = extras_bin[0];
-        vector[15:8]  = bin_value(moment[0], shift_pick[1], shift_over[1]);
-        vector[23:16] = bin_value(moment[1], shift_pick[2], shift_over[2]);
-        vector[31:24] = bin_value(moment[2], shift_pick[3], shift_over[3]);
-        vector[39:32] = extras_bin[1];
-        vector[47:40] = extras_bin[2];
-        vector[55:48] = extras_bin[3];
-        vector[63:56] = extras_bin[4];
-    end
-
-    always @(posedge clk) begin
-        f_valid <= !rst && moment_valid;
-        f_vec   <= vector;
-        f_win   <= lane_window(moment_order);
-        f_cand  <= extras_cand;
-        f_fn    <= moment_fn;
-        f_first <= !rst && moment_valid && moment_order == 3'd0;
-        f_last  <= !rst && moment_valid && moment_order == COUNT - 1;
+        f_valid <= !rst && take_ok;
+        f_vec   <= take_direct ? bus_vec[64 * DIRECT +: 64] : slot_vec_pick;
+        f_cand  <= take_direct ? bus_cand[DIRECT] : slot_cand_pick;
+        f_fn    <= take_direct ? bus_fn : slot_fn_pick;
+        f_win   <= lane_window(take_order);
+        f_first <= !rst && take_ok && take_order == 3'd0;
+        f_last  <= !rst && take_ok && take_order == COUNT - 1;
     end
 
 endmodule

@@ -1,5 +1,9 @@
-// Signed 18 x 18 multiplier with registered inputs and output (2 cycles)
-module summer_mult (
+// Signed 18 x 18 multiplier in one MULT18X18D, with its input and output
+// registers chosen by INPUT_REG and OUTPUT_REG
+module summer_mult #(
+    parameter INPUT_REG  = 1,
+    parameter OUTPUT_REG = 1
+) (
     input  wire               clk,
     input  wire signed [17:0] a,
     input  wire signed [17:0] b,
@@ -8,12 +12,12 @@ module summer_mult (
 
 `ifdef SYNTHESIS
 
-    // Instantiated so that both register stages sit inside the DSP block,
+    // Instantiated so that the register stages sit inside the DSP block,
     // because Yosys leaves inferred multiplier registers in the fabric.
     MULT18X18D #(
-        .REG_INPUTA_CLK("CLK0"),
-        .REG_INPUTB_CLK("CLK0"),
-        .REG_OUTPUT_CLK("CLK0"),
+        .REG_INPUTA_CLK(INPUT_REG ? "CLK0" : "NONE"),
+        .REG_INPUTB_CLK(INPUT_REG ? "CLK0" : "NONE"),
+        .REG_OUTPUT_CLK(OUTPUT_REG ? "CLK0" : "NONE"),
         .GSR("DISABLED"),
         .RESETMODE("SYNC")
     ) u_mult (
@@ -39,16 +43,18 @@ module summer_mult (
 
 `else
 
-    reg signed [17:0] a_q, b_q;
-    reg signed [35:0] p_q;
+    reg  signed [17:0] a_q, b_q;
+    reg  signed [35:0] p_q;
+    wire signed [17:0] a_in = INPUT_REG ? a_q : a;
+    wire signed [17:0] b_in = INPUT_REG ? b_q : b;
 
     always @(posedge clk) begin
         a_q <= a;
         b_q <= b;
-        p_q <= a_q * b_q;
+        p_q <= a_in * b_in;
     end
 
-    assign p = p_q;
+    assign p = OUTPUT_REG ? p_q : a_in * b_in;
 
 `endif
 

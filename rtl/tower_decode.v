@@ -1,8 +1,11 @@
-// Tower decode: cuts each tower row out of the nibble stream as it completes,
-// looks its energy codes up in 24 block RAM tables (one per column and depth,
-// 12 rows each), and forms the total, deep-to-total ratio and timing class.
-// A row leaves 8 cycles after the cycle that presents its last nibble, with
-// every field of all six towers together, at most one row per cycle.
+// Tower decode: cuts each tower row out of the nibble stream in the cycle that
+// presents its last nibble, and looks its energy codes up in 24 block RAM
+// tables (one per column and depth, 12 rows each). The energies go out and,
+// in the same cycle, into the 72 multipliers of the per-tower moments
+// m_k = sum of W[k][d] E_d. Every field leaves as soon as it is formed,
+// counted from the cycle with pl_fc at the row's last nibble: energies and
+// delayed flags with row_valid 2 cycles later, totals 3, moments 5, and the
+// ratio and cut flag 6, at most one row per cycle.
 module tower_decode (
     input  wire             clk,
     input  wire             rst,
@@ -15,6 +18,7 @@ module tower_decode (
     input  wire [1:0]       deep_start,
     input  wire [7:0]       ratio_cut,
     input  wire [31:0]      tclass,
+    input  wire [95:0]      weights,
     input  wire             run,
 
     input  wire             mem_req,
@@ -28,10 +32,15 @@ module tower_decode (
     output reg              row_valid,
     output reg  [3:0]       row_index,
     output reg  [9:0]       row_fn,
-    output reg  [6*62-1:0]  row_towers
+    output reg  [6*40-1:0]  row_energy,
+    output reg  [5:0]       row_delayed,
+    output reg  [6*12-1:0]  row_total,
+    output reg  [6*60-1:0]  row_moment,
+    output reg  [6*8-1:0]   row_ratio,
+    output reg  [5:0]       row_pass
 );
 
-    integer r1, q2, m3, k4, k5, k6, k8, k9, k10, k11, k12;
+    integer r1, q2, m3, k4, k5, k6, k7, k8, k9, k10, k11;
 
     // Row r ends in nibble k of the frame. Bits of a side are numbered from
     // 16 in nibble 0 so that nibble k holds positions 64k to 64k+63, and row
@@ -82,17 +91,30 @@ module tower_decode (
         end
     endfunction
 
-    function [2:0] norm_shift;
+    // Normalising shift max(0, len(total) - 7), one-hot
+    function [5:0] norm_shift;
         input [11:0] total;
         begin
             casez (total[11:7])
-                5'b1????: norm_shift = 3'd5;
-                5'b01???: norm_shift = 3'd4;
-                5'b001??: norm_shift = 3'd3;
-                5'b0001?: norm_shift = 3'd2;
-                5'b00001: norm_shift = 3'd1;
-                default:  norm_shift = 3'd0;
+                5'b1????: norm_shift = 6'b100000;
+                5'b01???: norm_shift = 6'b010000;
+                5'b001??: norm_shift = 6'b001000;
+                5'b0001?: norm_shift = 6'b000100;
+                5'b00001: norm_shift = 6'b000010;
+                default:  norm_shift = 6'b000001;
             endcase
+        end
+    endfunction
+
+    function [6:0] normalised;
+        input [11:0] value;
+        input [5:0]  shift;
+        integer e;
+        begin
+            normalised = 7'd0;
+            for (e = 0; e < 6; e = e + 1)
+                if (shift[e])
+                    normalised = normalised | (value >> e);
         end
     endfunction
 
@@ -101,49 +123,51 @@ module tower_decode (
     reg [7:0]  ratio_cut_q;
     reg [31:0] tclass_q;
     reg        run_q;
+    reg signed [7:0] weight [0:11];
 
     always @(posedge clk) begin
         deep_mask    <= {1'b1, deep_start <= 2'd2, deep_start <= 2'd1, deep_start == 2'd0};
         ratio_cut_q  <= ratio_cut;
         tclass_q     <= tclass;
         run_q        <= run;
+        for (k4 = 0; k4 < 12; k4 = k4 + 1)
+            weight[k4] <= weights[8 * k4 +: 8];
     end
 
-    // Input registers and nibble history
-    reg [127:0] nibble_now, nibble_last, nibble_before;
-    reg         valid_now, valid_last, valid_before;
+    // Nibble history
+    // The row select is decoded a cycle ahead from the frame counter, so the
+    // table address path starts at flops. A row whose frame counter did not
+    // step as predicted is dropped.
+    reg [127:0] nibble_last, nibble_before;
+    reg         valid_last, valid_before;
+    reg [4:0]   fc_expected;
     reg [11:0]  row_select;
     reg [3:0]   row_now;
-    reg         row_end;
-    reg [9:0]   fn_now;
 
-    wire [4:0] completion = completed_row(pl_fc);
+    wire [4:0] fc_next         = (pl_fc == 5'd17) ? 5'd0 : pl_fc + 5'd1;
+    wire [4:0] completion_next = completed_row(fc_next);
+    wire [4:0] completion      = completed_row(pl_fc);
 
     always @(posedge clk) begin
-        nibble_now    <= pl_nib;
-        nibble_last   <= nibble_now;
+        nibble_last   <= pl_nib;
         nibble_before <= nibble_last;
-        fn_now        <= pl_fn;
-        row_now       <= completion[3:0];
-        row_select    <= (completion[4] && pl_valid) ? (12'd1 << completion[3:0]) : 12'd0;
+        fc_expected   <= fc_next;
+        row_now       <= completion_next[3:0];
+        row_select    <= completion_next[4] ? (12'd1 << completion_next[3:0]) : 12'd0;
         if (rst) begin
-            valid_now    <= 1'b0;
             valid_last   <= 1'b0;
             valid_before <= 1'b0;
-            row_end      <= 1'b0;
         end else begin
-            valid_now    <= pl_valid;
-            valid_last   <= valid_now;
+            valid_last   <= pl_valid;
             valid_before <= valid_last;
-            row_end      <= completion[4] && pl_valid;
         end
     end
 
     // Row extraction
-    wire [191:0] span_left   = {nibble_now[63:0],   nibble_last[63:0],   nibble_before[63:0]};
-    wire [191:0] span_right  = {nibble_now[127:64], nibble_last[127:64], nibble_before[127:64]};
-    wire [191:0] span_left0  = {nibble_now[63:0],   first_nibble(nibble_last[63:0]),   64'd0};
-    wire [191:0] span_right0 = {nibble_now[127:64], first_nibble(nibble_last[127:64]), 64'd0};
+    wire [191:0] span_left   = {pl_nib[63:0],   nibble_last[63:0],   nibble_before[63:0]};
+    wire [191:0] span_right  = {pl_nib[127:64], nibble_last[127:64], nibble_before[127:64]};
+    wire [191:0] span_left0  = {pl_nib[63:0],   first_nibble(nibble_last[63:0]),   64'd0};
+    wire [191:0] span_right0 = {pl_nib[127:64], first_nibble(nibble_last[127:64]), 64'd0};
 
     reg [83:0] row_left, row_right;
 
@@ -160,8 +184,9 @@ module tower_decode (
     wire [167:0] row_bits = {row_right, row_left};
 
     // Rows 2, 5 and 8 start in the nibble before last
-    wire row_complete = row_end && valid_now && valid_last &&
-                        (valid_before || !(row_select[2] || row_select[5] || row_select[8]));
+    wire row_complete = completion[4] && pl_valid && pl_fc == fc_expected && valid_last &&
+                        (valid_before || !(completion[3:0] == 4'd2 || completion[3:0] == 4'd5 ||
+                                           completion[3:0] == 4'd8));
 
     // Host access decode
     localparam HOST_IDLE = 3'd0, HOST_DECODE = 3'd1, HOST_SELECT = 3'd2, HOST_ACCESS = 3'd3,
@@ -272,151 +297,144 @@ module tower_decode (
         end
     end
 
-    // Stage 2: table address, timing bits
-    reg [23:0] timing_2;
-    reg [3:0]  row_2;
-    reg [9:0]  fn_2;
-    reg        valid_2;
-
-    always @(posedge clk) begin
-        for (k4 = 0; k4 < 6; k4 = k4 + 1)
-            timing_2[4 * k4 +: 4] <= row_bits[28 * k4 + 24 +: 4];
-        row_2 <= row_now;
-        fn_2  <= fn_now;
-        valid_2 <= !rst && row_complete;
-    end
-
-    // Stage 3: energies, timing class
-    reg [39:0] energy_3 [0:5];
-    reg [5:0]  delayed_3;
-    reg [3:0]  row_3;
-    reg [9:0]  fn_3;
-    reg        valid_3;
+    // Stage 1: timing bits
+    reg [23:0] timing_1;
+    reg [3:0]  row_1;
+    reg [9:0]  fn_1;
+    reg        valid_1;
 
     always @(posedge clk) begin
         for (k5 = 0; k5 < 6; k5 = k5 + 1)
-            energy_3[k5] <= {table_read[4 * k5 + 3], table_read[4 * k5 + 2], table_read[4 * k5 + 1], table_read[4 * k5]};
-        for (k5 = 0; k5 < 6; k5 = k5 + 1)
-            delayed_3[k5] <= tclass_q[2 * timing_2[4 * k5 +: 4] + 1];
-        row_3     <= row_2;
-        fn_3      <= fn_2;
-        valid_3   <= !rst && valid_2;
+            timing_1[4 * k5 +: 4] <= row_bits[28 * k5 + 24 +: 4];
+        row_1   <= row_now;
+        fn_1    <= pl_fn;
+        valid_1 <= !rst && row_complete;
     end
 
-    // Stage 4: total and deep energy
-    reg [11:0] total_4 [0:5];
-    reg [11:0] deep_4  [0:5];
-    reg [39:0] energy_4 [0:5];
-    reg [5:0]  delayed_4;
-    reg [3:0]  row_4;
-    reg [9:0]  fn_4;
-    reg        valid_4;
-
+    // Stage 2: energies and timing class, the first row fields out
     always @(posedge clk) begin
         for (k6 = 0; k6 < 6; k6 = k6 + 1) begin
-            total_4[k6] <= (energy_3[k6][9:0] + energy_3[k6][19:10]) + (energy_3[k6][29:20] + energy_3[k6][39:30]);
-            deep_4[k6]  <= ((deep_mask[0] ? {2'd0, energy_3[k6][9:0]}   : 12'd0) +
-                            (deep_mask[1] ? {2'd0, energy_3[k6][19:10]} : 12'd0)) +
-                           ((deep_mask[2] ? {2'd0, energy_3[k6][29:20]} : 12'd0) +
-                            {2'd0, energy_3[k6][39:30]});
-            energy_4[k6] <= energy_3[k6];
+            row_energy[40 * k6 +: 40] <= {table_read[4 * k6 + 3], table_read[4 * k6 + 2],
+                                          table_read[4 * k6 + 1], table_read[4 * k6]};
+            row_delayed[k6] <= tclass_q[2 * timing_1[4 * k6 +: 4] + 1];
         end
-        delayed_4 <= delayed_3;
-        row_4     <= row_3;
-        fn_4      <= fn_3;
-        valid_4   <= !rst && valid_3;
+        row_index <= row_1;
+        row_fn    <= fn_1;
+        row_valid <= !rst && valid_1;
     end
 
-    // Stage 5: normalise, reciprocal table address
-    reg [6:0]  u_5 [0:5];
-    reg [51:0] carry_5 [0:5];
-    reg [5:0]  delayed_5;
-    reg [3:0]  row_5;
-    reg [9:0]  fn_5;
-    reg        valid_5;
+    // Moment products
+    // The multipliers have their own copy of the energies, so that it can be
+    // placed on the way to the DSP rows.
+    reg [39:0] multiplier_energy [0:5];
 
-    always @(posedge clk) begin
-        for (k8 = 0; k8 < 6; k8 = k8 + 1) begin
-            u_5[k8]     <= deep_4[k8] >> norm_shift(total_4[k8]);
-            carry_5[k8] <= {total_4[k8], energy_4[k8]};
+    always @(posedge clk)
+        if (valid_1)
+            for (k11 = 0; k11 < 6; k11 = k11 + 1)
+                multiplier_energy[k11] <= {table_read[4 * k11 + 3], table_read[4 * k11 + 2],
+                                           table_read[4 * k11 + 1], table_read[4 * k11]};
+
+    wire signed [35:0] product [0:5][0:11];
+
+    genvar mc, mk, md;
+    generate
+        for (mc = 0; mc < 6; mc = mc + 1) begin : g_moment_column
+            for (mk = 0; mk < 3; mk = mk + 1) begin : g_moment
+                for (md = 0; md < 4; md = md + 1) begin : g_depth
+                    summer_mult u_mult (
+                        .clk(clk),
+                        .a({8'd0, multiplier_energy[mc][10 * md +: 10]}),
+                        .b({{10{weight[4 * mk + md][7]}}, weight[4 * mk + md]}),
+                        .p(product[mc][4 * mk + md])
+                    );
+                end
+            end
         end
-        delayed_5 <= delayed_4;
-        row_5     <= row_4;
-        fn_5      <= fn_4;
-        valid_5   <= !rst && valid_4;
-    end
+    endgenerate
 
-    wire [15:0] recip_5 [0:5];
+    // Stage 3: totals out, deep energy, normalising shift
+    wire [11:0] total_2 [0:5];
+    wire [11:0] total_3 [0:5];
+    reg  [11:0] deep_3 [0:5];
+    reg  [5:0]  shift_3 [0:5];
+
+    genvar tc;
+    generate
+        for (tc = 0; tc < 6; tc = tc + 1) begin : g_total
+            assign total_2[tc] = ({2'd0, row_energy[40 * tc +: 10]} + row_energy[40 * tc + 10 +: 10]) +
+                                 ({2'd0, row_energy[40 * tc + 20 +: 10]} + row_energy[40 * tc + 30 +: 10]);
+            assign total_3[tc] = row_total[12 * tc +: 12];
+        end
+    endgenerate
+
+    always @(posedge clk)
+        for (k7 = 0; k7 < 6; k7 = k7 + 1) begin
+            row_total[12 * k7 +: 12] <= total_2[k7];
+            shift_3[k7] <= norm_shift(total_2[k7]);
+            deep_3[k7]  <= ((deep_mask[0] ? {2'd0, row_energy[40 * k7 +: 10]}      : 12'd0) +
+                            (deep_mask[1] ? {2'd0, row_energy[40 * k7 + 10 +: 10]} : 12'd0)) +
+                           ((deep_mask[2] ? {2'd0, row_energy[40 * k7 + 20 +: 10]} : 12'd0) +
+                            {2'd0, row_energy[40 * k7 + 30 +: 10]});
+        end
+
+    // Stage 4: reciprocal address, normalised deep energy
+    wire [15:0] recip_4 [0:5];
+    reg  [6:0]  deep_4 [0:5];
+    reg  [5:0]  nonzero_4, nonzero_5;
 
     genvar pair;
     generate
         for (pair = 0; pair < 3; pair = pair + 1) begin : g_recip
             tower_recip u_recip (
                 .clk(clk),
-                .total_a(total_4[2 * pair]),
-                .total_b(total_4[2 * pair + 1]),
-                .recip_a(recip_5[2 * pair]),
-                .recip_b(recip_5[2 * pair + 1])
+                .total_a(total_3[2 * pair]),
+                .total_b(total_3[2 * pair + 1]),
+                .recip_a(recip_4[2 * pair]),
+                .recip_b(recip_4[2 * pair + 1])
             );
         end
     endgenerate
 
-    // Stage 6: multiplier inputs
-    reg [15:0] recip_6 [0:5];
-    reg [6:0]  u_6 [0:5];
-    reg [51:0] carry_6 [0:5];
-    reg [5:0]  delayed_6;
-    reg [3:0]  row_6;
-    reg [9:0]  fn_6;
-    reg        valid_6;
-
     always @(posedge clk) begin
-        for (k9 = 0; k9 < 6; k9 = k9 + 1) begin
-            recip_6[k9] <= recip_5[k9];
-            u_6[k9]     <= u_5[k9];
-            carry_6[k9] <= carry_5[k9];
+        for (k8 = 0; k8 < 6; k8 = k8 + 1) begin
+            deep_4[k8]    <= normalised(deep_3[k8], shift_3[k8]);
+            nonzero_4[k8] <= total_3[k8] != 12'd0;
         end
-        delayed_6 <= delayed_5;
-        row_6     <= row_5;
-        fn_6      <= fn_5;
-        valid_6   <= !rst && valid_5;
+        nonzero_5 <= nonzero_4;
     end
 
-    // Stage 7: multiplier outputs
-    reg [22:0] product_7 [0:5];
-    reg [51:0] carry_7 [0:5];
-    reg [5:0]  delayed_7;
-    reg [3:0]  row_7;
-    reg [9:0]  fn_7;
-    reg        valid_7;
+    // Stage 5: moments out
+    // m_k = sum of W[k][d] E_d is at most 4 x 128 x 1023 in size, 20 bits signed
+    always @(posedge clk)
+        for (k9 = 0; k9 < 6; k9 = k9 + 1)
+            for (k11 = 0; k11 < 3; k11 = k11 + 1)
+                row_moment[60 * k9 + 20 * k11 +: 20] <=
+                    (product[k9][4 * k11][19:0] + product[k9][4 * k11 + 1][19:0]) +
+                    (product[k9][4 * k11 + 2][19:0] + product[k9][4 * k11 + 3][19:0]);
 
-    always @(posedge clk) begin
-        for (k12 = 0; k12 < 6; k12 = k12 + 1) begin
-            product_7[k12] <= u_6[k12] * recip_6[k12];
-            carry_7[k12]   <= carry_6[k12];
+    // Stage 6: ratio and cut
+    // The reciprocal leaves its block RAM straight into the multiplier input
+    // register, and the product is used from the multiplier without an output
+    // register, which saves a cycle on the longest path to the scorers.
+    wire signed [35:0] ratio_product [0:5];
+
+    genvar rc;
+    generate
+        for (rc = 0; rc < 6; rc = rc + 1) begin : g_ratio
+            summer_mult #(.OUTPUT_REG(0)) u_ratio_mult (
+                .clk(clk),
+                .a({2'd0, recip_4[rc]}),
+                .b({11'd0, deep_4[rc]}),
+                .p(ratio_product[rc])
+            );
         end
-        delayed_7 <= delayed_6;
-        row_7     <= row_6;
-        fn_7      <= fn_6;
-        valid_7   <= !rst && valid_6;
-    end
+    endgenerate
 
-    // Stage 8: ratio, cut, row out
-    reg [7:0] ratio_7 [0:5];
-
-    always @* begin
-        for (k10 = 0; k10 < 6; k10 = k10 + 1)
-            ratio_7[k10] = (|product_7[k10][22:15]) ? 8'd255 : product_7[k10][14:7];
-    end
-
-    always @(posedge clk) begin
-        for (k11 = 0; k11 < 6; k11 = k11 + 1)
-            row_towers[62 * k11 +: 62] <= {delayed_7[k11],
-                                         carry_7[k11][51:40] != 12'd0 && product_7[k11][22:7] >= {8'd0, ratio_cut_q},
-                                         ratio_7[k11], carry_7[k11]};
-        row_index <= row_7;
-        row_fn    <= fn_7;
-        row_valid <= !rst && valid_7;
-    end
+    always @(posedge clk)
+        for (k10 = 0; k10 < 6; k10 = k10 + 1) begin
+            row_ratio[8 * k10 +: 8] <= (|ratio_product[k10][22:15]) ? 8'd255 : ratio_product[k10][14:7];
+            row_pass[k10] <= nonzero_5[k10] &&
+                             (|ratio_product[k10][22:15] || ratio_product[k10][14:7] >= ratio_cut_q);
+        end
 
 endmodule

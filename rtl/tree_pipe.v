@@ -17,15 +17,14 @@ module tree_pipe #(
 
     // shared pipeline state
     input  wire               bank_in,
-    input  wire               bk1,
     input  wire               bank_a,
     input  wire               bank_b,
-    input  wire               bank9,
+    input  wire               bank8,
+    input  wire               v0,
     input  wire               v1,
-    input  wire               v2,
-    input  wire               v4,
+    input  wire               v3,
     input  wire               counted,
-    input  wire [8*NFEAT-1:0] feat1,
+    input  wire [8*NFEAT-1:0] feat0,
     input  wire [8*NFEAT-1:0] feat_a,
     input  wire [8*NFEAT-1:0] feat_b,
 
@@ -38,6 +37,7 @@ module tree_pipe #(
     input  wire               port_b_host,
     input  wire               port_b_we,
     input  wire               node_capture,
+    input  wire               host_tree,
     output reg  [15:0]        port_b_rdata,
 
     output reg  signed [11:0] leaf
@@ -83,17 +83,14 @@ module tree_pipe #(
             child1 <= host_wdata[7:0];
     end
 
-    // stage 0: pick the root feature of the entering window's bank
-    reg [3:0] root_index;
-    always @(posedge clk)
-        root_index <= bank_in ? root1[11:8] : root0[11:8];
-
-    // Stage 1: root feature and threshold, compared in the port B comparator.
-    // The bank muxes stay separate nets so that the late RAM outputs pass
-    // only the last 2:1 mux into h_b and child_a.
-    wire [7:0] root_x  = (root_index >= NFEAT) ? 8'd0 : pick(feat1, root_index);
-    (* keep *) wire [7:0] root_h  = bk1 ? root1[7:0] : root0[7:0];
-    (* keep *) wire [7:0] root_cf = bk1 ? child1 : child0;
+    // Stage 0: root feature, threshold and child features of the entering
+    // window's bank, for the port B comparator. The bank muxes stay separate
+    // nets so that the late RAM outputs pass only the last 2:1 mux into h_b
+    // and child_a.
+    wire [3:0] root_index = bank_in ? root1[11:8] : root0[11:8];
+    wire [7:0] root_x  = (root_index >= NFEAT) ? 8'd0 : pick(feat0, root_index);
+    (* keep *) wire [7:0] root_h  = bank_in ? root1[7:0] : root0[7:0];
+    (* keep *) wire [7:0] root_cf = bank_in ? child1 : child0;
 
     // Node memory, one bank in each half, word n of a bank at host word n:
     // root copy at 0 and 1, node (L, j) at 2^L + j, leaf copies from 32.
@@ -113,7 +110,7 @@ module tree_pipe #(
     // The RAM output arrives late, so the cycle after a read only registers
     // the threshold and the compare is made at the start of the next read.
     // The port B comparator also makes the root compare for a window entering
-    // stage 2, which never meets a level 2 window because no two entries are
+    // stage 1, which never meets a level 2 window because no two entries are
     // four cycles apart. The level 4 compare has its own comparator, because
     // entries eight cycles apart do occur.
     wire       ga = greater(x_a_held, h_a);
@@ -121,18 +118,18 @@ module tree_pipe #(
     wire       gl = greater(x_leaf, h_leaf);
 
     // branch bits of the window at each stage, newest bit excluded
-    reg        path3, path4;
-    reg [1:0]  path5, path6;
-    reg [2:0]  path7, path8;
-    reg [3:0]  path9;
+    reg        path2, path3;
+    reg [1:0]  path4, path5;
+    reg [2:0]  path6, path7;
+    reg [3:0]  path8;
 
-    // port A: level 1 at stage 2, level 3 at stage 6
+    // port A: level 1 at stage 1, level 3 at stage 5
     wire [3:0] index_a  = gb ? child_a_hi : child_a_lo;
-    wire [5:0] word_a   = v2 ? {5'b00001, gb} : {3'b001, path6, gb};
+    wire [5:0] word_a   = v1 ? {5'b00001, gb} : {3'b001, path5, gb};
 
-    // port B: level 2 at stage 4, level 4 at stage 8, host otherwise
+    // port B: level 2 at stage 3, level 4 at stage 7, host otherwise
     wire [3:0] index_b  = ga ? child_b[7:4] : child_b[3:0];
-    wire [5:0] word_b   = v4 ? {4'b0001, path4, ga} : {2'b01, path8, ga};
+    wire [5:0] word_b   = v3 ? {4'b0001, path3, ga} : {2'b01, path7, ga};
     wire [6:0] addr_a   = {bank_a, word_a};
     wire [6:0] addr_b   = port_b_host ? {host_bank, host_word} : {bank_b, word_b};
 
@@ -152,28 +149,28 @@ module tree_pipe #(
 
         h_a      <= rec_a[7:0];
         x_a_held <= x_a;
-        h_b      <= v1 ? root_h : rec_b[7:0];
-        x_b_held <= v1 ? root_x : x_b;
+        h_b      <= v0 ? root_h : rec_b[7:0];
+        x_b_held <= v0 ? root_x : x_b;
         h_leaf   <= rec_b[7:0];
         x_leaf   <= x_b;
 
-        child_a_hi <= v1 ? root_cf[7:4] : rec_b[15:12];
-        child_a_lo <= v1 ? root_cf[3:0] : rec_b[11:8];
+        child_a_hi <= v0 ? root_cf[7:4] : rec_b[15:12];
+        child_a_lo <= v0 ? root_cf[3:0] : rec_b[11:8];
         child_b    <= rec_a[15:8];
 
-        path3 <= gb;
-        path4 <= path3;
-        path5 <= {path4, ga};
-        path6 <= path5;
-        path7 <= {path6, gb};
-        path8 <= path7;
-        path9 <= {path8, ga};
+        path2 <= gb;
+        path3 <= path2;
+        path4 <= {path3, ga};
+        path5 <= path4;
+        path6 <= {path5, gb};
+        path7 <= path6;
+        path8 <= {path7, ga};
     end
 
     // host read data is held at once because the RAM output is late
     always @(posedge clk)
         if (node_capture)
-            port_b_rdata <= rec_b;
+            port_b_rdata <= host_tree ? rec_b : 16'd0;
 
     // leaves: even and odd children of each level-4 node
     reg [11:0] leaf_even [0:31];
@@ -182,7 +179,7 @@ module tree_pipe #(
     reg [11:0] pair_odd;
     reg        take_leaf;
     wire [4:0] leaf_waddr = {host_bank, host_word[4:1]};
-    wire [4:0] leaf_raddr = {bank9, path9};
+    wire [4:0] leaf_raddr = {bank8, path8};
 
     always @(posedge clk) begin
         if (port_b_we & host_leaf & ~host_word[0])
@@ -197,7 +194,7 @@ module tree_pipe #(
         take_leaf <= counted;
     end
 
-    // stage 10: leaf taken by the level-4 compare, zero beyond the tree count
+    // stage 9: leaf taken by the level-4 compare, zero beyond the tree count
     always @(posedge clk)
         leaf <= take_leaf ? (gl ? pair_odd : pair_even) : 12'd0;
 

@@ -1,14 +1,11 @@
 // Output and readout lane frames: payload, whitening, CRC and frame timing.
-// A delay line carries the fc == 17 strobe of each event, with its event
-// number, to three cycles before its output frame starts. The frame is
-// decided there from the result and flag tables, its payload and the readout
-// payload are loaded in the next cycle, and then every lane sends one nibble
-// per cycle for 18 cycles. Results and flags must be in by the decision
-// (r_valid at least 3 cycles before nibble 0 is on tx_nib), otherwise the
-// frame goes out empty with the timing error set, and late results raise
-// late_err. The tables hold two events of results and four of flags, so
-// results may come at most 36 cycles and flags 72 cycles before the decision.
-// OUT_START is at least 4.
+// A delay line brings the fc == 17 strobe of each event to three cycles before
+// nibble 0 of its frames is on tx_nib, where the flags and the start strobe are
+// decided. Nibble 0 carries only the marker and three payload bits of each lane,
+// so the result is taken as late as the cycle before nibble 0, from r_cands or
+// from the result table, and the payload as sent is offered on pay_* together
+// with nibble 0. Results may come at most 37 cycles before nibble 0 and flags at
+// most 72 cycles before the decision. OUT_START is at least 4.
 module tx_frame #(
     parameter OUT_START = 20
 ) (
@@ -30,7 +27,13 @@ module tx_frame #(
     input  wire [62:0]  ro_payload,
     input  wire         ro_marker,
     output reg  [23:0]  tx_nib,
-    output reg          late_err
+    output reg          late_err,
+    output reg          pay_valid,
+    output reg  [9:0]   pay_fn,
+    output wire [314:0] pay_payload,
+    output wire         pay_data_err,
+    output wire         pay_timing_err,
+    output wire         pay_bank
 );
 
     localparam DELAY = OUT_START - 3;
@@ -132,6 +135,7 @@ module tx_frame #(
     reg [4:0] nibble;
     reg [9:0] frame_fn;
     reg       load;
+    reg       first;
     reg [9:0] load_fn;
     reg [9:0] following_fn;
 
@@ -143,8 +147,10 @@ module tx_frame #(
             running <= 1'b0;
             nibble <= 5'd0;
             load <= 1'b0;
+            first <= 1'b0;
         end else begin
             load <= load_next;
+            first <= load;
             if (load) begin
                 running <= 1'b1;
                 nibble <= 5'd0;
@@ -160,60 +166,100 @@ module tx_frame #(
         end
     end
 
-    // Frame decision
-    // Taken a cycle before the load from the tables, with a bypass for
-    // results and flags written in that same cycle.
-    wire result_stored = result_present[next_fn[0]] &&
-                         (next_fn[0] ? result_fn_odd : result_fn_even) == next_fn;
-    wire result_now = r_valid && r_fn == next_fn;
+    // Flag decision
+    // Taken three cycles before nibble 0 from the flag table, with a bypass
+    // for flags written in that same cycle.
     wire flag_stored = flag_present[next_fn[1:0]] && flag_fn[next_fn[1:0]] == next_fn;
     wire flag_now = ev_flag_valid && ev_flag_fn == next_fn;
     wire flag_data_err_next = flag_now ? ev_data_err : flag_data_err[next_fn[1:0]];
     wire flag_timing_err_next = flag_now ? ev_timing_err : flag_timing_err[next_fn[1:0]];
-    wire result_bank_next = result_now ? r_bank : result_bank[next_fn[0]];
 
     reg       data_err;
-    reg       timing_err;
-    reg       bank;
+    reg       timing_base;
     reg [7:0] crossing;
 
     always @(posedge clk)
         if (load_next) begin
             data_err <= (flag_stored || flag_now) && flag_data_err_next;
-            timing_err <= !(coming && coming_fvalid) || !(result_stored || result_now) ||
-                          !(flag_stored || flag_now) || flag_timing_err_next;
-            bank <= (result_stored || result_now) && result_bank_next;
+            timing_base <= !(coming && coming_fvalid) || !(flag_stored || flag_now) ||
+                           flag_timing_err_next;
             crossing <= {5'd0, slot} + {next_fn[5:0], 2'b00} + {next_fn[6:0], 1'b0};
         end
 
+    // Result lookup
+    // The table is looked up a cycle early for its contents after this
+    // cycle's write, so that the cycle before nibble 0 only has to compare
+    // r_fn and choose between r_cands and the stored entry.
+    wire       parity = load_fn[0];
+    wire       written = r_valid && r_fn[0] == parity;
+    wire       stored_hit_next = written ? r_fn == load_fn :
+                                 result_present[parity] &&
+                                 (parity ? result_fn_odd : result_fn_even) == load_fn;
+    wire       stored_bank_next = written ? r_bank : result_bank[parity];
+
+    reg        frame_data_err;
+    reg        frame_timing_base;
+    reg [7:0]  frame_crossing;
+    reg        frame_ok;
+    reg        stored_hit;
+    reg        stored_send;
+    reg        stored_bank;
+    reg        marker;
+    reg [62:0] readout_payload;
+    reg        readout_marker;
+
+    // The decision is copied at the load, because a start strobe in the load
+    // cycle decides the next frame before this one has taken its result.
+    always @(posedge clk)
+        if (load) begin
+            frame_data_err <= data_err;
+            frame_timing_base <= timing_base;
+            frame_crossing <= crossing;
+            frame_ok <= !data_err && !timing_base;
+            stored_hit <= stored_hit_next;
+            stored_send <= stored_hit_next && !data_err && !timing_base;
+            stored_bank <= stored_hit_next && stored_bank_next;
+            marker <= load_fn == 10'd0;
+            readout_payload <= ro_payload;
+            readout_marker <= ro_marker;
+        end
+
     // Payload assembly
-    wire         send = !data_err && !timing_err;
-    wire [303:0] cands = !send ? {8{EMPTY}} :
-                         load_fn[0] ? result_cands_odd : result_cands_even;
+    wire         take_now = r_valid && r_fn == frame_fn;
+    wire         take = take_now && frame_ok;
+    wire [303:0] stored_cands = !stored_send ? {8{EMPTY}} :
+                                frame_fn[0] ? result_cands_odd : result_cands_even;
+    wire [303:0] cands_next = take ? r_cands : stored_cands;
+    wire         bank_next = take_now ? r_bank : stored_bank;
+    wire         timing_err_next = frame_timing_base || !(stored_hit || take_now);
+    wire [314:0] payload_next = {cands_next, bank_next, timing_err_next, frame_data_err,
+                                 frame_crossing};
 
     reg [314:0] payload;
-    reg         marker;
-    reg [62:0]  readout_payload;
-    reg         readout_marker;
 
-    wire late = r_valid && ((load && r_fn == load_fn) || (running && r_fn == frame_fn));
+    wire late = r_valid && running && !first && r_fn == frame_fn;
 
     always @(posedge clk) begin
         if (rst) begin
             ro_next <= 1'b0;
             late_err <= 1'b0;
+            pay_valid <= 1'b0;
         end else begin
             ro_next <= load;
+            pay_valid <= first;
             if (late)
                 late_err <= 1'b1;
         end
-        if (load) begin
-            payload <= {cands, bank, timing_err, data_err, crossing};
-            marker <= load_fn == 10'd0;
-            readout_payload <= ro_payload;
-            readout_marker <= ro_marker;
+        if (first) begin
+            payload <= payload_next;
+            pay_fn <= frame_fn;
         end
     end
+
+    assign pay_payload = payload;
+    assign pay_data_err = payload[8];
+    assign pay_timing_err = payload[9];
+    assign pay_bank = payload[10];
 
 `ifndef SYNTHESIS
     always @(posedge clk)
@@ -241,22 +287,29 @@ module tx_frame #(
             whitening <= {whitening_base[10:0], white[0], white[1], white[2], white[3]};
 
     // Lane nibbles
+    // Nibble 0 of the result lanes comes straight from payload_next. Its CRC
+    // step is taken from tx_nib together with nibble 1, which keeps it off
+    // the r_fn compare path.
     reg [47:0] crc;
 
     genvar q;
     generate
         for (q = 0; q < 6; q = q + 1) begin : lane
             wire [63:0] lane_line;
+            wire [3:0]  opening;
 
             if (q == 5) begin : readout
                 assign lane_line = {readout_payload, readout_marker};
+                assign opening = lane_line[3:0];
             end else begin : result
                 assign lane_line = {payload[63*q +: 63], marker};
+                assign opening = {payload_next[63*q +: 3], marker};
             end
 
-            wire [3:0]  plain = lane_line[4*nibble[3:0] +: 4];
-            wire [3:0]  coded = plain ^ {white[3:1], white[0] && nibble != 5'd0};
-            wire [7:0]  crc_start = (nibble == 5'd0) ? 8'hFF : crc[8*q +: 8];
+            wire [3:0] plain = first ? opening : lane_line[4*nibble[3:0] +: 4];
+            wire [3:0] coded = plain ^ {white[3:1], white[0] && !first};
+            wire [7:0] crc_start = (nibble == 5'd1) ? crc_nibble(8'hFF, tx_nib[4*q +: 4])
+                                                    : crc[8*q +: 8];
 
             always @(posedge clk) begin
                 if (rst || !running)
@@ -268,7 +321,7 @@ module tx_frame #(
                 else
                     tx_nib[4*q +: 4] <= {crc[8*q + 0], crc[8*q + 1], crc[8*q + 2], crc[8*q + 3]};
 
-                if (running && nibble < 5'd16)
+                if (running && !first && nibble < 5'd16)
                     crc[8*q +: 8] <= crc_nibble(crc_start, coded);
             end
         end

@@ -1,10 +1,11 @@
-// Window summer: when tower row i+2 arrives, the four windows of window row i
-// are summed in one cycle from running row and pair sums, and their largest
-// tower, ratio and timing counts and centre ratio follow a cycle later. Six
-// summer lanes, one beside each scorer, take their windows from there and
-// deliver the binned feature vectors in the scorer's entry order. A window
-// enters its scorer 7 cycles after the frame cycle of its scheduled entry
-// (8 cycles after row_valid of tower row 11 for windows 36 to 39).
+// Window summer: every tower row updates running row and pair sums, so the
+// four windows of window row i are complete as soon as the fields of tower row
+// i+2 arrive. The moments are sums of the per-tower moments like the energy
+// sums, and all eight features of the four windows are binned together 4
+// cycles after row_valid. Six summer lanes, one beside each scorer, hand the
+// windows over in the scorer's entry order. Taking row_valid of the row that
+// completes at nibble n as cycle n, a window with entry cycle e is on f_valid
+// at cycle e + 5, so windows 36 to 39 enter 6 cycles after row 11.
 module window_summer #(
     parameter NFEAT = 8
 ) (
@@ -14,9 +15,13 @@ module window_summer #(
     input  wire                   row_valid,
     input  wire [3:0]             row_index,
     input  wire [9:0]             row_fn,
-    input  wire [6*62-1:0]        row_towers,
+    input  wire [6*40-1:0]        row_energy,
+    input  wire [5:0]             row_delayed,
+    input  wire [6*12-1:0]        row_total,
+    input  wire [6*60-1:0]        row_moment,
+    input  wire [6*8-1:0]         row_ratio,
+    input  wire [5:0]             row_pass,
 
-    input  wire [95:0]            weights,
     input  wire [63:0]            shifts,
     input  wire [15:0]            cand_cut,
 
@@ -29,7 +34,7 @@ module window_summer #(
     output wire                   f_last
 );
 
-    integer j1, d1, j2, k2, j3, j4, d4, f5;
+    integer j1, d1, c2, j3, j4, c5, j5, k5, c6, j6, j7, j8, f8;
 
     function [4:0] last_nibble;
         input [3:0] row;
@@ -58,33 +63,102 @@ module window_summer #(
         end
     endfunction
 
-    // Tower fields
-    wire [9:0]  energy [0:5][0:3];
-    wire [11:0] total [0:5];
-    wire [7:0]  ratio [0:5];
-    wire [5:0]  pass, delayed;
+    // Bin of x >>> shift, clamped to 0 to 255. The shift comes as a one-hot
+    // pick, and the clamp compares x with a limit of 256 << shift on a carry
+    // chain, which keeps the binning of the moments to a few LUT levels.
+    function [7:0] bin_value;
+        input [23:0] x;
+        input [15:0] pick;
+        input [23:0] limit;
+        integer b, t;
+        reg [7:0] bits;
+        begin
+            bits = 8'd0;
+            for (b = 0; b < 8; b = b + 1)
+                for (t = 0; t < 16; t = t + 1)
+                    if (b + t < 23)
+                        bits[b] = bits[b] | (pick[t] & x[b + t]);
+            if (x[23])
+                bin_value = 8'd0;
+            else if ({1'b0, x[22:0]} >= limit)
+                bin_value = 8'd255;
+            else
+                bin_value = bits;
+        end
+    endfunction
 
-    genvar c, dg;
+    // Counts of 0 to 9 never reach the clamp
+    function [7:0] count_bin;
+        input [3:0] count;
+        input [3:0] shift;
+        begin
+            count_bin = {4'd0, count >> shift};
+        end
+    endfunction
+
+    // Configuration copies
+    reg [15:0] shift_pick [0:7];
+    reg [23:0] shift_limit [0:7];
+    reg [3:0]  shift_q [0:7];
+    reg [15:0] cand_cut_q;
+
+    always @(posedge clk) begin
+        for (f8 = 0; f8 < 8; f8 = f8 + 1) begin
+            shift_pick[f8]  <= 16'd1 << shifts[4 * f8 +: 4];
+            shift_limit[f8] <= 24'd256 << shifts[4 * f8 +: 4];
+            shift_q[f8]     <= shifts[4 * f8 +: 4];
+        end
+        cand_cut_q <= cand_cut;
+    end
+
+    // Tower fields
+    wire [9:0]         energy [0:5][0:3];
+    wire [11:0]        total [0:5];
+    wire signed [19:0] moment [0:5][0:2];
+    wire [7:0]         ratio [0:5];
+
+    genvar c, g;
     generate
         for (c = 0; c < 6; c = c + 1) begin : g_tower
-            for (dg = 0; dg < 4; dg = dg + 1) begin : g_depth
-                assign energy[c][dg] = row_towers[62 * c + 10 * dg +: 10];
+            for (g = 0; g < 4; g = g + 1) begin : g_depth
+                assign energy[c][g] = row_energy[40 * c + 10 * g +: 10];
             end
-            assign total[c]   = row_towers[62 * c + 40 +: 12];
-            assign ratio[c]   = row_towers[62 * c + 52 +: 8];
-            assign pass[c]    = row_towers[62 * c + 60];
-            assign delayed[c] = row_towers[62 * c + 61];
+            for (g = 0; g < 3; g = g + 1) begin : g_moment
+                assign moment[c][g] = row_moment[60 * c + 20 * g +: 20];
+            end
+            assign total[c] = row_total[12 * c +: 12];
+            assign ratio[c] = row_ratio[8 * c +: 8];
         end
     endgenerate
 
-    // Frame cycle, equal to the completion nibble in the row_valid cycle
+    // Field strobes
+    // Totals arrive 1 cycle after row_valid, moments 3 and ratios 4.
+    reg total_strobe, total_strobe_2, moment_strobe, ratio_strobe;
+
+    always @(posedge clk)
+        if (rst) begin
+            total_strobe   <= 1'b0;
+            total_strobe_2 <= 1'b0;
+            moment_strobe  <= 1'b0;
+            ratio_strobe   <= 1'b0;
+        end else begin
+            total_strobe   <= row_valid;
+            total_strobe_2 <= total_strobe;
+            moment_strobe  <= total_strobe_2;
+            ratio_strobe   <= moment_strobe;
+        end
+
+    // Frame cycle
+    // Equal to the completion nibble of a tower row in the cycle that bins
+    // the window row it completes, 4 cycles after its row_valid.
     reg [4:0] frame_cycle;
 
     always @(posedge clk)
         if (rst)
             frame_cycle <= 5'd0;
         else if (row_valid)
-            frame_cycle <= last_nibble(row_index) + 5'd1;
+            frame_cycle <= (last_nibble(row_index) < 5'd3) ? last_nibble(row_index) + 5'd15 :
+                                                            last_nibble(row_index) - 5'd3;
         else
             frame_cycle <= (frame_cycle == 5'd17) ? 5'd0 : frame_cycle + 5'd1;
 
@@ -110,18 +184,34 @@ module window_summer #(
             prev2_fn  <= prev1_fn;
         end
 
-    // Window sums
-    // Every row updates the three-tower sum of its own row (row_sum), the
+    reg       ok_1, ok_2, ok_3, ok_4;
+    reg [3:0] window_row_1, window_row_2, window_row_3, window_row_4;
+    reg [9:0] fn_1, fn_2, fn_3, fn_4;
+
+    always @(posedge clk) begin
+        ok_1         <= !rst && window_ok;
+        ok_2         <= !rst && ok_1;
+        ok_3         <= !rst && ok_2;
+        ok_4         <= !rst && ok_3;
+        window_row_1 <= row_index - 4'd2;
+        window_row_2 <= window_row_1;
+        window_row_3 <= window_row_2;
+        window_row_4 <= window_row_3;
+        fn_1         <= row_fn;
+        fn_2         <= fn_1;
+        fn_3         <= fn_2;
+        fn_4         <= fn_3;
+    end
+
+    // Energy sums
+    // Each row updates the three-tower sum of its own row (row_sum), the
     // six-tower sum with the row above (pair_sum) and completes the window
     // row two above, so each stage adds only one row.
     reg [11:0] row_sum  [0:3][0:3];
     reg [12:0] pair_sum [0:3][0:3];
     reg [13:0] window_sum [0:3][0:3];
-    reg        sums_valid;
-    reg [3:0]  sums_row;
-    reg [9:0]  sums_fn;
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         if (row_valid)
             for (j1 = 0; j1 < 4; j1 = j1 + 1)
                 for (d1 = 0; d1 < 4; d1 = d1 + 1) begin
@@ -129,77 +219,119 @@ module window_summer #(
                     pair_sum[j1][d1]   <= (row_sum[j1][d1] + energy[j1 + 2][d1]) + (energy[j1][d1] + energy[j1 + 1][d1]);
                     window_sum[j1][d1] <= (pair_sum[j1][d1] + energy[j1 + 2][d1]) + (energy[j1][d1] + energy[j1 + 1][d1]);
                 end
-        sums_valid <= !rst && window_ok;
-        sums_row   <= row_index - 4'd2;
-        sums_fn    <= row_fn;
+
+    // Delayed tower counts
+    reg [1:0] prev_delayed [0:5];
+    reg [1:0] pair_delayed [0:5];
+    reg [3:0] delayed_count [0:3];
+
+    always @(posedge clk) begin
+        if (row_valid)
+            for (c2 = 0; c2 < 6; c2 = c2 + 1) begin
+                pair_delayed[c2] <= prev_delayed[c2] + row_delayed[c2];
+                prev_delayed[c2] <= row_delayed[c2];
+            end
+        for (j3 = 0; j3 < 4; j3 = j3 + 1)
+            delayed_count[j3] <= (pair_delayed[j3] + pair_delayed[j3 + 1]) + (pair_delayed[j3 + 2] +
+                                 row_delayed[j3] + row_delayed[j3 + 1] + row_delayed[j3 + 2]);
     end
 
-    // Column maxima and counts over the three rows
+    // Window energy, cut and the counts binned
+    reg [15:0] window_energy [0:3];
+    reg [7:0]  energy_bin_3 [0:3], energy_bin [0:3];
+    reg [3:0]  window_cand_3, window_cand;
+    reg [7:0]  delayed_bin_2 [0:3], delayed_bin_3 [0:3], delayed_bin [0:3];
+
+    always @(posedge clk) begin
+        for (j4 = 0; j4 < 4; j4 = j4 + 1) begin
+            window_energy[j4] <= (window_sum[j4][0] + window_sum[j4][1]) + (window_sum[j4][2] + window_sum[j4][3]);
+            energy_bin_3[j4]  <= bin_value({8'd0, window_energy[j4]}, shift_pick[0], shift_limit[0]);
+            energy_bin[j4]    <= energy_bin_3[j4];
+            window_cand_3[j4] <= window_energy[j4] >= cand_cut_q;
+            delayed_bin_2[j4] <= count_bin(delayed_count[j4], shift_q[6]);
+            delayed_bin_3[j4] <= delayed_bin_2[j4];
+            delayed_bin[j4]   <= delayed_bin_3[j4];
+        end
+        window_cand <= window_cand_3;
+    end
+
+    // Largest tower total
     reg [11:0] prev_total [0:5];
     reg [11:0] pair_max [0:5];
     reg [11:0] column_max [0:5];
-    reg        prev_pass [0:5];
-    reg        prev_delayed [0:5];
-    reg [1:0]  pair_pass [0:5];
-    reg [1:0]  pair_delayed [0:5];
-    reg [1:0]  column_pass [0:5];
-    reg [1:0]  column_delayed [0:5];
-    reg [7:0]  prev_ratio [0:5];
-    reg [7:0]  centre_ratio [0:3];
-
-    always @(posedge clk)
-        if (row_valid) begin
-            for (k2 = 0; k2 < 6; k2 = k2 + 1) begin
-                column_max[k2]     <= max2(pair_max[k2], total[k2]);
-                pair_max[k2]       <= max2(prev_total[k2], total[k2]);
-                prev_total[k2]     <= total[k2];
-                column_pass[k2]    <= pair_pass[k2] + pass[k2];
-                pair_pass[k2]      <= prev_pass[k2] + pass[k2];
-                prev_pass[k2]      <= pass[k2];
-                column_delayed[k2] <= pair_delayed[k2] + delayed[k2];
-                pair_delayed[k2]   <= prev_delayed[k2] + delayed[k2];
-                prev_delayed[k2]   <= delayed[k2];
-                prev_ratio[k2]     <= ratio[k2];
-            end
-            for (j2 = 0; j2 < 4; j2 = j2 + 1)
-                centre_ratio[j2] <= prev_ratio[j2 + 1];
-        end
-
-    // Window energy and the other window features
-    reg [4*44-1:0] extras;
-    reg            extras_valid;
-    reg [3:0]      extras_row;
+    reg [11:0] window_max [0:3];
+    reg [7:0]  max_bin [0:3];
 
     always @(posedge clk) begin
-        for (j3 = 0; j3 < 4; j3 = j3 + 1) begin
-            extras[44 * j3 +: 16]      <= (window_sum[j3][0] + window_sum[j3][1]) + (window_sum[j3][2] + window_sum[j3][3]);
-            extras[44 * j3 + 16 +: 12] <= max2(max2(column_max[j3], column_max[j3 + 1]), column_max[j3 + 2]);
-            extras[44 * j3 + 28 +: 4]  <= column_pass[j3] + column_pass[j3 + 1] + column_pass[j3 + 2];
-            extras[44 * j3 + 32 +: 4]  <= column_delayed[j3] + column_delayed[j3 + 1] + column_delayed[j3 + 2];
-            extras[44 * j3 + 36 +: 8]  <= centre_ratio[j3];
+        if (total_strobe)
+            for (c5 = 0; c5 < 6; c5 = c5 + 1) begin
+                column_max[c5] <= max2(pair_max[c5], total[c5]);
+                pair_max[c5]   <= max2(prev_total[c5], total[c5]);
+                prev_total[c5] <= total[c5];
+            end
+        for (j5 = 0; j5 < 4; j5 = j5 + 1) begin
+            window_max[j5] <= max2(max2(column_max[j5], column_max[j5 + 1]), column_max[j5 + 2]);
+            max_bin[j5]    <= bin_value({12'd0, window_max[j5]}, shift_pick[7], shift_limit[7]);
         end
-        extras_valid <= !rst && sums_valid;
-        extras_row   <= sums_row;
     end
 
-    reg [4*56-1:0] sums;
-
-    always @* begin
-        for (j4 = 0; j4 < 4; j4 = j4 + 1)
-            for (d4 = 0; d4 < 4; d4 = d4 + 1)
-                sums[56 * j4 + 14 * d4 +: 14] = window_sum[j4][d4];
-    end
-
-    // Shifts decoded once for all lanes, as a one-hot pick and a mask of the
-    // bits that overflow a bin
-    reg [8*16-1:0] shift_picks;
-    reg [8*23-1:0] shift_overs;
+    // Moment sums
+    // M_k of a window is the sum of the per-tower m_k over its nine towers,
+    // the same rows and pairs as the energies. |M_k| is at most
+    // 9 x 4 x 128 x 1023, inside 24 bits signed.
+    reg signed [21:0] row_moment_sum [0:3][0:2];
+    reg signed [22:0] pair_moment [0:3][0:2];
+    reg signed [23:0] window_moment [0:3][0:2];
 
     always @(posedge clk)
-        for (f5 = 0; f5 < 8; f5 = f5 + 1) begin
-            shift_picks[16 * f5 +: 16] <= 16'd1 << shifts[4 * f5 +: 4];
-            shift_overs[23 * f5 +: 23] <= {23{1'b1}} << (shifts[4 * f5 +: 4] + 5'd8);
+        if (moment_strobe)
+            for (j6 = 0; j6 < 4; j6 = j6 + 1)
+                for (k5 = 0; k5 < 3; k5 = k5 + 1) begin
+                    row_moment_sum[j6][k5] <= (moment[j6][k5] + moment[j6 + 1][k5]) + moment[j6 + 2][k5];
+                    pair_moment[j6][k5]    <= (row_moment_sum[j6][k5] + moment[j6 + 2][k5]) +
+                                              (moment[j6][k5] + moment[j6 + 1][k5]);
+                    window_moment[j6][k5]  <= (pair_moment[j6][k5] + moment[j6 + 2][k5]) +
+                                              (moment[j6][k5] + moment[j6 + 1][k5]);
+                end
+
+    // Ratio counts and centre ratio
+    reg       prev_pass [0:5];
+    reg [2:0] pair_pass [0:3];
+    reg [7:0] centre_bin [0:3];
+
+    always @(posedge clk)
+        if (ratio_strobe) begin
+            for (c6 = 0; c6 < 6; c6 = c6 + 1)
+                prev_pass[c6] <= row_pass[c6];
+            for (j7 = 0; j7 < 4; j7 = j7 + 1) begin
+                pair_pass[j7]  <= (prev_pass[j7] + prev_pass[j7 + 1] + prev_pass[j7 + 2]) +
+                                  (row_pass[j7] + row_pass[j7 + 1] + row_pass[j7 + 2]);
+                centre_bin[j7] <= ratio[j7 + 1] >> shift_q[4];
+            end
         end
+
+    // Binned windows
+    // The last features are binned here and reach the lanes in the same
+    // cycle, because at 120 MHz the hand-over needs no register of its own.
+    reg [4*64-1:0] bus_vec;
+    reg [3:0]      pass_count [0:3];
+
+    always @* begin
+        bus_vec = {4*64{1'b0}};
+        for (j8 = 0; j8 < 4; j8 = j8 + 1) begin
+            pass_count[j8] = pair_pass[j8] + (row_pass[j8] + row_pass[j8 + 1] + row_pass[j8 + 2]);
+            bus_vec[64 * j8 +: 64] = {
+                max_bin[j8],
+                delayed_bin[j8],
+                count_bin(pass_count[j8], shift_q[5]),
+                centre_bin[j8],
+                bin_value(window_moment[j8][2], shift_pick[3], shift_limit[3]),
+                bin_value(window_moment[j8][1], shift_pick[2], shift_limit[2]),
+                bin_value(window_moment[j8][0], shift_pick[1], shift_limit[1]),
+                energy_bin[j8]
+            };
+        end
+    end
 
     // Summer lanes
     wire [5:0] lane_first, lane_last;
@@ -211,17 +343,11 @@ module window_summer #(
                 .clk(clk),
                 .rst(rst),
                 .frame_cycle(frame_cycle),
-                .sums_valid(sums_valid),
-                .sums_row(sums_row),
-                .sums_fn(sums_fn),
-                .sums(sums),
-                .extras_valid(extras_valid),
-                .extras_row(extras_row),
-                .extras(extras),
-                .weights(weights),
-                .shift_picks(shift_picks),
-                .shift_overs(shift_overs),
-                .cand_cut(cand_cut),
+                .bus_valid(ok_4),
+                .bus_row(window_row_4),
+                .bus_fn(fn_4),
+                .bus_vec(bus_vec),
+                .bus_cand(window_cand),
                 .f_valid(f_valid[lane]),
                 .f_vec(f_vec[8 * NFEAT * lane +: 8 * NFEAT]),
                 .f_win(f_win[6 * lane +: 6]),

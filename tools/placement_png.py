@@ -11,7 +11,7 @@ PALETTE = [
     (230, 25, 75), (60, 180, 75), (255, 200, 25), (0, 130, 200), (245, 130, 48),
     (145, 30, 180), (70, 240, 240), (240, 50, 230), (210, 245, 60), (250, 190, 212),
     (0, 128, 128), (170, 110, 40), (128, 0, 0), (170, 255, 195), (128, 128, 0),
-    (0, 0, 128), (128, 128, 128),
+    (0, 0, 128), (255, 215, 180),
 ]
 
 
@@ -57,7 +57,7 @@ def main():
         sys.exit("placement_png: no placed cells found in %s" % args.netlist)
 
     units = sorted({c[2] for c in cells}, key=lambda u: -sum(1 for c in cells if c[2] == u))
-    colour = {u: PALETTE[i % len(PALETTE)] for i, u in enumerate(units)}
+    colour = {u: PALETTE[i] if i < len(PALETTE) else (200, 200, 200) for i, u in enumerate(units)}
     width = (max(c[0] for c in cells) + 2) * args.scale
     height = (max(c[1] for c in cells) + 2) * args.scale
     pixels = [[(255, 255, 255)] * width for _ in range(height)]

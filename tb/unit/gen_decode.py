@@ -49,6 +49,15 @@ def ratio_of(total, deep):
     return min(255, (u * (32768 // t)) >> 7)
 
 
+def row_line(fn, row, fields):
+    """One row in the field order of tower_decode's outputs, first field at the top."""
+    line = fn
+    for name, width in [("row", 4), ("energy", 240), ("delayed", 6), ("total", 72),
+                        ("moment", 360), ("ratio", 48), ("pass", 6)]:
+        line = (line << width) | (row if name == "row" else fields[name])
+    return line
+
+
 def lane_bit(s):
     """Side stream bit to (lane within the side, line bit)."""
     if s < 48:
@@ -59,11 +68,11 @@ def lane_bit(s):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("outdir")
+    parser.add_argument("--out", default=".", help="directory for the vector files")
     parser.add_argument("--seed", type=int, default=11)
     args = parser.parse_args()
     rng = random.Random(args.seed)
-    os.makedirs(args.outdir, exist_ok=True)
+    os.makedirs(args.out, exist_ok=True)
 
     tables = make_tables(rng)
     configs, nibbles, expect = [], [], []
@@ -73,13 +82,17 @@ def main():
         deep_start = phase
         ratio_cut = [0, 255, rng.randrange(256), rng.randrange(256)][phase]
         tclass = rng.getrandbits(32)
-        configs.append((deep_start << 40) | (ratio_cut << 32) | tclass)
+        weights = [[rng.randrange(-128, 128) for _ in range(4)] for _ in range(3)]
+        if phase == 1:
+            weights = [[rng.choice([-128, 127]) for _ in range(4)] for _ in range(3)]
+        weight_word = sum((weights[k][d] & 0xFF) << (8 * (4 * k + d)) for k in range(3) for d in range(4))
+        configs.append((weight_word << 42) | (deep_start << 40) | (ratio_cut << 32) | tclass)
 
         for _ in range(EVENTS):
             words = [[0] * 6 for _ in range(12)]
             for r in range(12):
-                row_word = 0
-                for c in reversed(range(6)):
+                fields = {"energy": 0, "delayed": 0, "total": 0, "moment": 0, "ratio": 0, "pass": 0}
+                for c in range(6):
                     codes = random_codes(rng)
                     timing = rng.randrange(16)
                     words[r][c] = sum(codes[d] << (6 * d) for d in range(4)) | (timing << 24)
@@ -87,15 +100,15 @@ def main():
                     total = sum(energy)
                     deep = sum(energy[d] for d in range(4) if d >= deep_start)
                     ratio = ratio_of(total, deep)
-                    passes = int(total > 0 and ratio >= ratio_cut)
-                    delayed = int(((tclass >> (2 * timing)) & 3) >= 2)
-                    field = sum(energy[d] << (10 * d) for d in range(4))
-                    field |= (total << 40) | (ratio << 52) | (passes << 60) | (delayed << 61)
-                    row_word = (row_word << 62) | field
-                expect.append((fn << 376) | (r << 372) | row_word)
-                for c in range(6):
-                    total = (row_word >> (62 * c + 40)) & 0xFFF
+                    moments = [sum(weights[k][d] * energy[d] for d in range(4)) for k in range(3)]
+                    fields["energy"] |= sum(energy[d] << (10 * d) for d in range(4)) << (40 * c)
+                    fields["delayed"] |= int(((tclass >> (2 * timing)) & 3) >= 2) << c
+                    fields["total"] |= total << (12 * c)
+                    fields["moment"] |= sum((m & 0xFFFFF) << (20 * k) for k, m in enumerate(moments)) << (60 * c)
+                    fields["ratio"] |= ratio << (8 * c)
+                    fields["pass"] |= int(total > 0 and ratio >= ratio_cut) << c
                     ranges[min(6, max(0, total.bit_length() - 6))] += 1
+                expect.append(row_line(fn, r, fields))
 
             # Line bits of every lane, marker and check bits random
             lines = [[rng.randrange(2) if b == 0 or b >= 64 else 0 for b in range(72)]
@@ -117,16 +130,16 @@ def main():
     # every normalising shift, and zero, must appear
     assert all(ranges), ranges
 
-    with open(os.path.join(args.outdir, "decode_tables.hex"), "w") as f:
+    with open(os.path.join(args.out, "decode_tables.hex"), "w") as f:
         for entries in tables:
             f.writelines("%03x\n" % e for e in entries)
-    with open(os.path.join(args.outdir, "decode_config.hex"), "w") as f:
-        f.writelines("%011x\n" % x for x in configs)
-    with open(os.path.join(args.outdir, "decode_nibbles.hex"), "w") as f:
+    with open(os.path.join(args.out, "decode_config.hex"), "w") as f:
+        f.writelines("%035x\n" % x for x in configs)
+    with open(os.path.join(args.out, "decode_nibbles.hex"), "w") as f:
         f.writelines("%032x\n" % x for x in nibbles)
-    with open(os.path.join(args.outdir, "decode_expect.hex"), "w") as f:
-        f.writelines("%097x\n" % x for x in expect)
-    with open(os.path.join(args.outdir, "decode_sizes.hex"), "w") as f:
+    with open(os.path.join(args.out, "decode_expect.hex"), "w") as f:
+        f.writelines("%0187x\n" % x for x in expect)
+    with open(os.path.join(args.out, "decode_sizes.hex"), "w") as f:
         f.write("%08x\n%08x\n%08x\n%08x\n" % (PHASES, EVENTS, GAP, len(expect)))
 
 

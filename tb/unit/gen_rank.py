@@ -34,6 +34,11 @@ def beats(scores, a, b):
     return scores[a] > scores[b] or (scores[a] == scores[b] and a < b)
 
 
+def block_leader(scores, cands, b):
+    rivals = [w for w in range(40) if block(w) == b and cands[w]]
+    return min(rivals, key=lambda w: (-scores[w], w)) if rivals else None
+
+
 def expected_candidates(scores, cands, ebins):
     survivors = [
         w for w in range(40)
@@ -140,6 +145,9 @@ def main():
     fn = EVENTS_PER_ORBIT - 7
     events = 0
     winners = [0] * 9
+    # Blocks 2 and 3 mix windows of the last entry phase with earlier ones
+    last_phase = {21, 23}
+    mixed = {"last window leads": 0, "earlier window leads over a last one": 0}
     sched_error_at = None
     for e in range(args.events):
         base = first + EVENT_CYCLES * e
@@ -169,6 +177,12 @@ def main():
             expect[out] = 1 | fn << 1 | bank << 11 | candidates << 12
             events += 1
             winners[sum(1 for q in range(8) if (candidates >> (38 * q) & 63) != 63)] += 1
+            for b in (2, 3):
+                leader = block_leader(scores, cands, b)
+                if leader in last_phase:
+                    mixed["last window leads"] += 1
+                elif leader is not None and any(cands[w] and block(w) == b for w in last_phase):
+                    mixed["earlier window leads over a last one"] += 1
         fn = (fn + 1) % EVENTS_PER_ORBIT
 
     for c in range(cycles):
@@ -189,6 +203,7 @@ def main():
         f.write("%08x\n%08x\n%08x\n" % (MAGIC, cycles, events))
     print("gen_rank: %d cycles, %d events with results" % (cycles, events))
     print("gen_rank: events by number of winners " + " ".join(str(n) for n in winners))
+    print("gen_rank: blocks 2 and 3, " + ", ".join("%s %d" % item for item in mixed.items()))
 
 
 if __name__ == "__main__":

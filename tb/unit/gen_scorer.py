@@ -132,13 +132,14 @@ def main():
 
     scores = [[score(ensemble, w["bins"]) for w in windows] for ensemble in ensembles]
 
-    # the two banks must be told apart by every event in the swap checks
+    # The two banks must be told apart by every event in the swap checks.
+    # Events of six entries can start at any window, wrapping at the end.
     for first in range(len(ensembles)):
         for second in range(first + 1, len(ensembles)):
-            for event in range(NWIN // ENTRIES):
-                span = range(event * ENTRIES, (event + 1) * ENTRIES)
+            for start in range(NWIN):
+                span = [(start + k) % NWIN for k in range(ENTRIES - 1)]
                 if all(scores[first][i] == scores[second][i] for i in span):
-                    sys.exit(f"ensembles {first} and {second} agree on event {event}")
+                    sys.exit(f"ensembles {first} and {second} agree on windows {span}")
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "scorer_ens.hex"), "w") as handle:

@@ -9,7 +9,7 @@ PHASES = 16
 EVENTS = 3
 GAP = 40
 START = 30
-PIPELINE = 7
+PIPELINE = 5
 
 # Last nibble of each tower row in the frame
 ROW_NIBBLE = [1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14, 15]
@@ -43,15 +43,24 @@ def random_tower(rng):
     }
 
 
-def tower_word(tower):
-    word = 0
-    for d in range(4):
-        word |= tower["energy"][d] << (10 * d)
-    word |= tower["total"] << 40
-    word |= tower["ratio"] << 52
-    word |= tower["pass"] << 60
-    word |= tower["delayed"] << 61
-    return word
+def row_line(fn, r, towers, weights):
+    """One row in the field order of tower_decode's outputs, first field at the top.
+    The per-tower moments are the decode's share of M_k, and the expected M_k
+    below is formed from the window sums S_d alone."""
+    fields = {"energy": 0, "delayed": 0, "total": 0, "moment": 0, "ratio": 0, "pass": 0}
+    for c, tower in enumerate(towers):
+        moments = [sum(weights[k][d] * tower["energy"][d] for d in range(4)) for k in range(3)]
+        fields["energy"] |= sum(tower["energy"][d] << (10 * d) for d in range(4)) << (40 * c)
+        fields["delayed"] |= tower["delayed"] << c
+        fields["total"] |= tower["total"] << (12 * c)
+        fields["moment"] |= sum((m & 0xFFFFF) << (20 * k) for k, m in enumerate(moments)) << (60 * c)
+        fields["ratio"] |= tower["ratio"] << (8 * c)
+        fields["pass"] |= tower["pass"] << c
+    line = fn
+    for name, width in [("row", 4), ("energy", 240), ("delayed", 6), ("total", 72),
+                        ("moment", 360), ("ratio", 48), ("pass", 6)]:
+        line = (line << width) | (r if name == "row" else fields[name])
+    return line
 
 
 def bin_value(x, shift):
@@ -77,11 +86,11 @@ def window_features(region, w, weights, shifts):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("outdir")
+    parser.add_argument("--out", default=".", help="directory for the vector files")
     parser.add_argument("--seed", type=int, default=7)
     args = parser.parse_args()
     rng = random.Random(args.seed)
-    os.makedirs(args.outdir, exist_ok=True)
+    os.makedirs(args.out, exist_ok=True)
 
     configs, rows, expect = [], [], []
     fn = 100
@@ -103,11 +112,7 @@ def main():
             base = phase_start + 18 * event
             region = [[random_tower(rng) for _ in range(6)] for _ in range(12)]
             for r in range(12):
-                word = fn
-                word = (word << 4) | r
-                for c in reversed(range(6)):
-                    word = (word << 62) | tower_word(region[r][c])
-                rows.append(word)
+                rows.append(row_line(fn, r, region[r], weights))
             for scorer, (windows, entries) in enumerate(SCHEDULE):
                 for w, entry in zip(windows, entries):
                     energy, bins = window_features(region, w, weights, shifts)
@@ -122,13 +127,13 @@ def main():
             fn = (fn + 1) % 594
 
     expect.sort(key=lambda x: x >> 85)
-    with open(os.path.join(args.outdir, "summer_config.hex"), "w") as f:
+    with open(os.path.join(args.out, "summer_config.hex"), "w") as f:
         f.writelines("%044x\n" % x for x in configs)
-    with open(os.path.join(args.outdir, "summer_rows.hex"), "w") as f:
-        f.writelines("%097x\n" % x for x in rows)
-    with open(os.path.join(args.outdir, "summer_expect.hex"), "w") as f:
+    with open(os.path.join(args.out, "summer_rows.hex"), "w") as f:
+        f.writelines("%0187x\n" % x for x in rows)
+    with open(os.path.join(args.out, "summer_expect.hex"), "w") as f:
         f.writelines("%027x\n" % x for x in expect)
-    with open(os.path.join(args.outdir, "summer_sizes.hex"), "w") as f:
+    with open(os.path.join(args.out, "summer_sizes.hex"), "w") as f:
         f.write("%08x\n%08x\n%08x\n%08x\n%08x\n%08x\n" % (PHASES, EVENTS, GAP, START, len(expect), PIPELINE))
 
 

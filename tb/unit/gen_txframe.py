@@ -99,14 +99,17 @@ def main():
             timing_err = int(rng.random() < 0.05)
             flag_valid[flag_at] = 1
             flag_word[flag_at] = fn[end] | data_err << 10 | timing_err << 11
+        # The frame of this event shows nibble 0 at end + out_start, and its
+        # result is taken up to the cycle before.
         if n == len(ends) - 8:
-            arrive = end + out_start - 2
+            arrive = end + out_start
             late_event = fn[end]
         elif rng.random() < 0.06:
             continue
         else:
-            arrive = end + rng.choice([3, 10, out_start - 4, out_start - 3])
-        if arrive < cycles:
+            arrive = end + rng.choice([out_start - 37, 3, 10, out_start - 4, out_start - 3,
+                                       out_start - 2, out_start - 1, out_start - 1])
+        if 0 <= arrive < cycles and not res_valid[arrive]:
             res_valid[arrive] = 1
             res_word[arrive] = fn[end] | rng.getrandbits(1) << 10 | random_candidates(rng) << 11
 
@@ -118,17 +121,20 @@ def main():
     lanes = [[0] * 64 for _ in range(6)]
     results = {}
     flags = {}
+    decided = (0, 1, 0)
     late = 0
     ro_next = 0
     tx_nib = 0
     tx_last = 0
+    pay = 0
     requested = 0
     ro_entries = [(rng.getrandbits(63), int(rng.random() < 0.2)) for _ in range(args.events + 8)]
     ro_changed_at = 0
     ro_stable_at = 0
 
     tally = dict.fromkeys(["marker", "plain", "candidates", "data error", "timing error",
-                           "no start strobe", "restart", "readout marker"], 0)
+                           "no start strobe", "restart", "readout marker",
+                           "result in the last cycle", "result a cycle earlier"], 0)
     stim = []
     expect = []
     for c in range(cycles):
@@ -139,7 +145,7 @@ def main():
         else:
             ro_shown = ro_entries[requested]
 
-        expect.append(tx_nib | ro_next << 24 | late << 25 | tx_last << 26)
+        expect.append(tx_nib | ro_next << 24 | late << 25 | tx_last << 26 | pay << 27)
         stim.append(rst[c] | fc[c] << 1 | fn[c] << 6 | fvalid[c] << 16 | slot << 17
                     | res_valid[c] << 20 | res_word[c] << 21
                     | flag_valid[c] << 336 | flag_word[c] << 337
@@ -148,6 +154,42 @@ def main():
         launch, launch_fn, launch_fvalid = line[-1]
         load = launch or (running and nibble == 17)
         load_fn = launch_fn if launch else (0 if frame_fn == EVENTS_PER_ORBIT - 1 else frame_fn + 1)
+        first = running and nibble == 0
+        rfn = res_word[c] & 0x3FF
+
+        # Result lanes, in the cycle before nibble 0: a result arriving now
+        # comes before the stored entry of the same event
+        next_pay = 0
+        if first and not rst[c]:
+            data_err, timing_base = decided[0], decided[1]
+            now = res_valid[c] and rfn == frame_fn
+            entry = results.get(frame_fn & 1)
+            if now:
+                result = (rfn, res_word[c] >> 10 & 1, res_word[c] >> 11)
+            elif entry is not None and entry[0] == frame_fn:
+                result = entry
+            else:
+                result = None
+            timing_err = int(timing_base or result is None)
+            bank = result[1] if result else 0
+            cands = result[2] if (result and not data_err and not timing_err) else \
+                sum(EMPTY << (38 * q) for q in range(8))
+            crossing = (slot + 6 * frame_fn) & 0xFF
+            stream = bits_of(crossing, 8) + [data_err, timing_err, bank] + bits_of(cands, 304)
+            assert len(stream) == 315
+            marker = int(frame_fn == 0)
+            tally["marker" if marker else "plain"] += 1
+            tally["data error" if data_err else "timing error" if timing_err else "candidates"] += 1
+            if now and not data_err and not timing_err:
+                tally["result in the last cycle"] += 1
+            elif result and res_valid[c - 1] and (res_word[c - 1] & 0x3FF) == frame_fn \
+                    and not data_err and not timing_err:
+                tally["result a cycle earlier"] += 1
+            for q in range(5):
+                lanes[q] = [marker] + stream[63 * q: 63 * q + 63]
+            payload = sum(b << i for i, b in enumerate(stream))
+            next_pay = 1 | frame_fn << 1 | data_err << 11 | timing_err << 12 | bank << 13 \
+                | payload << 14
 
         # Nibble on the lanes in the next cycle
         next_nib = 0
@@ -173,34 +215,19 @@ def main():
 
         # Late results
         next_late = late
-        if res_valid[c]:
-            rfn = res_word[c] & 0x3FF
-            if (load and rfn == load_fn) or (running and rfn == frame_fn):
-                next_late = 1
+        if res_valid[c] and running and not first and rfn == frame_fn:
+            next_late = 1
 
-        # Frame assembly at load
+        # Flags and start strobe, three cycles before nibble 0, and the
+        # readout payload a cycle later
         if load and not rst[c]:
-            entry = results.get(load_fn & 1)
-            result_hit = entry is not None and entry[0] == load_fn
             fentry = flags.get(load_fn & 3)
             flag_hit = fentry is not None and fentry[0] == load_fn
-            data_err = int(flag_hit and fentry[1])
-            timing_err = int(not (launch and launch_fvalid) or not result_hit or not flag_hit
-                             or (flag_hit and fentry[2]))
-            bank = entry[1] if result_hit else 0
-            cands = entry[2] if (result_hit and not data_err and not timing_err) else \
-                sum(EMPTY << (38 * q) for q in range(8))
-            crossing = (slot + 6 * load_fn) & 0xFF
-            stream = bits_of(crossing, 8) + [data_err, timing_err, bank] + bits_of(cands, 304)
-            assert len(stream) == 315
-            marker = int(load_fn == 0)
-            tally["marker" if marker else "plain"] += 1
-            tally["data error" if data_err else "timing error" if timing_err else "candidates"] += 1
+            decided = (int(flag_hit and fentry[1]),
+                       int(not (launch and launch_fvalid) or not flag_hit or fentry[2]))
             tally["no start strobe"] += int(not launch)
             tally["restart"] += int(launch and running and nibble != 17)
             tally["readout marker"] += ro_shown[1]
-            for q in range(5):
-                lanes[q] = [marker] + stream[63 * q: 63 * q + 63]
             lanes[5] = [ro_shown[1]] + bits_of(ro_shown[0], 63)
 
         # Register updates
@@ -209,11 +236,12 @@ def main():
             running, nibble, frame_fn = 0, 0, 0
             white = 0x7FFF
             results, flags = {}, {}
-            late, ro_next, tx_nib, tx_last = 0, 0, 0, 0
+            late, ro_next, tx_nib, tx_last, pay = 0, 0, 0, 0, 0
             continue
         line = [(int(fc[c] == 17), fn[c], fvalid[c])] + line[:-1]
         tx_nib = next_nib if running else 0
         tx_last = int(running and nibble == 17)
+        pay = next_pay
         if running and nibble < 16:
             white = next_white
         if ro_next:
@@ -244,7 +272,7 @@ def main():
             f.write("%0104x\n" % word)
     with open(os.path.join(args.out, "txframe_expect.hex"), "w") as f:
         for word in expect:
-            f.write("%08x\n" % word)
+            f.write("%090x\n" % word)
     with open(os.path.join(args.out, "txframe_meta.hex"), "w") as f:
         f.write("%08x\n%08x\n%08x\n%08x\n" % (MAGIC, cycles, frames, out_start))
     print("gen_txframe: %d cycles, %d frames, slot %d, late results of event %s"

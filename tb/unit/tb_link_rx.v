@@ -4,7 +4,7 @@
 module tb_link_rx;
 
     localparam ORBIT = 60;
-    localparam P_LINK = 3;
+    localparam P_LINK = 1;
     localparam LATEST = 71;
 
     reg clk = 1'b0;
@@ -304,15 +304,15 @@ module tb_link_rx;
         end
         check(all_ok == 32'hFFFF_FFFF, "random payload received on every lane");
 
-        // One cycle later than the latest lane: the slot is never ready
+        // One cycle later than the latest lane: every read finds the frame of
+        // two events before, out of step with the event number
         delay[2] = LATEST + 4;
         frame_event[2] = -1;
         reset_lanes(32'h0000_0004);
         clear_counts;
         wait_events(ORBIT + 100);
-        check(ever_aligned[2] === 1'b1, "late lane aligns");
-        check(ever_lost[2] === 1'b1, "late lane finds its slots empty and returns to search");
-        check(ok_count[2] == 0 && lane_locked[2] === 1'b0,
+        check(lane_aligned[2] === 1'b1, "late lane stays aligned");
+        check(ok_count[2] == 0 && ever_locked[2] === 1'b0,
               "lane one cycle late never gives rx_ok and never locks");
         delay[2] = LATEST;
         frame_event[2] = -1;
@@ -395,6 +395,8 @@ module tb_link_rx;
         check(lane_locked == 32'hFFFF_FFFF, "lock returns with fvalid");
 
         $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0 || passed == 0)
+            $fatal(1, "tb_link_rx failed");
         $finish;
     end
 
@@ -402,7 +404,7 @@ module tb_link_rx;
         #20_000_000;
         $display("FAIL: time-out");
         $display("%0d passed, %0d failed", passed, failed + 1);
-        $finish;
+        $fatal(1, "tb_link_rx timed out");
     end
 
 endmodule

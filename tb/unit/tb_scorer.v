@@ -5,7 +5,7 @@
 module tb_scorer;
 
     localparam NFEAT = 8;
-    localparam L_SC  = 13;
+    localparam L_SC  = 12;
     localparam NWIN  = 420;
     localparam NENS  = 5;
     localparam WORDS = 1025;
@@ -78,6 +78,7 @@ module tb_scorer;
         .f_cand     (f_cand),
         .f_fn       (f_fn),
         .bank_in    (bank),
+        .active_bank(active),
         .mem_req    (mem_req),
         .mem_we     (mem_we),
         .mem_addr   (mem_addr),
@@ -109,12 +110,15 @@ module tb_scorer;
     integer    cyc = 0;
     reg [4:0]  phase = 5'd0;
     wire [4:0] next_phase = (phase == 5'd17) ? 5'd0 : phase + 5'd1;
+    // scorers 3 and 5 have no entry in the cycle of f_first
+    reg        six_want = 1'b0;
+    reg        six_entries = 1'b0;
 `ifdef BAD_PATTERN
     // an extra entry four cycles after the first collides on both ports
-    wire       next_entry = (next_phase == 6) || (next_phase == 7) || (next_phase == 8) ||
+    wire       next_entry = (next_phase == 6 && !six_entries) || (next_phase == 7) || (next_phase == 8) ||
                             (next_phase == 10) || (next_phase >= 13 && next_phase <= 16);
 `else
-    wire       next_entry = (next_phase == 6) || (next_phase == 7) || (next_phase == 8) ||
+    wire       next_entry = (next_phase == 6 && !six_entries) || (next_phase == 7) || (next_phase == 8) ||
                             (next_phase >= 13 && next_phase <= 16);
 `endif
 
@@ -142,13 +146,16 @@ module tb_scorer;
     integer    widx = 0;
     integer    f_widx = 0;
     reg [9:0]  event_no = 10'd0;
+    integer    six_count = 0;
 
     always @(posedge clk) begin
-        if (next_phase == 0)
-            traffic_on <= traffic_want;
+        if (next_phase == 0) begin
+            traffic_on  <= traffic_want;
+            six_entries <= six_want;
+        end
         f_valid <= 1'b0;
-        f_first <= 1'b0;
-        f_last  <= 1'b0;
+        f_first <= traffic_on && (next_phase == 6);
+        f_last  <= traffic_on && (next_phase == 16);
         if (traffic_on && next_entry) begin
             f_valid <= 1'b1;
             f_vec   <= win_mem[widx][63:0];
@@ -156,9 +163,9 @@ module tb_scorer;
             f_cand  <= win_mem[widx][70];
             f_fn    <= event_no;
             f_widx  <= widx;
-            f_first <= (next_phase == 6);
-            f_last  <= (next_phase == 16);
             widx    <= (widx + 1) % NWIN;
+            if (six_entries)
+                six_count <= six_count + 1;
             if (next_phase == 16)
                 event_no <= (event_no == 10'd593) ? 10'd0 : event_no + 10'd1;
         end
@@ -194,6 +201,8 @@ module tb_scorer;
             m_armed   <= 1'b0;
             m_pending <= 1'b0;
             m_ignore  <= 1'b0;
+            m_last_entry = -1000;
+            m_drain_end  = -1000;
         end else begin
             m_take    = f_first && m_pending;
             m_bank    = m_active ^ m_take;
@@ -239,15 +248,36 @@ module tb_scorer;
     integer    out_pass = 0;
     integer    out_fail = 0;
     integer    event_seen = 0;
+    reg [9:0]  event_fn = 10'd0;
     reg        event_ok = 1'b1;
     reg        event_other = 1'b1;
     integer    event_pass = 0;
     integer    event_fail = 0;
+    integer    flushed = 0;
     integer    e_widx;
     reg        ok;
 
+    task close_event;
+        begin
+            if (event_seen != 0) begin
+                if (event_ok && !event_other)
+                    event_pass = event_pass + 1;
+                else
+                    event_fail = event_fail + 1;
+            end
+            event_seen  = 0;
+            event_ok    = 1'b1;
+            event_other = 1'b1;
+        end
+    endtask
+
+    // windows in flight at a reset are dropped
     always @(posedge clk)
-        if (s_valid === 1'b1) begin
+        if (rst) begin
+            flushed = flushed + (q_tail - q_head);
+            q_head = q_tail;
+            close_event;
+        end else if (s_valid === 1'b1) begin
             if (q_head == q_tail) begin
                 out_fail = out_fail + 1;
                 $display("FAIL at cycle %0d: score with no window in flight", cyc);
@@ -268,19 +298,13 @@ module tb_scorer;
                 end
 
                 // every event matches its own bank and not the other one
+                if (s_fn !== event_fn)
+                    close_event;
+                event_fn = s_fn;
                 event_ok = event_ok && ok;
                 event_other = event_other && (q_other[q_head % FIFO] < NENS) &&
                     (s_score === exp_mem[q_other[q_head % FIFO] * NWIN + e_widx][15:0]);
                 event_seen = event_seen + 1;
-                if (event_seen == 7) begin
-                    if (event_ok && !event_other)
-                        event_pass = event_pass + 1;
-                    else
-                        event_fail = event_fail + 1;
-                    event_seen  = 0;
-                    event_ok    = 1'b1;
-                    event_other = 1'b1;
-                end
                 q_head = q_head + 1;
             end
         end
@@ -443,6 +467,7 @@ module tb_scorer;
     endtask
 
     integer ign_before;
+    reg     active_before;
 
     initial begin
         for (i = 0; i < NENS*WORDS; i = i + 1)
@@ -538,8 +563,66 @@ module tb_scorer;
         check(err, "tree count 0 refused");
         host_access(1'b1, 1'b1, 16'd1024, 16'd17);
         check(err, "tree count 17 refused");
+        host_access(1'b1, 1'b1, 16'd1024, 16'd32);
+        check(err, "tree count 32 refused");
+        host_access(1'b1, 1'b1, 16'd1024, 16'h8010);
+        check(err, "tree count 0x8010 refused");
         read_back(1'b0, 4, 16);
         check(read_errors == 0, "active bank unchanged by refused writes");
+
+        // core reset in mid-traffic with a swap armed
+        pulse_arm;
+        repeat ($unsigned($random(seed)) % 18) @(posedge clk);
+        rst <= 1'b1;
+        repeat (3) @(posedge clk);
+
+        // read in the first cycle after the reset
+        rst        <= 1'b0;
+        mem_req    <= 1'b1;
+        mem_we     <= 1'b0;
+        mem_addr   <= 16'd70;
+        mem_shadow <= 1'b0;
+        @(posedge clk);
+        mem_req <= 1'b0;
+        wait_cycles = 0;
+        while (mem_ack !== 1'b1 && wait_cycles < 40) begin
+            @(posedge clk);
+            wait_cycles = wait_cycles + 1;
+        end
+        check(mem_ack === 1'b1 && mem_err === 1'b0 && mem_rdata === ens_mem[bank_ens[0]*WORDS + 70][15:0],
+              "read of bank 0 in the first cycle after reset");
+        check(armed === 1'b0 && active === 1'b0 && shadow_blocked === 1'b0,
+              "reset drops the armed swap and activates bank 0");
+        check(flushed > 0, "windows in flight at reset dropped");
+        read_back(1'b1, 4, 32);
+        check(read_errors == 0, "shadow bank kept through reset");
+
+        // six entries per event, as in scorers 3 and 5, across swaps
+        six_want = 1'b1;
+        swap_to(0);
+        load(0, 0);
+        swap_to(2);
+        load(2, 1);
+        swap_to(4);
+        repeat (100) @(posedge clk);
+        six_want = 1'b0;
+
+        // a swap that waits for traffic leaves host reads on the active bank
+        traffic_want = 1'b0;
+        repeat (60) @(posedge clk);
+        active_before = m_active;
+        pulse_arm;
+        swap_at = cyc + 3;
+        repeat (20) @(posedge clk);
+        check(armed === 1'b1 && active === m_active, "swap waits for the next event");
+        read_back(1'b0, bank_ens[m_active], 32);
+        check(read_errors == 0, "read back of active bank, swap pending");
+        read_back(1'b1, bank_ens[!m_active], 32);
+        check(read_errors == 0, "read back of shadow bank, swap pending");
+        traffic_want = 1'b1;
+        wait_unblocked;
+        repeat (60) @(posedge clk);
+        check(active === !active_before, "waiting swap taken by the first event");
 
         // drain the pipeline
         traffic_want = 1'b0;
@@ -548,14 +631,15 @@ module tb_scorer;
         check(out_fail == 0 && out_pass > 1000, "scores, latency and window fields");
         check(event_fail == 0 && event_pass > 150, "every event scored by exactly one bank");
         check(q_head == q_tail, "every window scored");
+        check(six_count > 300, "six-entry events scored");
         check(node_phases == 18'h3ffff, "node writes during traffic in all 18 phases");
         check(blocked_errors == 0, "shadow blocking follows the swap rule");
         check(bank_errors == 0, "bank for entering windows and ignored swaps");
         check(load_errors == 0 && timeouts == 0, "every write accepted within 40 cycles");
         check(dut.check_failures == 0, "no port collisions in the scorer");
 
-        $display("windows %0d passed, %0d failed, events %0d passed, %0d failed, node write phases %b",
-                 out_pass, out_fail, event_pass, event_fail, node_phases);
+        $display("windows %0d passed, %0d failed, events %0d passed, %0d failed, %0d dropped at reset, %0d in six-entry events, node write phases %b",
+                 out_pass, out_fail, event_pass, event_fail, flushed, six_count, node_phases);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1, "scorer unit test failed");

@@ -3,7 +3,7 @@
 
 module tb_tower_decode;
 
-    localparam LATENCY = 8;
+    localparam LATENCY = 2;
     localparam MAXEVENTS = 64;
 
     reg clk = 1'b0;
@@ -17,6 +17,7 @@ module tb_tower_decode;
     reg  [1:0]   deep_start = 2'd1;
     reg  [7:0]   ratio_cut = 8'd0;
     reg  [31:0]  tclass = 32'd0;
+    reg  [95:0]  weights = 96'd0;
     reg          run = 1'b0;
     reg          mem_req = 1'b0, mem_we = 1'b0;
     reg  [15:0]  mem_addr = 16'd0, mem_wdata = 16'd0;
@@ -25,22 +26,28 @@ module tb_tower_decode;
     wire         row_valid;
     wire [3:0]   row_index;
     wire [9:0]   row_fn;
-    wire [371:0] row_towers;
+    wire [239:0] row_energy;
+    wire [5:0]   row_delayed, row_pass;
+    wire [71:0]  row_total;
+    wire [359:0] row_moment;
+    wire [47:0]  row_ratio;
 
     tower_decode dut (
         .clk(clk), .rst(rst),
         .pl_nib(pl_nib), .pl_fc(pl_fc), .pl_fn(pl_fn), .pl_valid(pl_valid),
-        .deep_start(deep_start), .ratio_cut(ratio_cut), .tclass(tclass), .run(run),
+        .deep_start(deep_start), .ratio_cut(ratio_cut), .tclass(tclass), .weights(weights), .run(run),
         .mem_req(mem_req), .mem_we(mem_we), .mem_addr(mem_addr), .mem_wdata(mem_wdata),
         .mem_ack(mem_ack), .mem_rdata(mem_rdata), .mem_err(mem_err),
-        .row_valid(row_valid), .row_index(row_index), .row_fn(row_fn), .row_towers(row_towers)
+        .row_valid(row_valid), .row_index(row_index), .row_fn(row_fn), .row_energy(row_energy),
+        .row_delayed(row_delayed), .row_total(row_total), .row_moment(row_moment),
+        .row_ratio(row_ratio), .row_pass(row_pass)
     );
 
     // Vectors
     reg [11:0]  table_mem [0:18431];
-    reg [43:0]  config_mem [0:15];
+    reg [139:0] config_mem [0:15];
     reg [127:0] nibble_mem [0:18*MAXEVENTS-1];
-    reg [387:0] expect_mem [0:12*MAXEVENTS-1];
+    reg [747:0] expect_mem [0:12*MAXEVENTS-1];
     reg [31:0]  sizes [0:3];
 
     integer phases, events, gap, expected, period;
@@ -112,7 +119,7 @@ module tb_tower_decode;
         if (stream_start >= 0)
             for (phase = 0; phase < phases; phase = phase + 1) begin
                 if (cycle == stream_start + phase * period - gap / 2)
-                    {deep_start, ratio_cut, tclass} = config_mem[phase][41:0];
+                    {weights, deep_start, ratio_cut, tclass} = config_mem[phase][137:0];
                 offset = cycle - stream_start - phase * period;
                 if (offset >= 0 && offset < 18 * events) begin
                     event_number = offset / 18;
@@ -125,10 +132,46 @@ module tb_tower_decode;
     end
 
     // Row checks
-    integer pointer = 0, due, row_number, frame;
+    // Energies and timing flags come with row_valid, totals a cycle later,
+    // moments three cycles later and the ratio fields four.
+    integer pointer = 0, due, row_number, frame, late;
+    integer late_pointer [1:4];
+    reg     late_due [1:4];
+    reg [747:0] line;
+
+    initial
+        for (late = 1; late <= 4; late = late + 1)
+            late_due[late] = 1'b0;
+
+    task check_late;
+        input integer group;
+        input integer index;
+        begin
+            line = expect_mem[index];
+            if ((group == 1 && row_total == line[485:414]) ||
+                (group == 3 && row_moment == line[413:54]) ||
+                (group == 4 && {row_ratio, row_pass} == line[53:0]))
+                passed = passed + 1;
+            else begin
+                failed = failed + 1;
+                if (failed <= 10)
+                    $display("cycle %0d: row %0d field group %0d wrong: total %h moment %h ratio %h pass %h",
+                             cycle, index, group, row_total, row_moment, row_ratio, row_pass);
+            end
+        end
+    endtask
 
     always @(negedge clk) begin
         #1;
+        for (late = 1; late <= 4; late = late + 1)
+            if (late_due[late] && late != 2)
+                check_late(late, late_pointer[late]);
+        for (late = 4; late > 1; late = late - 1) begin
+            late_due[late]     = late_due[late - 1];
+            late_pointer[late] = late_pointer[late - 1];
+        end
+        late_due[1] = 1'b0;
+
         if (row_valid) begin
             if (pointer >= expected) begin
                 failed = failed + 1;
@@ -138,20 +181,23 @@ module tb_tower_decode;
                 row_number = pointer % 12;
                 due = stream_start + (frame / events) * period + 18 * (frame % events) +
                       nibble_of_row(row_number) + LATENCY;
-                if (cycle == due && {row_fn, row_index, row_towers} == expect_mem[pointer][385:0])
+                line = expect_mem[pointer];
+                if (cycle == due && {row_fn, row_index, row_energy, row_delayed} == line[745:486])
                     passed = passed + 1;
                 else begin
                     failed = failed + 1;
                     if (failed <= 10)
-                        $display("cycle %0d (due %0d): got fn %0d row %0d towers %h, expected %h",
-                                 cycle, due, row_fn, row_index, row_towers, expect_mem[pointer][385:0]);
+                        $display("cycle %0d (due %0d): got fn %0d row %0d energies %h delayed %b, expected %h",
+                                 cycle, due, row_fn, row_index, row_energy, row_delayed, line[745:486]);
                 end
+                late_due[1]     = 1'b1;
+                late_pointer[1] = pointer;
             end
             pointer = pointer + 1;
         end
     end
 
-    integer word, step;
+    integer word, acks_in_reset;
 
     initial begin
         sizes[3] = 32'd0;
@@ -206,6 +252,33 @@ module tb_tower_decode;
             failed = failed + 1;
             $display("rows seen %0d, expected %0d", pointer, expected);
         end
+
+        // A request during reset gets no answer, one in the first cycle after
+        // reset is served, and the tables keep their contents.
+        @(negedge clk);
+        rst       = 1'b1;
+        mem_req   = 1'b1;
+        mem_we    = 1'b1;
+        mem_addr  = 16'd37;
+        mem_wdata = 16'd0;
+        acks_in_reset = 0;
+        repeat (4) begin
+            @(negedge clk);
+            mem_req = 1'b0;
+            acks_in_reset = acks_in_reset + mem_ack;
+        end
+        rst      = 1'b0;
+        mem_req  = 1'b1;
+        mem_we   = 1'b0;
+        @(negedge clk);
+        mem_req = 1'b0;
+        wait_cycles = 0;
+        while (!mem_ack && wait_cycles < 40) begin
+            @(negedge clk);
+            wait_cycles = wait_cycles + 1;
+        end
+        check(acks_in_reset == 0, "no answer during reset");
+        check(mem_ack && !mem_err && mem_rdata == {4'd0, table_mem[37]}, "read in the first cycle after reset");
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end

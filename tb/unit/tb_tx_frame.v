@@ -11,7 +11,7 @@ module tb_tx_frame;
     always #4 clk = !clk;
 
     reg [415:0] stim [0:MAX_CYCLES-1];
-    reg [31:0]  expected [0:MAX_CYCLES-1];
+    reg [359:0] expected [0:MAX_CYCLES-1];
     reg [31:0]  meta [0:3];
 
     reg          rst;
@@ -32,6 +32,12 @@ module tb_tx_frame;
     wire         ro_next;
     wire [23:0]  tx_nib;
     wire         late_err;
+    wire         pay_valid;
+    wire [9:0]   pay_fn;
+    wire [314:0] pay_payload;
+    wire         pay_data_err;
+    wire         pay_timing_err;
+    wire         pay_bank;
 
     tx_frame #(.OUT_START(OUT_START)) dut (
         .clk(clk),
@@ -52,14 +58,20 @@ module tb_tx_frame;
         .ro_payload(ro_payload),
         .ro_marker(ro_marker),
         .tx_nib(tx_nib),
-        .late_err(late_err)
+        .late_err(late_err),
+        .pay_valid(pay_valid),
+        .pay_fn(pay_fn),
+        .pay_payload(pay_payload),
+        .pay_data_err(pay_data_err),
+        .pay_timing_err(pay_timing_err),
+        .pay_bank(pay_bank)
     );
 
     reg [1023:0] vectors;
     integer cycles, frames, cycle;
     integer passed, failed, reported;
     reg [415:0] v;
-    reg [31:0]  want;
+    reg [359:0] want;
     reg         bad, frame_bad;
 
     task apply(input [415:0] word);
@@ -108,11 +120,21 @@ module tb_tx_frame;
             #1;
             apply(stim[cycle]);
             want = expected[cycle];
-            bad = tx_nib !== want[23:0] || ro_next !== want[24] || late_err !== want[25];
+            bad = tx_nib !== want[23:0] || ro_next !== want[24] || late_err !== want[25] ||
+                  pay_valid !== want[27];
+            if (want[27])
+                bad = bad || pay_fn !== want[37:28] || pay_data_err !== want[38] ||
+                      pay_timing_err !== want[39] || pay_bank !== want[40] ||
+                      pay_payload !== want[355:41];
             if (bad && reported < 10) begin
                 reported = reported + 1;
-                $display("cycle %0d: tx_nib %h/%h ro_next %b/%b late_err %b/%b", cycle,
-                         tx_nib, want[23:0], ro_next, want[24], late_err, want[25]);
+                $display("cycle %0d: tx_nib %h/%h ro_next %b/%b late_err %b/%b pay_valid %b/%b",
+                         cycle, tx_nib, want[23:0], ro_next, want[24], late_err, want[25],
+                         pay_valid, want[27]);
+                if (want[27])
+                    $display("  pay_fn %0d/%0d flags %b/%b payload %h/%h", pay_fn, want[37:28],
+                             {pay_bank, pay_timing_err, pay_data_err}, want[40:38],
+                             pay_payload, want[355:41]);
             end
             frame_bad = frame_bad || bad;
             if (want[26]) begin

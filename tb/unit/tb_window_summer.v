@@ -14,7 +14,11 @@ module tb_window_summer;
     reg              row_valid = 1'b0;
     reg  [3:0]       row_index = 4'd0;
     reg  [9:0]       row_fn = 10'd0;
-    reg  [6*62-1:0]  row_towers = {6*62{1'b0}};
+    reg  [239:0]     row_energy = 240'd0;
+    reg  [5:0]       row_delayed = 6'd0, row_pass = 6'd0;
+    reg  [71:0]      row_total = 72'd0;
+    reg  [359:0]     row_moment = 360'd0;
+    reg  [47:0]      row_ratio = 48'd0;
     reg  [95:0]      weights = 96'd0;
     reg  [63:0]      shifts = 64'd0;
     reg  [15:0]      cand_cut = 16'd0;
@@ -27,15 +31,16 @@ module tb_window_summer;
 
     window_summer #(.NFEAT(NFEAT)) dut (
         .clk(clk), .rst(rst),
-        .row_valid(row_valid), .row_index(row_index), .row_fn(row_fn), .row_towers(row_towers),
-        .weights(weights), .shifts(shifts), .cand_cut(cand_cut),
+        .row_valid(row_valid), .row_index(row_index), .row_fn(row_fn), .row_energy(row_energy),
+        .row_delayed(row_delayed), .row_total(row_total), .row_moment(row_moment),
+        .row_ratio(row_ratio), .row_pass(row_pass), .shifts(shifts), .cand_cut(cand_cut),
         .f_valid(f_valid), .f_vec(f_vec), .f_win(f_win), .f_cand(f_cand), .f_fn(f_fn),
         .f_first(f_first), .f_last(f_last)
     );
 
     // Vectors
     reg [175:0] config_mem [0:15];
-    reg [387:0] row_mem [0:MAXROWS-1];
+    reg [747:0] row_mem [0:MAXROWS-1];
     reg [107:0] expect_mem [0:MAXEXPECT-1];
     reg [31:0]  sizes [0:5];
 
@@ -55,8 +60,12 @@ module tb_window_summer;
     endfunction
 
     // Stimulus
+    // Each row drives its energies and timing flags with row_valid, its
+    // totals a cycle later, its moments three cycles later and its ratio
+    // fields four, as tower_decode does. The weights only shape the moments.
     integer cycle = 0;
-    integer phase, offset, event_number, row_number;
+    integer phase, offset, event_number, row_number, group;
+    reg [747:0] line_in;
 
     always @(posedge clk)
         cycle <= cycle + 1;
@@ -68,14 +77,24 @@ module tb_window_summer;
         for (phase = 0; phase < phases; phase = phase + 1) begin
             if (cycle == start + phase * period - gap / 2)
                 {cand_cut, shifts, weights} = config_mem[phase];
-            offset = cycle - start - phase * period;
-            if (offset >= 0 && offset < 18 * events) begin
-                event_number = offset / 18;
-                row_number = row_of_nibble(offset % 18);
-                if (row_number >= 0) begin
-                    row_valid = 1'b1;
-                    {row_fn, row_index, row_towers} =
-                        row_mem[(phase * events + event_number) * 12 + row_number][385:0];
+            for (group = 0; group < 5; group = group + 1) begin
+                offset = cycle - start - phase * period - group;
+                if (offset >= 0 && offset < 18 * events) begin
+                    event_number = offset / 18;
+                    row_number = row_of_nibble(offset % 18);
+                    if (row_number >= 0) begin
+                        line_in = row_mem[(phase * events + event_number) * 12 + row_number];
+                        case (group)
+                            0: begin
+                                row_valid = 1'b1;
+                                {row_fn, row_index, row_energy, row_delayed} = line_in[745:486];
+                            end
+                            1: row_total = line_in[485:414];
+                            3: row_moment = line_in[413:54];
+                            4: {row_ratio, row_pass} = line_in[53:0];
+                            default: ;
+                        endcase
+                    end
                 end
             end
         end
