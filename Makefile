@@ -14,10 +14,10 @@ SEED       ?= 1
 CASE       ?= smoke
 export TMPDIR ?= /tmp
 
-.PHONY: ci lint model unit sim xcheck synth pack pincheck pnr ooc bitstream clean
+.PHONY: ci lint model unit sim xcheck mutants synth synth-check pack pack-check pincheck pnr pnr-check bitstream clean
 
 # Synthesis, the longest stage, runs beside the simulations: make -j4 ci
-ci: lint model pincheck unit sim xcheck synth pack
+ci: lint model pincheck unit sim xcheck mutants synth-check pack-check
 
 # Lint
 lint:
@@ -48,6 +48,10 @@ sim:
 xcheck:
 	bash tb/xcheck/run.sh $(BUILD)/xcheck
 
+# Planted faults: every row of tests/cases/mutants.tsv must be caught
+mutants:
+	$(PYTHON) tools/mutants.py run --build $(BUILD)/mutants
+
 # Synthesis and packing
 $(BUILD)/full/$(TOP).json: $(RTL_FILES) flow/synth.tcl
 	@mkdir -p $(BUILD)/full
@@ -57,7 +61,22 @@ $(BUILD)/full/$(TOP).json: $(RTL_FILES) flow/synth.tcl
 	@test -s $@
 
 synth: $(BUILD)/full/$(TOP).json
-	@grep -A40 'Number of cells' $(BUILD)/full/synth_stat.txt | head -60
+	@tail -25 $(BUILD)/full/synth_stat.txt
+
+# CI netlist, hierarchy kept to save time (about 6 instead of 16 minutes)
+$(BUILD)/check/$(TOP).json: $(RTL_FILES) flow/synth.tcl
+	@mkdir -p $(BUILD)/check
+	tools/cached.sh $(BUILD)/check/synth.stamp $(RTL_FILES) flow/synth.tcl -- \
+	    env TOP=$(TOP) KEEP_HIERARCHY=1 RTL_FILES="$(RTL_FILES)" OUT_JSON=$@ OUT_STAT=$(BUILD)/check/synth_stat.txt \
+	    yosys -q -l $(BUILD)/check/synth.log -c flow/synth.tcl
+	@test -s $@
+
+synth-check: $(BUILD)/check/$(TOP).json
+	@tail -25 $(BUILD)/check/synth_stat.txt
+
+pack-check: $(BUILD)/check/$(TOP).json
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/check/pack.log
+	@grep -A14 'Device utilisation' $(BUILD)/check/pack.log
 
 pack: $(BUILD)/full/$(TOP).json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/full/pack.log
@@ -68,13 +87,23 @@ pnr: $(BUILD)/full/$(TOP).json
 	@mkdir -p $(BUILD)/pnr
 	for seed in $(SEEDS); do \
 	    tools/cached.sh $(BUILD)/pnr/seed$$seed.stamp $< $(LPF) -- \
-	        nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $$seed \
+	        nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --router router2 --seed $$seed \
 	        --write $(BUILD)/pnr/routed_seed$$seed.json --textcfg $(BUILD)/pnr/seed$$seed.config \
 	        --report $(BUILD)/pnr/report_seed$$seed.json --log $(BUILD)/pnr/seed$$seed.log & \
 	done; wait
 	for seed in $(SEEDS); do \
-	    echo "== seed $$seed"; $(PYTHON) tools/pnr_summary.py $(BUILD)/pnr/report_seed$$seed.json $(BUILD)/pnr/seed$$seed.log || true; \
+	    echo "== seed $$seed"; \
+	    $(PYTHON) tools/pnr_summary.py $(BUILD)/pnr/report_seed$$seed.json $(BUILD)/pnr/seed$$seed.log || true; \
+	    $(PYTHON) tools/crossings.py $(BUILD)/pnr/seed$$seed.log || true; \
 	done | tee $(BUILD)/pnr/summary.txt
+
+# Release check: the committed seed and at least one other meet every clock
+pnr-check:
+	$(PYTHON) tools/pnr_summary.py $(BUILD)/pnr/report_seed$(SEED).json $(BUILD)/pnr/seed$(SEED).log
+	$(PYTHON) tools/crossings.py $(BUILD)/pnr/seed$(SEED).log
+	met=0; for seed in $(filter-out $(SEED),$(SEEDS)); do \
+	    $(PYTHON) tools/pnr_summary.py $(BUILD)/pnr/report_seed$$seed.json $(BUILD)/pnr/seed$$seed.log > /dev/null && met=1; \
+	done; test $$met = 1
 
 bitstream:
 	ecppack --compress $(BUILD)/pnr/seed$(SEED).config $(BUILD)/pnr/$(TOP).bit

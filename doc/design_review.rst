@@ -185,3 +185,35 @@ and passes at the commit named in the README.
      - Shadow writes stay refused until the last window of the old bank has
        read its leaf in every scorer.
      - Scorer unit testbench (write in every cycle around the swap).
+   * - 23
+     - The first RTL of every unit met its own timing but not the card's
+       latency: 8 receiver cycles, 16 from the last payload nibble to the
+       last scorer entry, 13 in the scorer and 3 in the output framing put
+       the first output word 46 cycles after the last input word.
+     - serious
+     - Moments formed per tower in the decode and summed like energies,
+       receivers at 6 cycles, scorer at 12, output framing takes results one
+       cycle before the frame. The chain is 33 cycles with a 3-cycle reserve.
+     - Card testbench measures 36 cycles at the pins on every checked frame.
+   * - 24
+     - The receivers' read side started with the core reset, at a time set
+       by ``clk50``, so the phase-compensation pointer distance, and with it
+       the receive latency, changed with each start-up, and at one distance
+       an entry was read as it was written.
+     - serious
+     - The read side follows the write side's running flag.
+     - PHY smoke testbench at four release positions.
+   * - 25
+     - A bunch-clock loss resets the core. With the bank state in the core,
+       the card came back on bank 0 after a swap to bank 1, without a flag.
+     - serious
+     - The active bank and an armed swap belong to the configuration and
+       are reset only by a ``clk50`` reset.
+     - Not yet covered by a test (README known issues).
+   * - 26
+     - Copies of a register made to keep a fan-out local are merged back
+       into one by Yosys when only their wires carry ``keep``, and the first
+       routed card failed on such a path.
+     - serious
+     - ``keep`` on the process of every copied register.
+     - Second full place and route (``runs/``).

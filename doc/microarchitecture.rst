@@ -32,33 +32,48 @@ latency, stated in its header comment and below, and no unit stalls.
 Modules and latencies
 ---------------------
 
-================  ========================================================
-Module            Function
-================  ========================================================
+================  =======================================================  =========
+Module            Function                                                 Latency
+================  =======================================================  =========
 ``clock_gen``     left and right EHXPLLL, crossing-phase detector
-``rx_phy``        one side: ECLKSYNCB, CLKDIVF, 16 DELAYF and IDDRX2F,
-                  16 phase-compensation buffers into ``clk120``
-``lane_rx``       one lane: bit alignment, frame search, CRC, lock, loss,
-                  skew buffer with valid tags
+``rx_phy``        one side: ECLKSYNCB, CLKDIVF, 16 DELAYF and IDDRX2F,     with
+                  16 phase-compensation buffers into ``clk120``, one       link_rx,
+                  delay-tap controller                                     6 (P_rx)
+``lane_rx``       one lane: bit alignment, frame search, CRC, lock,
+                  loss, skew buffer with valid tags and frame numbers
 ``link_rx``       32 ``lane_rx`` with shared event-frame read control
-``payload_path``  de-whitening, spy capture and playback memories
-``tower_decode``  row unpacking, 24 decode table memories, totals, ratio,
+``payload_path``  de-whitening, spy capture and playback memories          1
+``tower_decode``  row unpacking, 24 decode table memories, per-tower        2 to 6
+                  moments (72 MULT18X18D), totals, ratio (6 MULT18X18D),
                   timing classes
-``window_summer`` window sums for each completed window row, 6 summer
-                  lanes with moments (12 MULT18X18D each) and binning
-``scorer``        16 tree pipelines, leaf sum, bank control
-``overlap_rank``  overlap removal, block winners, ranking
-``tx_frame``      output payload, readout payload, whitening, CRC,
-                  latency delay line
-``tx_phy``        six ODDRX1F serializers in ``clk240``
+``window_summer`` window sums of energies and moments for each completed   with
+                  window row, 6 summer lanes that bin and hand over        decode, 8
+``scorer``        16 tree pipelines, leaf sum                              12
+``bank_ctrl``     bank selection, swap arming, shadow-write blocking
+``overlap_rank``  overlap removal, block winners, ranking                  5
+``tx_frame``      output payload, readout payload, whitening, CRC,         28 after
+                  fixed frame start                                        nibble 17
+``tx_phy``        six ODDRX1F serializers in ``clk240``                    2 (P_tx)
 ``accept_path``   accept buffer, derandomizer, readout records, busy
-``regbus``        register bus pins, ``clk50`` registers, core handshake
+``regbus``        register bus pins, ``clk50`` registers, delay taps,
+                  core handshake
 ``core_regs``     core registers and the memory access port
 ``ttc_rx``        timing-line sampling and command decoding
 ``bx_frame``      crossing counter, BC0 checks, event frame
 ``clock_monitor`` bunch clock monitor, PLL and core reset sequencing
 ``avocado_top``   the card
-================  ========================================================
+================  =======================================================  =========
+
+The decode and summer latency runs from the cycle in which the payload path
+presents nibble 15 to the entry of windows 36 to 39. The moments are formed
+per tower in the decode, where M_k of a window is the sum over its nine
+towers of the per-tower sums of W[k][d] times E_d. This is the same integer
+as the specification's sum of W[k][d] times S_d, and it takes the
+multipliers out of the path from the last row to the scorers.
+
+Flip-flops that are copied to keep a fan-out local (the link read control per
+group of eight lanes, the bank register per scorer) carry ``keep`` on their
+process, because Yosys merges equal flip-flops otherwise.
 
 Memory access port
 ------------------

@@ -137,7 +137,8 @@ clock and divided clock, and pass through a four-entry phase-compensation
 buffer into ``clk120``. Bit alignment, the frame check and lock run in
 ``clk120``. Each lane then writes its frames into a skew buffer of two frame
 slots, selected by the event parity, each slot with a valid tag that is set
-when the frame's last nibble is written and cleared when the core reads it.
+when the frame's last nibble is written and cleared when the core reads it in
+a valid event frame (reads while the card is not synchronized leave it).
 
 The core reads nibble ``k`` of event ``n`` from every lane at a fixed point of
 its event frame. The reference arrival of event ``n`` is the cycle in which
@@ -497,3 +498,65 @@ from the same VCO. The right PLL takes its reference from the left PLL's 40
 MHz output over the primary network. The output lanes are serialized by
 ODDRX1F in ``clk240``, whose phase to ``clk120`` is fixed by the PLL, so the
 output bit timing does not depend on a divider's start edge.
+
+Latency budget
+--------------
+
+The latency is fixed at 36 cycles from the reference arrival of the last
+input word to the first output word at the pins. The chain below is counted
+in cycles after the reference arrival of nibble 17. Each unit has a fixed
+latency, so the total does not depend on the data.
+
+==================================================  ======  =========
+Step                                                Cycles  Reached
+==================================================  ======  =========
+receivers: gearing, phase buffer, alignment, skew        6  nibble 17
+buffer (``P_rx``), so nibble 15 is read at 4
+de-whitening, spy and playback                           1  5
+row unpacking, decode tables, moments, ratio,            8  13
+window sums, binning, one cycle of entry wait
+scorer, root to leaf sum (``L_sc``)                     12  25
+overlap removal, block winners, ranking                  5  30
+output framing, earliest frame start                     1  31
+reserve, taken by the output delay                       3  34
+output serializers (``P_tx``)                            2  36
+==================================================  ======  =========
+
+The output frame starts on ``tx_nib`` 28 cycles (``OUT_START``) after the
+core reads nibble 17, so the reserve of 3 cycles sits in the output framing's
+hold of the results. A later change that adds a cycle to the chain takes it
+from the reserve and leaves the pins unchanged.
+
+Clock crossings
+---------------
+
+Every crossing has a synchronizer and a bound on its routed delay.
+``tools/crossings.py`` reads the routed report of nextpnr, which lists the
+largest delay between every pair of clock domains without a requirement,
+and fails on a pair that is missing from this table or exceeds its bound.
+
+==========================  ===================================  ==========
+Crossing                    Synchronizer                         Bound, ns
+==========================  ===================================  ==========
+``sclk`` of each side to    four-entry phase-compensation        8.33
+``clk120``                  buffer, read more than one period
+                            after its write
+``clk120`` to ``clk240``    load at the ``clk240`` edge that     4.17
+                            meets a ``clk120`` edge
+``clk40_pll`` to            toggle flop, two-flop chain          8.33
+``clk120``
+``clk50`` to ``clk120``     four-phase request, two-flop         16.67
+                            synchronizer, data held while the
+                            request is up
+``clk120`` to ``clk50``     acknowledge and status, two-flop     20.0
+                            synchronizers
+``clk50`` to ``sclk``       gearing start-up and delay taps,     8.33
+                            two-flop synchronizers
+bunch clock to ``clk50``    monitor toggle, two-flop             20.0
+                            synchronizer
+PLL lock to ``clk50`` and   two-flop synchronizer, reset         20.0
+reset to ``clk120``         synchronizer with asynchronous
+                            assertion
+pins to ``clk120`` or       input flops and two-flop             8.33 or
+``clk50``                   synchronizers                        20.0
+==========================  ===================================  ==========

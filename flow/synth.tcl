@@ -6,5 +6,12 @@ foreach file $::env(RTL_FILES) {
     read_verilog -DSYNTHESIS -Irtl $file
 }
 
-synth_ecp5 -nowidelut -top $top -json $::env(OUT_JSON)
-tee -o $::env(OUT_STAT) stat
+# CI keeps the hierarchy, so the six scorers are synthesized once; the
+# release netlist is flattened, which lets constants and unused outputs cross
+# unit boundaries and saves about 8,000 LUT4.
+if {[info exists ::env(KEEP_HIERARCHY)] && $::env(KEEP_HIERARCHY) == 1} {
+    synth_ecp5 -nowidelut -noflatten -top $top -json $::env(OUT_JSON)
+} else {
+    synth_ecp5 -nowidelut -top $top -json $::env(OUT_JSON)
+}
+tee -o $::env(OUT_STAT) stat -top $top

@@ -242,13 +242,19 @@ module lane_rx (
     // Tags are set by the last nibble and cleared by the read of the last
     // nibble. The clear must win when both meet on one slot, because the
     // frame has then been forwarded and used.
+    //
+    // Only reads in a valid event frame clear a tag. Before the frame is
+    // forced to event 0 it runs at an arbitrary phase, and a read of that
+    // phase could clear the tag of an early lane's event 0 frame just before
+    // the forced read of event 0, which would keep the lane from locking for
+    // a whole orbit.
     always @(posedge clk) begin
         if (rst || lane_reset) begin
             tag <= 2'b00;
         end else begin
             if (frame_end)
                 tag[wr_slot] <= 1'b1;
-            if (rd_last)
+            if (rd_last && rd_fvalid)
                 tag[rd_slot] <= 1'b0;
         end
     end

@@ -119,11 +119,25 @@ module tb_link_rx;
     reg        fvalid = 1'b1;
     integer    read_event = 0;
 
+    // Free-running frame, as before synchronization. From frame position
+    // free_from the frame runs free_shift cycles ahead with fvalid low, and at
+    // sync_at it is forced to the start of event 0, with fvalid rising one
+    // cycle later as bx_frame does.
+    integer    free_from = -1;
+    integer    sync_at = -1;
+    integer    free_shift = 0;
+    integer    frame_position, frame_shifted;
+    reg        frame_free = 1'b0;
+
     always @(posedge clk) begin
         if (cycle + 1 >= FRAME_START) begin
-            fc <= (cycle + 1 - FRAME_START) % 18;
-            fn <= ((cycle + 1 - FRAME_START) / 18) % ORBIT;
-            read_event <= (cycle + 1 - FRAME_START) / 18;
+            frame_position = cycle + 1 - FRAME_START;
+            frame_shifted = frame_position >= free_from && frame_position < sync_at
+                          ? frame_position + free_shift : frame_position;
+            fc <= frame_shifted % 18;
+            fn <= (frame_shifted / 18) % ORBIT;
+            read_event <= frame_shifted / 18;
+            frame_free <= frame_position >= free_from && frame_position <= sync_at;
         end
     end
 
@@ -142,7 +156,7 @@ module tb_link_rx;
         .rx_nib_r(nib_lanes[127:64]),
         .fc(fc),
         .fn(fn),
-        .fvalid(fvalid),
+        .fvalid(fvalid && !frame_free),
         .lane_reset(lane_reset),
         .rx_nib(rx_nib),
         .rx_ok(rx_ok),
@@ -252,6 +266,7 @@ module tb_link_rx;
     integer batch, i, first_bad;
     reg     good;
     reg [31:0] all_ok;
+    integer restart_failures;
 
     initial begin
         random_payload = 1'b0;
@@ -393,6 +408,40 @@ module tb_link_rx;
         fvalid <= 1'b1;
         wait_all_locked(32'hFFFF_FFFF, 12000);
         check(lane_locked == 32'hFFFF_FFFF, "lock returns with fvalid");
+
+        // Frame restart at synchronization
+        for (i = 0; i < 32; i = i + 1) begin
+            delay[i] = i == 31 ? LATEST - 96 : LATEST - 3 * i;
+            frame_event[i] = -1;
+        end
+        reset_lanes(32'hFFFF_FFFF);
+        wait_all_locked(32'hFFFF_FFFF, 40000);
+        check(lane_locked == 32'hFFFF_FFFF, "lanes 0 to 24 cycles early lock");
+
+        // Every phase and parity of the free-running frame. Lanes more than
+        // 16 cycles early have written event 0 before the restart, and the
+        // free-running reads must leave their slot valid.
+        restart_failures = 0;
+        for (free_shift = 1; free_shift < 36; free_shift = free_shift + 1) begin
+            wait_event_start;
+            free_from = 18 * (read_event + 2);
+            sync_at = 18 * ORBIT * (free_from / (18 * ORBIT) + 1);
+            if (sync_at - free_from < 18 * 4)
+                sync_at = sync_at + 18 * ORBIT;
+            while (cycle + 1 - FRAME_START < sync_at + 18 + 4)
+                @(posedge clk);
+            if (lane_locked != 32'hFFFF_FFFF) begin
+                restart_failures = restart_failures + 1;
+                $display("frame restart %0d cycles off: lanes locked %h after event 0",
+                         free_shift, lane_locked);
+            end
+        end
+        free_shift = 0;
+        check(restart_failures == 0, "every lane locks in event 0 after a frame restart");
+        wait_events(2);
+        clear_counts;
+        wait_events(20);
+        check(ok_count[31] == 20 && ok_count[0] == 20, "rx_ok after the frame restarts");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0 || passed == 0)
