@@ -52,6 +52,12 @@ module accept_path (
     localparam [5:0] FULL_LENGTH      = 6'd39;
     localparam [5:0] TRUNC_LENGTH     = 6'd2;
 
+    // A descriptor reaches the record builder 13 cycles after its take, whatever the record's
+    // kind, so a header always leaves at a fixed time after its accept. The first lane frame
+    // of a full record waits for the copy and must still be queued for the frame after its
+    // header. With this delay it is, with one cycle to spare.
+    localparam       DESC_DELAY       = 13;
+
     // input registers
     reg [127:0] in_nib;
     reg [4:0]   in_fc;
@@ -305,6 +311,21 @@ module accept_path (
         if (take)
             desc_mem[desc_wr] <= {acc_bx6, number_now, trunc_next, take_trunc, take_flags, waiting};
 
+    // descriptor release
+    reg [DESC_DELAY-1:0] take_line;
+    reg [4:0]            desc_seen;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            take_line <= {DESC_DELAY{1'b0}};
+            desc_seen <= 5'd0;
+        end else begin
+            take_line <= {take_line[DESC_DELAY-2:0], take};
+            if (take_line[DESC_DELAY-1])
+                desc_seen <= desc_seen + 5'd1;
+        end
+    end
+
     assign accept_count = accept_number[15:0];
 
     always @(posedge clk) begin
@@ -404,7 +425,7 @@ module accept_path (
     wire        desc_trunc = desc[8];
     wire [2:0]  desc_flags = desc[7:5];
     wire [4:0]  desc_wait  = desc[4:0];
-    wire        desc_ready = desc_build != desc_wr;
+    wire        desc_ready = desc_build != desc_seen;
 
     wire copy_blocks = (copy_run && copy_dst == derand_rd)
                     || (copy_v1 && copy_addr1[7:4] == derand_rd)
@@ -433,7 +454,8 @@ module accept_path (
         derand_result_q2 <= derand_result_q;
     end
 
-    wire lane_fetch = build_state == BUILD_LANE_READ && (build_word != 4'd0 || fifo_count <= 3'd2);
+    wire lane_fetch = build_state == BUILD_LANE_READ && !copy_blocks
+                      && (build_word != 4'd0 || fifo_count <= 3'd2);
     wire res_fetch  = build_state == BUILD_RES_READ && (build_half || fifo_count <= 3'd3);
 
     // Each read of a payload word gives nibble k of every lane, so a pair of lanes is
@@ -522,7 +544,7 @@ module accept_path (
                     end
                 end
                 BUILD_START:
-                    if ((desc_trunc || !copy_blocks) && fifo_count != 3'd4)
+                    if (fifo_count != 3'd4)
                         build_state <= BUILD_HEADER;
                 BUILD_HEADER:
                     build_state <= desc_trunc ? BUILD_TRAILER : BUILD_LANE_READ;
@@ -568,10 +590,10 @@ module accept_path (
     end
 
     // readout output
-    // A frame is normally ready at ro_next. While a record is pending we wait up to six
-    // cycles for it, and otherwise send an idle frame, so the output is always settled
-    // within 8 cycles of ro_next. The pending flag is a cycle late, which can only send an
-    // idle frame ahead of a header that is not yet queued.
+    // A record is sent from the ro_next at which record_pending is already set, that is one
+    // cycle after its descriptor reached the builder. Its header is then queued within two
+    // cycles and each later frame within six, and we wait up to six cycles for it. Otherwise
+    // an idle frame goes at once, so the output is settled within 8 cycles of ro_next.
     reg        out_wait;
     reg  [2:0] out_wait_count;
     reg        record_pending;

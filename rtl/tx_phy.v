@@ -15,7 +15,9 @@ module tx_phy (
 );
 
     // Load phase
-    reg toggle120;
+    // Initial values come with the configuration and keep the pins defined
+    // before clk240 has run through its reset.
+    reg toggle120 = 1'b0;
 
     always @(posedge clk120) begin
         if (rst)
@@ -30,9 +32,9 @@ module tx_phy (
     // which is the nearest pair of edges. The data path below has a full
     // clk120 period in fact, because it loads only at the clk240 edge that
     // coincides with the next clk120 edge.
-    reg rst240;
-    reg phase_0;
-    reg phase_1;
+    reg rst240 = 1'b1;
+    reg phase_0 = 1'b0;
+    reg phase_1 = 1'b0;
 
     always @(posedge clk240) begin
         rst240 <= rst;
@@ -46,11 +48,11 @@ module tx_phy (
     genvar q;
     generate
         for (q = 0; q < 6; q = q + 1) begin : lane
-            reg       d0;
-            reg       d1;
-            reg [1:0] upper;
-            reg       d0_out;
-            reg       d1_out;
+            reg       d0 = 1'b0;
+            reg       d1 = 1'b0;
+            reg [1:0] upper = 2'b00;
+            reg       d0_out = 1'b0;
+            reg       d1_out = 1'b0;
 
             always @(posedge clk240) begin
                 if (rst240) begin

@@ -93,3 +93,30 @@ def test_busy_from_ten_waiting_records():
     states.append(queue.busy())
     assert states == [False] * 10 + [True] * 3
     assert params.BUSY_LEVEL == 10
+
+
+def test_record_held_until_ten_cycles_after_its_trailer():
+    queue = Derandomizer()
+    queue.accept(record(), sample=0)
+    arrivals = [7 + 18 * k for k in range(39)]
+    for arrival in arrivals:
+        queue.next_frame(arrival)
+    trailer = arrivals[-1]
+    assert queue.waiting(trailer + 9) == 1
+    assert queue.waiting(trailer + 10) == 0
+
+
+def test_full_record_within_copy_time_is_truncated():
+    queue = Derandomizer()
+    first = queue.accept(record(number=0), sample=100)
+    second = queue.accept(record(number=1), sample=116)
+    third = queue.accept(record(number=2), sample=136)
+    assert [r.truncated for r in (first, second, third)] == [False, True, False]
+
+
+def test_accept_with_31_waiting_is_dropped_and_counted():
+    queue = Derandomizer()
+    records = [queue.accept(record(number=k)) for k in range(32)]
+    assert records[30] is not None and records[31] is None
+    assert queue.waiting() == 31
+    assert queue.truncated_count == 16

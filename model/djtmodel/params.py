@@ -48,6 +48,16 @@ RECORD_FRAMES = 39
 TRUNCATED_FRAMES = 2
 DERANDOMIZER_RECORDS = 16
 BUSY_LEVEL = 10
+WAITING_LIMIT = 31
+
+# Readout timing in cycles, from the cycle in which the accept is sampled to a
+# reference arrival: the header goes in the readout frame of the first event
+# whose arrival is at least HEADER_LEAD after the sample, and a record stops
+# counting as waiting RELEASE_LAG after the arrival of its trailer's event. A
+# full record taken within COPY_CYCLES of the previous full one is truncated.
+HEADER_LEAD = 7
+RELEASE_LAG = 10
+COPY_CYCLES = 16
 ACCEPT_RATE_CROSSINGS = (800, 3)
 ACCEPT_BUCKET_DEPTH = 8
 

@@ -44,39 +44,64 @@ class Record:
 
 
 class Derandomizer:
-    """Record queue in event time: accepts and readout frame slots in time order."""
+    """Record queue in event time: accepts and readout frame slots in time order.
+
+    An accept carries the cycle in which it was sampled and a readout frame the
+    reference arrival of its event, both on one timeline. Without times, every
+    trailer already sent counts as gone.
+    """
 
     def __init__(self):
         self.queue = []
         self.current = None
         self.frame_index = 0
         self.truncated_count = 0
+        self.trailers = []
+        self.last_full = None
 
-    def waiting(self):
-        """Records queued or not yet fully built."""
-        return len(self.queue) + (1 if self.current is not None else 0)
+    def _held(self, sample):
+        """Records still counted at an accept sampled in cycle `sample`."""
+        return [record for record, trailer in self.trailers
+                if trailer is None or (sample is not None and sample < trailer + P.RELEASE_LAG)]
 
-    def busy(self):
+    def waiting(self, sample=None):
+        """Records waiting: accepted, and not yet gone after their trailer."""
+        return len(self._held(sample))
+
+    def busy(self, sample=None):
         """Busy level reached: 10 or more records waiting."""
-        return self.waiting() >= P.BUSY_LEVEL
+        return self.waiting(sample) >= P.BUSY_LEVEL
 
-    def full_in_use(self):
+    def full_in_use(self, sample=None):
         """Full records holding event data."""
-        records = self.queue + ([self.current] if self.current is not None else [])
-        return sum(1 for record in records if not record.truncated)
+        return sum(1 for record in self._held(sample) if not record.truncated)
 
-    def accept(self, record):
-        """Queue a record for a taken accept; truncate when 16 full records are in use."""
-        record.waiting = self.waiting()
-        record.truncated = self.full_in_use() >= P.DERANDOMIZER_RECORDS
+    def accept(self, record, sample=None):
+        """Queue a record for a taken accept, or return None when 31 records wait.
+
+        The record is truncated when 16 full records are in use, or when the copy
+        of the previous full record is still running.
+        """
+        waiting = self.waiting(sample)
+        if waiting >= P.WAITING_LIMIT:
+            self.truncated_count += 1
+            return None
+        copying = (sample is not None and self.last_full is not None
+                   and sample - self.last_full <= P.COPY_CYCLES)
+        record.waiting = waiting
+        record.truncated = copying or self.full_in_use(sample) >= P.DERANDOMIZER_RECORDS
         if record.truncated:
             self.truncated_count += 1
+        else:
+            self.last_full = sample
         record.trailer_count = self.truncated_count
         self.queue.append(record)
+        self.trailers.append([record, None])
         return record
 
-    def next_frame(self):
-        """(marker, payload, record, index) of the next readout frame, or None when idle."""
+    def next_frame(self, arrival=None):
+        """(marker, payload, record, index) of the readout frame of the event with this
+        reference arrival, or None when idle."""
         if self.current is None:
             if not self.queue:
                 return None
@@ -87,4 +112,7 @@ class Derandomizer:
         self.frame_index += 1
         if self.frame_index == record.length:
             self.current = None
+            for entry in self.trailers:
+                if entry[0] is record:
+                    entry[1] = float("-inf") if arrival is None else arrival
         return int(index == 0), payload, record, index

@@ -234,7 +234,7 @@ def check_vectors(directory, case_path, inject=False):
             continue
         frame = frame_at(expected, out, P.READOUT_LANE)
         enabled = all((expected[out + k] >> (24 + P.READOUT_LANE)) & 1 for k in range(P.NIBBLES))
-        expect(enabled == timeline.readout_checked, f"readout slot {m} check enable")
+        expect(enabled, f"readout slot {m} check enable")
         expect(check_frame(frame), f"readout slot {m} CRC")
         marker, payload = open_frame(frame, timeline.event_number(m))
         expect(marker == int(index == 0), f"readout slot {m} marker")

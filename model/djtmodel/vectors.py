@@ -6,7 +6,6 @@ Run as ``python3 -m djtmodel.vectors --case tests/cases/NAME.json --out DIR``.
 import argparse
 import json
 import os
-import sys
 
 from . import params as P
 from . import bus
@@ -29,12 +28,6 @@ BC0_SETTLE_CYCLES = 12
 # between are left unchecked.
 ENTRY_EARLIEST = -11
 ENTRY_LATEST = 24
-
-# A record starts in the readout frame of the first event whose reference
-# arrival is at or after the start of the accept's crossing. The card may
-# decide a few cycles either way, so the readout lane is only checked when
-# every accept lands 6 to 12 cycles before a reference arrival.
-ACCEPT_MARGIN = (6, 12)
 
 DEFAULTS = {
     "seed": 1, "geo": 9, "rx_delay": 80, "l1_latency": 48, "ttc_phase": 0,
@@ -67,8 +60,6 @@ class Timeline:
         low, high = self.config.latency_limits()
         if not low <= self.config.l1_latency <= high:
             raise ValueError(f"L1_LATENCY must lie in {low}..{high}")
-        margin = (self.config.rx_delay - 3 * self.config.l1_latency) % P.CYCLES_PER_EVENT
-        self.readout_checked = ACCEPT_MARGIN[0] <= margin <= ACCEPT_MARGIN[1]
         self.slot = self.config.slot
         if self.config.rx_delay + 3 * self.slot - 17 < 3 * P.COMMAND_CROSSINGS + BC0_SETTLE_CYCLES:
             raise ValueError("event 0 is read before BC0 is decoded, raise RX_DELAY")
@@ -89,6 +80,10 @@ class Timeline:
     def output_start(self, g):
         """Cycle of the first output nibble of event g."""
         return self.arrival(g) + P.LATENCY
+
+    def accept_sample(self, g):
+        """Cycle in which the accept for event g is sampled."""
+        return 3 * (self.crossing_of(g) + self.config.l1_latency) + self.config.ttc_phase
 
     def event_number(self, g):
         """Event number within its orbit."""
@@ -231,23 +226,19 @@ class Timeline:
     def _build_readout(self):
         """Readout lane frames per output slot, in event time."""
         derandomizer = Derandomizer()
-        accepts = {}
-        for g in self.accepted:
-            accepts.setdefault(3 * (self.crossing_of(g) + self.config.l1_latency), []).append(g)
-        accept_times = sorted(accepts)
+        pending = sorted((self.accept_sample(g), g) for g in self.accepted)
         self.readout_log, self.readout_frames, self.records, self.trailers = [], {}, [], {}
         count, started = 0, False
         for m in range(self.g_first, self.g_last + 1):
-            while accept_times and accept_times[0] <= self.arrival(m):
-                time = accept_times.pop(0)
-                for g in accepts.pop(time):
-                    index, result = self.results[g]
-                    record = Record(self.bx(g), count, False, int(self.data_error(g)), 0, index, 0,
-                                    self.config.geo, self.lane_payloads[g], split_output(self.outputs[g]))
-                    derandomizer.accept(record)
-                    self.records.append((time, record))
-                    count += 1
-            item = derandomizer.next_frame()
+            while pending and pending[0][0] + P.HEADER_LEAD <= self.arrival(m):
+                sample, g = pending.pop(0)
+                index, result = self.results[g]
+                record = Record(self.bx(g), count, False, int(self.data_error(g)), 0, index, 0,
+                                self.config.geo, self.lane_payloads[g], split_output(self.outputs[g]))
+                count += 1
+                if derandomizer.accept(record, sample) is not None:
+                    self.records.append((sample, record))
+            item = derandomizer.next_frame(self.arrival(m))
             n = self.event_number(m)
             if item is None:
                 frame = build_frame(0, n, False)
@@ -258,7 +249,7 @@ class Timeline:
                 self.readout_log.append((m, record, index))
                 if index == record.length - 1:
                     self.trailers[id(record)] = self.arrival(m)
-            self.readout_frames[m] = (frame, started and self.readout_checked)
+            self.readout_frames[m] = (frame, started)
         self.truncated_count = derandomizer.truncated_count
 
     # Bus operations during the timeline
@@ -328,8 +319,8 @@ class Timeline:
             ends = sorted(t for t in self.trailers.values() if t > cycle + 2 * spacing)
             if len(ends) >= 2:
                 middle = (ends[0] + ends[1]) // 2
-                waiting = sum(1 for accepted, record in self.records
-                              if accepted <= middle and self.trailers.get(id(record), self.ncyc) >= middle)
+                waiting = sum(1 for sample, record in self.records
+                              if sample <= middle and self.trailers.get(id(record), self.ncyc) >= middle)
                 status = waiting | (0x100 if waiting >= P.BUSY_LEVEL else 0)
                 counts.append((middle, bus.read(P.REG_DERAND_STATUS, status, 0x11F)))
 
@@ -465,9 +456,6 @@ def main(argv=None):
         case = json.load(handle)
     timeline = Timeline(case).build()
     files = timeline.write(args.out)
-    if timeline.accepted and not timeline.readout_checked:
-        print(f"warning: accepts land outside {ACCEPT_MARGIN[0]} to {ACCEPT_MARGIN[1]} cycles before a reference "
-              f"arrival, so the readout lane is not checked", file=sys.stderr)
     checked = sum(1 for g, flag in timeline.checked.items() if flag and timeline.output_start(g) + 17 < timeline.ncyc)
     print(f"{args.out}: {timeline.ncyc} cycles, {len(files['config.hex'])} config ops, "
           f"{len(timeline.busrun)} run ops, {checked} checked events, {len(timeline.accepted)} accepts")
