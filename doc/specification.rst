@@ -441,7 +441,9 @@ Addr   Name           Acc  Content
 0x0002 GLOBAL_CTRL    RW   bit 0 core soft reset, held while 1
 0x0003 GLOBAL_STATUS  R    bit 0 core ready, 1 left PLL lock, 2 right PLL
                            lock, 3 bunch clock present, 4 bunch clock lost
-                           (sticky, write 1 to clear)
+                           (sticky, write 1 to clear), set by a count window
+                           of 4096 ``clk50`` cycles with too few edges or by
+                           a PLL lock loss while running
 0x0004 GEO_ADDR       R    bits 4:0 geographic address
 0x0005 CLOCK_COUNT    R    bunch clock edges in 4096 ``clk50`` cycles
 0x0100 CORE_CTRL      RW   bit 0 run, 1 accept enable

@@ -198,8 +198,11 @@ module clock_monitor #(
                     end
                 end
 
+                // A lock loss flags the clock as lost at once, because a
+                // short stop may leave the window count in range.
                 S_RUN: begin
                     if (!locked || (window_end && !clock_present)) begin
+                        clock_lost <= 1'b1;
                         pll_rst    <= 1'b1;
                         phy_start  <= 1'b0;
                         core_hold  <= 1'b1;

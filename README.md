@@ -9,25 +9,101 @@ crossings) after the last input word. Accepted events are read out on a
 sixth lane.
 
 The design is described in `doc/specification.rst` (formats, timing,
-registers), `doc/microarchitecture.rst` (units and their interfaces) and
-`doc/design_review.rst` (cases that broke the plan and their fixes).
+registers, latency budget, clock crossings), `doc/interface.rst` (pins, bus
+protocol and its timing budget, outcomes where requests meet, resets),
+`doc/microarchitecture.rst` (units, interfaces, latencies),
+`doc/design_review.rst` (cases that broke the plan and their fixes) and
+`doc/model.rst` (the bit-exact Python model and the tagging efficiencies).
+`runs/` keeps the record of every full place and route.
 
 ## Test command
 
 ```
-make ci
+make -j4 ci
 ```
 
 `.ci/run` installs what this uses and runs it. It lints the RTL, runs the
-model's checks and unit tests, the pin check, the unit testbenches, the
-top-level testbench against the bit-exact model, a four-state run in Icarus,
-and synthesizes and packs the whole design for the device.
+model's self-test, lane-map and lock-sweep checks and its pytest unit tests,
+the pin check, eleven unit testbenches, the card testbench against the
+bit-exact model (case `smoke`), a four-state run of the card in Icarus, the
+planted-fault table, and synthesizes and packs the whole card for the
+device. The CI netlist keeps the unit hierarchy so that it synthesizes in
+about 6 minutes; the release netlist for place and route is flattened.
 
 Full-size place and route runs outside CI with `make pnr` (seeds 1 to 4 side
-by side). Make `build` a link to a folder under `/var/cache` first.
+by side, about an hour) and `make pnr-check` judges it. Make `build` a link
+to a folder under `/var/cache` first. Every stage reruns only when the
+content of its inputs changes.
+
+| Target | What it does |
+|---|---|
+| `make lint` | Verilator lint of the card |
+| `make model` | model self-test, lane map, lock sweep, pytest |
+| `make unit` | unit testbenches in Verilator (`tb/unit/run_all.sh`) |
+| `make sim CASE=smoke` | card testbench with vectors from the model |
+| `make xcheck` | four-state run after reset (Icarus) |
+| `make mutants` | every planted fault of `tests/cases/mutants.tsv` must be caught |
+| `make synth`, `make pnr` | release netlist, place and route on seeds 1 to 4 |
+| `make pnr-check` | committed seed and one other meet every clock, crossings bounded |
 
 ## Status
 
-Work in progress; see the known issues below.
+Figures below come from commit 3ee3fd0 and the runs named with them.
+
+Met:
+
+- The whole card is built at full size: 32 lanes, 72 towers, 40 windows,
+  6 summers, 6 scorers of 16 trees of depth 5 with two banks, overlap
+  removal and ranking, 5 output lanes, accept buffer, derandomizer and
+  readout lane, register bus, timing line and clock monitor.
+- Latency: the card testbench measures 36 cycles from the last input word to
+  the first output word at the pins on every checked frame (smoke case, 78
+  checked events). The chain uses 33 cycles and keeps a 3-cycle reserve
+  (specification, "Latency budget").
+- Output lanes 0 to 4 match the bit-exact model bit for bit on the smoke
+  case, with lanes arriving at random bit offsets up to 24 cycles early.
+- Every lane locks from every bit offset, on all-zero traffic too, and the
+  lock sweep finds no false lock at any of the 71 wrong offsets.
+- Reset mode of the card testbench (`full` case, `+reset_test`): the card
+  reset, the core soft reset, a lane reset and a 10 µs bunch-clock stop
+  during a bus access, each in mid-traffic with a bus access in the first
+  cycle after it ends: 21 of 21 reset checks pass.
+- Unit testbenches: 4,753 checks pass, none fail. Model unit tests: 112 pass.
+  Four-state run: no unknown control output after reset.
+- Every port has its ball and I/O standard, checked against the device
+  database. Both edge clocks are fed from PLLs of their own side.
+- Synthesis (release netlist): 51,137 LUT4, 5,632 CCU2C, 1,315 DPR16X4,
+  39,686 FF, 141 DP16KD, 78 MULT18X18D. The card packs for the device.
+
+Open: see the known issues.
 
 ## Known issues
+
+1. **clk120 does not meet 120 MHz in the full card.** Run 1 reached 91.0 and
+   90.0 MHz (`runs/2026-12-20-full-1`). Every unit meets or nearly meets
+   160 MHz alone; the full card fails on long routes between units at 85%
+   of the device's logic cells. See the run records for the next fixes.
+2. **Readout lane.** The card testbench does not yet match the readout lane
+   (tx lane 5) with the model, so `make sim` fails on the smoke case.
+3. Only the smoke case runs at card level in CI. The swap, errors, eight,
+   overflow and full cases exist in `tests/cases` and were not run at card
+   level, so bank swaps, lane errors and derandomizer overflow are covered
+   by unit testbenches only.
+4. Full-length runs that show the stated rates in Verilator were not run.
+5. Line coverage of the RTL by the testbenches was not measured (target 90%).
+6. The synthesized netlist was not simulated (smoke test on the netlist).
+7. Hold is not checked: nextpnr-ecp5 prints no hold analysis.
+8. The fallback image, the dual-boot arrangement and the SPI flash port on
+   the register bus are not built. The flash pins are assigned and idle.
+9. The field upgrade (second score) is not started.
+10. The input delays (DELAYF) are set by the host per lane. The card does
+    not centre the eye by itself.
+11. The scorers take about twice the logic of the plan (about 5,300 LUT4
+    each, mostly the feature selects), so the card uses 85% of the logic
+    cells and leaves little room for the upgrade's tenth.
+12. Decode and summer reach 137 and 142 MHz out of context, short of the
+    160 MHz (a third above 120 MHz) that each unit should have alone.
+13. Design-review row 25 (the active bank survives a core reset) has no test.
+14. The ECP5 primitive models in `sim/ecp5` follow our reading of the vendor
+    documents and have not been compared with hardware.
+15. The tagging efficiencies come from simple generated shower shapes.
