@@ -356,7 +356,7 @@ The readout lane sends one frame per event, and the readout frame of event
 ``n`` is at the pins together with the output frames of event ``n``. An
 accept is sampled in cycle ``TTC_PHASE`` of its crossing. The header of its
 record goes in the readout frame of the first event whose reference arrival
-is at least 7 cycles after that sample. When the previous record is still
+is at least 8 cycles after that sample. When the previous record is still
 being sent, the header follows its trailer in the next frame instead. The
 other frames of a record follow one per event, with no idle frame between
 them.
@@ -365,17 +365,17 @@ For example, with ``RX_DELAY`` = 80, ``L1_LATENCY`` = 48 and ``TTC_PHASE`` =
 1, the accept for event ``n`` is sampled 3 x 48 + 1 = 145 cycles after the
 start of crossing ``b(n)``, which is 65 cycles after the reference arrival of
 event ``n``. The arrival of event ``n+4`` comes 72 - 65 = 7 cycles after the
-sample, so the header is sent in the readout frame of event ``n+4``, and the
-trailer of a full record in that of event ``n+42``.
+sample, which is too early, so the header is sent in the readout frame of
+event ``n+5``, and the trailer of a full record in that of event ``n+43``.
 
 A record is held from its accept until 10 cycles after the reference arrival
 of the event whose readout frame carries its trailer. The records-waiting
 field of a header is the number of earlier records held when its accept is
 sampled, and the 16 full records of the derandomizer are counted the same
-way. In the example, the arrival of event ``n+42`` is 836 cycles after the
+way. In the example, the arrival of event ``n+43`` is 854 cycles after the
 start of crossing ``b(n)``. A record whose trailer goes in that frame is
-still held for an accept sampled in crossing ``b(n) + 281`` (8 cycles after
-that arrival), and no longer for one sampled in crossing ``b(n) + 282`` (11
+still held for an accept sampled in crossing ``b(n) + 287`` (8 cycles after
+that arrival), and no longer for one sampled in crossing ``b(n) + 288`` (11
 cycles after it).
 
 Timing line

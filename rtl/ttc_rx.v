@@ -40,10 +40,16 @@ module ttc_rx (
         cmd_pin <= ttc_cmd;
     end
 
-    wire sample = (bx_phase == ttc_phase);
+    // The input register delays the line by one cycle, so the value that was
+    // on the pin in cycle ttc_phase is taken one cycle later, in the next
+    // crossing for phase 2, and is credited to the crossing it came from.
+    wire [1:0]  sample_phase = (ttc_phase == 2'd2) ? 2'd0 : ttc_phase + 2'd1;
+    wire        sample = (bx_phase == sample_phase) && (ttc_phase != 2'd3);
+    wire [11:0] sample_bx = (ttc_phase != 2'd2) ? bx
+                          : (bx == 12'd0) ? ORBIT - 12'd1 : bx - 12'd1;
 
     // L1 accepts
-    wire [12:0] acc_diff = {1'b0, bx} - {1'b0, l1_latency};
+    wire [12:0] acc_diff = {1'b0, sample_bx} - {1'b0, l1_latency};
 
     always @(posedge clk120 or posedge rst) begin
         if (rst) begin
@@ -93,7 +99,7 @@ module ttc_rx (
                         wait_zero <= 1'b0;
                     else if (!wait_zero) begin
                         bit_count <= 5'd1;
-                        cmd_bx    <= bx;
+                        cmd_bx    <= sample_bx;
                     end
                 end else if (frame_done) begin
                     bit_count <= 5'd0;

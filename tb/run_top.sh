@@ -26,9 +26,9 @@ rtl_files=${RTL_FILES:-$(ls rtl/*.v 2>/dev/null || true)}
 sim_files=${SIM_FILES:-$(ls sim/ecp5/*.v 2>/dev/null || true)}
 [ -n "$rtl_files" ] || { echo "run_top: no RTL in rtl/" >&2; exit 1; }
 
-# The RTL is Verilog-2005 and has a module named clocking, a SystemVerilog
-# keyword. A synthesized netlist needs the Yosys cell models, which are
-# SystemVerilog, instead.
+# The RTL is Verilog-2005. A synthesized netlist needs the Yosys cell models,
+# which are SystemVerilog, instead. VERILATOR_EXTRA adds options such as
+# --coverage-line.
 language="--default-language 1364-2005"
 cells=""
 if [ -n "${ECP5_CELLS:-}" ]; then
@@ -39,10 +39,10 @@ fi
 
 # Build
 verilator --binary --timing -j 2 -O2 -CFLAGS -O2 $language --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module tb_top -Irtl -Mdir "$out/obj" -o tb_top \
+    ${VERILATOR_EXTRA:-} --top-module tb_top -Irtl -Mdir "$out/obj" -o tb_top \
     tb/tb_top.v $sim_files $rtl_files $cells > "$out/build.log" 2>&1 \
     || { tail -40 "$out/build.log"; echo "run_top: build failed" >&2; exit 1; }
 
 # Run
-"$out/obj/tb_top" +verilator+quiet +vec="$vectors" "$@" 2>&1 | tee "$out/sim.log"
+(cd "$out" && "$out/obj/tb_top" +verilator+quiet +vec="$vectors" "$@") 2>&1 | tee "$out/sim.log"
 exit "${PIPESTATUS[0]}"

@@ -126,8 +126,8 @@ def field_of(value, low, width):
     return (value >> low) & ((1 << width) - 1)
 
 
-@pytest.mark.parametrize("ttc_phase, header_event", [(1, 6), (2, 7)])
-def test_header_leaves_seven_cycles_after_the_sample(ttc_phase, header_event):
+@pytest.mark.parametrize("ttc_phase, header_event", [(1, 7), (2, 7)])
+def test_header_leaves_eight_cycles_after_the_sample(ttc_phase, header_event):
     # The accept for event 2 is sampled 3 * 48 + ttc_phase cycles after the
     # start of its crossing, 65 or 66 cycles after its reference arrival.
     case = small_case(rx_delay=80, l1_latency=48, ttc_phase=ttc_phase, ncyc=3000)
@@ -135,4 +135,4 @@ def test_header_leaves_seven_cycles_after_the_sample(ttc_phase, header_event):
     headers = [m for m, _, index in timeline.readout_log if index == 0]
     assert headers == [header_event]
     sample = timeline.accept_sample(2)
-    assert timeline.arrival(header_event - 1) - sample < 7 <= timeline.arrival(header_event) - sample
+    assert timeline.arrival(header_event - 1) - sample < 8 <= timeline.arrival(header_event) - sample

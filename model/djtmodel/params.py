@@ -55,7 +55,7 @@ WAITING_LIMIT = 31
 # whose arrival is at least HEADER_LEAD after the sample, and a record stops
 # counting as waiting RELEASE_LAG after the arrival of its trailer's event. A
 # full record taken within COPY_CYCLES of the previous full one is truncated.
-HEADER_LEAD = 7
+HEADER_LEAD = 8
 RELEASE_LAG = 10
 COPY_CYCLES = 16
 ACCEPT_RATE_CROSSINGS = (800, 3)
