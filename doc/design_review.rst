@@ -217,3 +217,29 @@ and passes at the commit named in the README.
      - serious
      - ``keep`` on the process of every copied register.
      - Second full place and route (``runs/``).
+   * - 27
+     - A lane more than about 16 cycles early writes its event-0 frame before
+       the card's event frame is forced to event 0. A read from the
+       unsynchronized frame then cleared that slot's tag, and the lane could
+       not lock until the next orbit.
+     - serious
+     - Tags are cleared only by reads in a valid event frame.
+     - Link unit testbench over 35 free-running frame phases. Card
+       testbench reads every lane locked.
+   * - 28
+     - With ``TTC_PHASE`` = 0 the input register made the receiver read the
+       previous crossing's bit, so BC0, accepts and commands were credited
+       one crossing late and every output was 3 cycles late.
+     - serious
+     - The pin value of the selected cycle is taken one cycle later and
+       credited to its own crossing.
+     - Card testbench, overflow case at ``TTC_PHASE`` = 0 and errors case at
+       2.
+   * - 29
+     - A readout header that waited for the derandomizer copy left an idle
+       frame inside its record, and truncated records were released earlier
+       than full ones, so no single rule described the readout lane.
+     - serious
+     - Every record reaches the builder a fixed 13 cycles after its accept,
+       and the specification states the readout timing rule.
+     - Card testbench, readout lane on the smoke, errors and overflow cases.

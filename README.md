@@ -48,7 +48,9 @@ content of its inputs changes.
 
 ## Status
 
-Figures below come from commit 3ee3fd0 and the runs named with them.
+Figures below come from commit 39f3820 and the runs named with them. CI
+(`.ci/run` in a fresh clone with an empty HOME) passed in 6.4 minutes on
+that tree plus the CI summary step.
 
 Met:
 
@@ -56,54 +58,67 @@ Met:
   6 summers, 6 scorers of 16 trees of depth 5 with two banks, overlap
   removal and ranking, 5 output lanes, accept buffer, derandomizer and
   readout lane, register bus, timing line and clock monitor.
-- Latency: the card testbench measures 36 cycles from the last input word to
-  the first output word at the pins on every checked frame (smoke case, 78
-  checked events). The chain uses 33 cycles and keeps a 3-cycle reserve
-  (specification, "Latency budget").
-- Output lanes 0 to 4 match the bit-exact model bit for bit on the smoke
-  case, with lanes arriving at random bit offsets up to 24 cycles early.
+- Bit-exact at the pins: the card testbench matches all six output lanes
+  against the model, frame by frame, on five cases: smoke (467 frames, in
+  CI), errors (466, a corrupted lane and a masked lane, `TTC_PHASE` 2),
+  overflow (3,954, derandomizer overflow with truncated records,
+  `TTC_PHASE` 0), swap (4,112, bank swap in mid-run with shadow writes
+  refused) and eight (464, all eight candidate slots and ranking ties).
+  Lanes arrive at random bit offsets up to 24 cycles early.
+- Latency: 36 cycles from the last input word to the first output word at
+  the pins on every checked frame. The chain uses 33 cycles and keeps a
+  3-cycle reserve (specification, "Latency budget").
 - Every lane locks from every bit offset, on all-zero traffic too, and the
   lock sweep finds no false lock at any of the 71 wrong offsets.
 - Reset mode of the card testbench (`full` case, `+reset_test`): the card
   reset, the core soft reset, a lane reset and a 10 µs bunch-clock stop
   during a bus access, each in mid-traffic with a bus access in the first
   cycle after it ends: 21 of 21 reset checks pass.
-- Unit testbenches: 4,753 checks pass, none fail. Model unit tests: 112 pass.
-  Four-state run: no unknown control output after reset.
+- Unit testbenches: 4,753 checks pass, none fail. Model unit tests: 117
+  pass. Four-state run: no unknown control output after reset. All four
+  planted faults are caught, one of them in the pin constraints.
 - Every port has its ball and I/O standard, checked against the device
   database. Both edge clocks are fed from PLLs of their own side.
 - Synthesis (release netlist): 51,137 LUT4, 5,632 CCU2C, 1,315 DPR16X4,
-  39,686 FF, 141 DP16KD, 78 MULT18X18D. The card packs for the device.
+  39,686 FF, 141 DP16KD, 78 MULT18X18D; 73,855 of 83,640 logic cells (88%)
+  after packing. The card packs for the device.
 
 Open: see the known issues.
 
 ## Known issues
 
 1. **clk120 does not meet 120 MHz in the full card.** Run 1 reached 91.0 and
-   90.0 MHz (`runs/2026-12-20-full-1`). Every unit meets or nearly meets
-   160 MHz alone; the full card fails on long routes between units at 85%
-   of the device's logic cells. See the run records for the next fixes.
-2. **Readout lane.** The card testbench does not yet match the readout lane
-   (tx lane 5) with the model, so `make sim` fails on the smoke case.
-3. Only the smoke case runs at card level in CI. The swap, errors, eight,
-   overflow and full cases exist in `tests/cases` and were not run at card
-   level, so bank swaps, lane errors and derandomizer overflow are covered
-   by unit testbenches only.
+   90.0 MHz (`runs/2026-12-20-full-1`). In run 2 router2 did not converge
+   at 88% of the logic cells (`runs/2026-12-20-full-2`). Every unit but the
+   decode and summer meets 160 MHz alone; the full card fails on long
+   routes between units. The lasting fix is less logic (item 11).
+2. The card testbench built with Verilator line coverage fails on the
+   candidate fields of output lanes 0 and 1, while the normal build passes.
+   This points at an evaluation-order dependence in the RTL, the primitive
+   models or the testbench that has not been found. Line coverage (target
+   90%) is therefore not measured either.
+3. Only the smoke case runs at card level in CI. The errors, overflow, swap
+   and eight cases were run outside CI and pass; the full case (hundreds of
+   events, for the rates) was run only in reset mode.
 4. Full-length runs that show the stated rates in Verilator were not run.
-5. Line coverage of the RTL by the testbenches was not measured (target 90%).
-6. The synthesized netlist was not simulated (smoke test on the netlist).
-7. Hold is not checked: nextpnr-ecp5 prints no hold analysis.
-8. The fallback image, the dual-boot arrangement and the SPI flash port on
+5. The synthesized netlist was not simulated (smoke test on the netlist).
+6. Hold is not checked: nextpnr-ecp5 prints no hold analysis.
+7. The fallback image, the dual-boot arrangement and the SPI flash port on
    the register bus are not built. The flash pins are assigned and idle.
-9. The field upgrade (second score) is not started.
-10. The input delays (DELAYF) are set by the host per lane. The card does
-    not centre the eye by itself.
-11. The scorers take about twice the logic of the plan (about 5,300 LUT4
-    each, mostly the feature selects), so the card uses 85% of the logic
-    cells and leaves little room for the upgrade's tenth.
-12. Decode and summer reach 137 and 142 MHz out of context, short of the
+8. The field upgrade (second score) is not started.
+9. The input delays (DELAYF) are set by the host per lane. The card does
+   not centre the eye by itself.
+10. Decode and summer reach 137 and 142 MHz out of context, short of the
     160 MHz (a third above 120 MHz) that each unit should have alone.
-13. Design-review row 25 (the active bank survives a core reset) has no test.
-14. The ECP5 primitive models in `sim/ecp5` follow our reading of the vendor
+11. The scorers take about twice the logic of the plan (about 5,300 LUT4
+    each, mostly the feature selects) and the link receivers about 5,700
+    LUT4, so the card uses 88% of the logic cells. This limits routing and
+    leaves little room for the upgrade's tenth.
+12. Design-review row 25 (the active bank survives a core reset) has no test.
+13. The ECP5 primitive models in `sim/ecp5` follow our reading of the vendor
     documents and have not been compared with hardware.
-15. The tagging efficiencies come from simple generated shower shapes.
+14. The tagging efficiencies come from simple generated shower shapes.
+15. The CI netlist keeps the unit hierarchy to synthesize in 6 instead of
+    16 minutes, so CI packs a netlist 8,000 LUT4 larger than the release
+    netlist (96% of the logic cells). Only the release netlist is placed
+    and routed.
