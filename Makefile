@@ -14,7 +14,7 @@ SEED       ?= 1
 CASE       ?= smoke
 export TMPDIR ?= /tmp
 
-.PHONY: ci lint model unit sim xcheck mutants synth synth-check pack pack-check pincheck pnr pnr-check bitstream clean
+.PHONY: ci lint model unit sim xcheck mutants cases synth synth-check pack pack-check pincheck pnr pnr-check bitstream clean
 
 # Synthesis, the longest stage, runs beside the simulations: make -j4 ci
 ci: lint model pincheck unit sim xcheck mutants synth-check pack-check
@@ -44,6 +44,12 @@ unit:
 # Top-level simulation against the model
 sim:
 	bash tb/run_top.sh $(CASE) $(BUILD)/sim
+
+# Card testbench on every case outside CI
+CASES ?= smoke errors overflow swap eight
+cases:
+	for case in $(CASES); do bash tb/run_top.sh $$case $(BUILD)/cases/$$case || exit 1; done
+	bash tb/run_top.sh full $(BUILD)/cases/reset +reset_test +reset_cycle=6000
 
 xcheck:
 	bash tb/xcheck/run.sh $(BUILD)/xcheck

@@ -152,7 +152,8 @@ Tower decode
 ------------
 
 Every depth channel of every tower has its own table of 64 entries of 10 bits,
-loaded over the register bus. The table of tower ``(r, c)`` and depth ``d`` is
+loaded over the register bus, as the JEM's look-up tables are loaded over
+VME (JEP/JEM status, "Energy sum merger algorithm"). The table of tower ``(r, c)`` and depth ``d`` is
 number ``4 (6r + c) + d`` (0 to 287). A tower's energies are
 ``E_d = table(code_d)``, its total is ``T = E_0 + E_1 + E_2 + E_3`` (12 bits)
 and its deep energy ``D`` is the sum of ``E_d`` for ``d >= DEEP_START``.
@@ -591,3 +592,17 @@ reset to ``clk120``         synchronizer with asynchronous
 pins to ``clk120`` or       input flops and two-flop             8.33 or
 ``clk50``                   synchronizers                        20.0
 ==========================  ===================================  ==========
+
+References
+----------
+
+- JEP/JEM status, "JEM functionality": the pipelined and derandomized
+  readout of accepted input data and results ("DAQ/RoI"), and spy and
+  playback memories cycled by a broadcast command ("Diagnostics/Control"),
+  which this card follows for its accept path and its spy memories.
+- JEP/JEM status, "Energy sum merger algorithm": look-up tables whose
+  contents are computed and downloaded over the crate bus for each new set of
+  thresholds, as our decode tables are.
+- JEM1 Specifications, opening section: board control and timing control in
+  one device beside the real-time algorithm, as our register bus, timing
+  line and clock monitor share the card's one device.

@@ -41,6 +41,7 @@ content of its inputs changes.
 | `make model` | model self-test, lane map, lock sweep, pytest |
 | `make unit` | unit testbenches in Verilator (`tb/unit/run_all.sh`) |
 | `make sim CASE=smoke` | card testbench with vectors from the model |
+| `make cases` | card testbench on every case, and the reset mode, outside CI |
 | `make xcheck` | four-state run after reset (Icarus) |
 | `make mutants` | every planted fault of `tests/cases/mutants.tsv` must be caught |
 | `make synth`, `make pnr` | release netlist, place and route on seeds 1 to 4 |
