@@ -37,4 +37,7 @@ The same netlist was restarted with router1 (the first run's router) on
 seeds 1 to 4, and its results are recorded in `runs/2026-12-20-full-3`.
 The lasting fix is less logic: the scorers' feature selects take about
 3,300 LUT4 per scorer (about 20,000 in all), and the link receivers about
-5,700. Both are candidates for a smaller structure.
+5,700. Both are candidates for a smaller structure. Letting synthesis use
+the slice multiplexers does not help: one scorer synthesized without
+`-nowidelut` came out at 12,375 LUT4 with 4,866 PFUMX and 3,418 L6MUX21,
+against 5,308 LUT4 with `-nowidelut`, with the same 276 CCU2C and 4,054 FF.
