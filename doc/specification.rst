@@ -606,3 +606,32 @@ References
 - JEM1 Specifications, opening section: board control and timing control in
   one device beside the real-time algorithm, as our register bus, timing
   line and clock monitor share the card's one device.
+
+Resources
+---------
+
+The table compares each unit with the requirements' estimate. Our figures
+are LUT4 plus two per CCU2C (a CCU2C holds two LUT4), from the CI netlist,
+which keeps the hierarchy, at commit 39f3820. The flattened release netlist
+is about 8,000 LUT4 smaller, mostly because the host read paths of scorers
+1 to 5, whose outputs are unused, are removed there. The estimates are
+neither padded nor cut to.
+
+=================================  =========  ========  =====  ======  =====  ======
+Unit                               Estimate   Ours      EBR,   EBR,    MULT,  MULT,
+                                   LUTs       LUTs      est.   ours    est.   ours
+=================================  =========  ========  =====  ======  =====  ======
+receivers, 32 lanes (with PHY)     6,400      7,970     12     0       0      0
+payload path, spy and playback     (above)    868       (above) 8      0      0
+tower decode                       3,600      4,758     8      27      8      78
+window summers                     9,600      9,226     6      0       72     0
+tree-ensemble scorers, 6           19,200     36,090    96     96      0      0
+overlap removal and ranking        4,500      5,678     0      0       0      0
+output framing, accept, readout    3,700      3,117     16     10      0      0
+timing, register bus, monitor      2,000      1,964     0      0       0      0
+=================================  =========  ========  =====  ======  =====  ======
+
+The decode holds the 72 moment multipliers, which the estimate put in the
+summers, and three reciprocal tables in block RAM. The scorers are the
+largest departure: the three 8-bit feature selects of every tree take about
+3,300 LUT4 per scorer.
