@@ -94,23 +94,33 @@ Every bus input passes a two-flop synchronizer in ``clk50`` (20 ns), so the
 card sees an edge between 20 and 60 ns after it happens. The figures marked
 "assumed" are board and host figures that the card relies on.
 
-======================================  ==========  ===========================
-Parameter                               Value       Basis
-======================================  ==========  ===========================
-``bus_ale`` high                        >= 80 ns    synchronizer and capture,
-                                                    60 ns, plus margin
-address valid before ``bus_ale`` rises  >= 0 ns     sampled 40 ns after the
-                                                    edge at the earliest
-``bus_rnw`` and write data valid        >= 0 ns     sampled 40 ns after
-before ``bus_stb_n`` falls                          ``bus_stb_n`` at the earliest
-write data held                         until       handshake
-                                        ``bus_ack_n``
-                                        falls
-read data valid before ``bus_ack_n``    >= 20 ns    one ``clk50`` cycle
-host drives ``bus_ad`` again after      >= 0 ns     card releases ``bus_ad``
-``bus_ack_n`` rises                                 no later than ``bus_ack_n``
-board skew between bus lines            <= 5 ns     assumed
-======================================  ==========  ===========================
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Basis
+   * - ``bus_ale`` high
+     - at least 80 ns
+     - synchronizer and capture, 60 ns, plus margin
+   * - address valid before ``bus_ale`` rises
+     - at least 0 ns
+     - sampled 40 ns after the edge at the earliest
+   * - ``bus_rnw`` and write data valid before ``bus_stb_n`` falls
+     - at least 0 ns
+     - sampled 40 ns after ``bus_stb_n`` at the earliest
+   * - write data held
+     - until ``bus_ack_n`` falls
+     - handshake
+   * - read data valid before ``bus_ack_n`` falls
+     - at least 20 ns
+     - one ``clk50`` cycle
+   * - host drives ``bus_ad`` again after ``bus_ack_n`` rises
+     - at least 0 ns
+     - the card releases ``bus_ad`` no later than ``bus_ack_n``
+   * - board skew between bus lines
+     - at most 5 ns
+     - assumed
 
 A local register (below 0x0100) answers within 5 ``clk50`` cycles of the
 synchronized strobe. A core register or memory word answers within the

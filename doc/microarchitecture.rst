@@ -32,37 +32,37 @@ latency, stated in its header comment and below, and no unit stalls.
 Modules and latencies
 ---------------------
 
-================  =======================================================  =========
-Module            Function                                                 Latency
-================  =======================================================  =========
-``clock_gen``     left and right EHXPLLL, crossing-phase detector
-``rx_phy``        one side: ECLKSYNCB, CLKDIVF, 16 DELAYF and IDDRX2F,     with
-                  16 phase-compensation buffers into ``clk120``, one       link_rx,
-                  delay-tap controller                                     6 (P_rx)
-``lane_rx``       one lane: bit alignment, frame search, CRC, lock,
-                  loss, skew buffer with valid tags and frame numbers
-``link_rx``       32 ``lane_rx`` with shared event-frame read control
-``payload_path``  de-whitening, spy capture and playback memories          1
-``tower_decode``  row unpacking, 24 decode table memories, per-tower        2 to 6
-                  moments (72 MULT18X18D), totals, ratio (6 MULT18X18D),
-                  timing classes
-``window_summer`` window sums of energies and moments for each completed   with
-                  window row, 6 summer lanes that bin and hand over        decode, 8
-``scorer``        16 tree pipelines, leaf sum                              12
-``bank_ctrl``     bank selection, swap arming, shadow-write blocking
-``overlap_rank``  overlap removal, block winners, ranking                  5
-``tx_frame``      output payload, readout payload, whitening, CRC,         28 after
-                  fixed frame start                                        nibble 17
-``tx_phy``        six ODDRX1F serializers in ``clk240``                    2 (P_tx)
-``accept_path``   accept buffer, derandomizer, readout records, busy
-``regbus``        register bus pins, ``clk50`` registers, delay taps,
-                  core handshake
-``core_regs``     core registers and the memory access port
-``ttc_rx``        timing-line sampling and command decoding
-``bx_frame``      crossing counter, BC0 checks, event frame
-``clock_monitor`` bunch clock monitor, PLL and core reset sequencing
-``avocado_top``   the card
-================  =======================================================  =========
+=================  =======================================================  =========
+Module             Function                                                 Latency
+=================  =======================================================  =========
+``clock_gen``      left and right EHXPLLL, crossing-phase detector
+``rx_phy``         one side: ECLKSYNCB, CLKDIVF, 16 DELAYF and IDDRX2F,     with
+                   16 phase-compensation buffers into ``clk120``, one       link_rx,
+                   delay-tap controller                                     6 (P_rx)
+``lane_rx``        one lane: bit alignment, frame search, CRC, lock,
+                   loss, skew buffer with valid tags and frame numbers
+``link_rx``        32 ``lane_rx`` with shared event-frame read control
+``payload_path``   de-whitening, spy capture and playback memories          1
+``tower_decode``   row unpacking, 24 decode table memories, per-tower        2 to 6
+                   moments (72 MULT18X18D), totals, ratio (6 MULT18X18D),
+                   timing classes
+``window_summer``  window sums of energies and moments for each completed   with
+                   window row, 6 summer lanes that bin and hand over        decode, 8
+``scorer``         16 tree pipelines, leaf sum                              12
+``bank_ctrl``      bank selection, swap arming, shadow-write blocking
+``overlap_rank``   overlap removal, block winners, ranking                  5
+``tx_frame``       output payload, readout payload, whitening, CRC,         28 after
+                   fixed frame start                                        nibble 17
+``tx_phy``         six ODDRX1F serializers in ``clk240``                    2 (P_tx)
+``accept_path``    accept buffer, derandomizer, readout records, busy
+``regbus``         register bus pins, ``clk50`` registers, delay taps,
+                   core handshake
+``core_regs``      core registers and the memory access port
+``ttc_rx``         timing-line sampling and command decoding
+``bx_frame``       crossing counter, BC0 checks, event frame
+``clock_monitor``  bunch clock monitor, PLL and core reset sequencing
+``avocado_top``    the card
+=================  =======================================================  =========
 
 The decode and summer latency runs from the cycle in which the payload path
 presents nibble 15 to the entry of windows 36 to 39. The moments are formed

@@ -511,18 +511,18 @@ in bit 0 the frame-valid status of lane ``4g + nibble`` for nibbles 0 to 3.
 Clocks
 ------
 
-====================  ==========================================  ========
-Clock                 Source                                      MHz
-====================  ==========================================  ========
-``clk40``             bunch clock pair, left PLL input            40
-``clk120``            left PLL, primary clock                     120
-``clk240``            left PLL, primary clock (output serializers) 240
-``eclk_left``         left PLL through ECLKSYNCB                  240
-``sclk_left``         CLKDIVF of ``eclk_left``                    120
-``eclk_right``        right PLL through ECLKSYNCB                 240
-``sclk_right``        CLKDIVF of ``eclk_right``                   120
-``clk50``             local oscillator                            50
-====================  ==========================================  ========
+==============  ============================================  ===
+Clock           Source                                        MHz
+==============  ============================================  ===
+``clk40``       bunch clock pair, left PLL input              40
+``clk120``      left PLL, primary clock                       120
+``clk240``      left PLL, primary clock (output serializers)  240
+``eclk_left``   left PLL through ECLKSYNCB                    240
+``sclk_left``   CLKDIVF of ``eclk_left``                      120
+``eclk_right``  right PLL through ECLKSYNCB                   240
+``sclk_right``  CLKDIVF of ``eclk_right``                     120
+``clk50``       local oscillator                              50
+==============  ============================================  ===
 
 The left PLL (VCO 480 MHz) takes its feedback from its 40 MHz output, so that
 output is in phase with the bunch clock, and ``clk120`` and ``clk240`` come
@@ -622,7 +622,7 @@ Unit                               Estimate   Ours      EBR,   EBR,    MULT,  MU
                                    LUTs       LUTs      est.   ours    est.   ours
 =================================  =========  ========  =====  ======  =====  ======
 receivers, 32 lanes (with PHY)     6,400      7,970     12     0       0      0
-payload path, spy and playback     (above)    868       (above) 8      0      0
+payload path, spy and playback     above      868       above  8       0      0
 tower decode                       3,600      4,758     8      27      8      78
 window summers                     9,600      9,226     6      0       72     0
 tree-ensemble scorers, 6           19,200     36,090    96     96      0      0
