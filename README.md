@@ -93,11 +93,14 @@ Open: see the known issues.
    at 88% of the logic cells (`runs/2026-12-20-full-2`). Every unit but the
    decode and summer meets 160 MHz alone; the full card fails on long
    routes between units. The lasting fix is less logic (item 11).
-2. The card testbench built with Verilator line coverage fails on the
-   candidate fields of output lanes 0 and 1, while the normal build passes.
-   This points at an evaluation-order dependence in the RTL, the primitive
-   models or the testbench that has not been found. Line coverage (target
-   90%) is therefore not measured either.
+2. The card testbench built with Verilator line coverage fails (154 of
+   20,045 checks, on candidate fields of output lanes 0 to 2), while the
+   normal build passes. The two builds first differ in the timing-class and
+   ratio fields of the tower decode (the delayed and ratio-pass counts of
+   the windows), while the lanes, the payload path and the ensemble
+   contents agree. This points at an evaluation-order dependence around the
+   row extraction in `rtl/tower_decode.v` that has not been found. Line
+   coverage (target 90%) is therefore not measured either.
 3. Only the smoke case runs at card level in CI. The errors, overflow, swap
    and eight cases were run outside CI and pass; the full case (hundreds of
    events, for the rates) was run only in reset mode.
