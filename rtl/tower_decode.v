@@ -40,7 +40,7 @@ module tower_decode (
     output reg  [5:0]       row_pass
 );
 
-    integer r1, q2, m3, k4, k5, k6, k7, k8, k9, k10, k11;
+    integer r1, q2, m3, k4, k5, k6, k7, k8, k9, k10, k11, k12;
 
     // Row r ends in nibble k of the frame. Bits of a side are numbered from
     // 16 in nibble 0 so that nibble k holds positions 64k to 64k+63, and row
@@ -407,10 +407,10 @@ module tower_decode (
     // m_k = sum of W[k][d] E_d is at most 4 x 128 x 1023 in size, 20 bits signed
     always @(posedge clk)
         for (k9 = 0; k9 < 6; k9 = k9 + 1)
-            for (k11 = 0; k11 < 3; k11 = k11 + 1)
-                row_moment[60 * k9 + 20 * k11 +: 20] <=
-                    (product[k9][4 * k11][19:0] + product[k9][4 * k11 + 1][19:0]) +
-                    (product[k9][4 * k11 + 2][19:0] + product[k9][4 * k11 + 3][19:0]);
+            for (k12 = 0; k12 < 3; k12 = k12 + 1)
+                row_moment[60 * k9 + 20 * k12 +: 20] <=
+                    (product[k9][4 * k12][19:0] + product[k9][4 * k12 + 1][19:0]) +
+                    (product[k9][4 * k12 + 2][19:0] + product[k9][4 * k12 + 3][19:0]);
 
     // Stage 6: ratio and cut
     // The reciprocal leaves its block RAM straight into the multiplier input

@@ -93,14 +93,16 @@ Open: see the known issues.
    at 88% of the logic cells (`runs/2026-12-20-full-2`). Every unit but the
    decode and summer meets 160 MHz alone; the full card fails on long
    routes between units. The lasting fix is less logic (item 11).
-2. The card testbench built with Verilator line coverage fails (154 of
-   20,045 checks, on candidate fields of output lanes 0 to 2), while the
-   normal build passes. The two builds first differ in the timing-class and
-   ratio fields of the tower decode (the delayed and ratio-pass counts of
-   the windows), while the lanes, the payload path and the ensemble
-   contents agree. This points at an evaluation-order dependence around the
-   row extraction in `rtl/tower_decode.v` that has not been found. Line
-   coverage (target 90%) is therefore not measured either.
+2. The card testbench built with Verilator line coverage does not give a
+   steady result: one run of a coverage build passed all 20,045 checks, and
+   a second run of the same binary failed on candidate fields of output
+   lanes 0 and 1, while every run of the normal build has passed. In the
+   failing runs the builds first differ in the timing-class and ratio-cut
+   fields of the tower decode, while the lanes, the payload path and the
+   ensemble contents agree. A loop variable shared by two processes in
+   `rtl/tower_decode.v` was separated, which did not settle it. The cause,
+   an evaluation-order or initial-value dependence, has not been found, and
+   line coverage (target 90%) is not measured.
 3. Only the smoke case runs at card level in CI. The errors, overflow, swap
    and eight cases were run outside CI and pass; the full case (hundreds of
    events, for the rates) was run only in reset mode.
