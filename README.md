@@ -49,9 +49,10 @@ content of its inputs changes.
 
 ## Status
 
-Figures below come from commit 39f3820 and the runs named with them. CI
-(`.ci/run` in a fresh clone with an empty HOME) passed in 6.4 minutes on
-that tree plus the CI summary step.
+Figures below come from commit 39f3820 (the RTL of the final commit differs
+only by a renamed loop variable in the tower decode) and the runs named with
+them. CI (`.ci/run` in a fresh clone with an empty HOME) passed on the final
+RTL in about 7 minutes with 24,919 checks passed and none failed.
 
 Met:
 
@@ -88,11 +89,15 @@ Open: see the known issues.
 
 ## Known issues
 
-1. **clk120 does not meet 120 MHz in the full card.** Run 1 reached 91.0 and
-   90.0 MHz (`runs/2026-12-20-full-1`). In run 2 router2 did not converge
-   at 88% of the logic cells (`runs/2026-12-20-full-2`). Every unit but the
-   decode and summer meets 160 MHz alone; the full card fails on long
-   routes between units. The lasting fix is less logic (item 11).
+1. **clk120 and clk240 do not meet their clocks in the full card.** The best
+   routed result is run 3, seed 2: clk120 103.5 MHz against 120 MHz and
+   clk240 237.0 MHz against 240 MHz (`runs/2026-12-20-full-3`). Run 1
+   reached 91.0 and 90.0 MHz on clk120; in run 2 router2 did not converge
+   at 88% of the logic cells. The worst clk120 path is the core reset
+   crossing the die to the lane receivers, and the worst clk240 path the
+   register before each output serializer placed away from its pin. Both
+   fixes are in the run record. Seeds 1, 3 and 4 of run 3 had not finished
+   at this commit.
 2. The card testbench built with Verilator line coverage does not give a
    steady result: one run of a coverage build passed all 20,045 checks, and
    a second run of the same binary failed on candidate fields of output
