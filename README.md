@@ -89,15 +89,15 @@ Open: see the known issues.
 
 ## Known issues
 
-1. **clk120 and clk240 do not meet their clocks in the full card.** The best
-   routed result is run 3, seed 2: clk120 103.5 MHz against 120 MHz and
-   clk240 237.0 MHz against 240 MHz (`runs/2026-12-20-full-3`). Run 1
-   reached 91.0 and 90.0 MHz on clk120; in run 2 router2 did not converge
-   at 88% of the logic cells. The worst clk120 path is the core reset
-   crossing the die to the lane receivers, and the worst clk240 path the
-   register before each output serializer placed away from its pin. Both
-   fixes are in the run record. Seeds 1, 3 and 4 of run 3 had not finished
-   at this commit.
+1. **No seed meets every clock in the full card yet.** Run 3
+   (`runs/2026-12-20-full-3`) reached 120.8 MHz on clk120 on seed 4, which
+   meets 120 MHz, and 103.5 MHz on seed 2. clk240 missed 240 MHz on both
+   (237.0 and 227.0 MHz), on the route from the register added before each
+   output serializer to its pin. Run 1 reached 91.0 and 90.0 MHz on clk120;
+   in run 2 router2 did not converge at 88% of the logic cells. The worst
+   clk120 path on seed 2 is the core reset crossing the die. The fixes are
+   in the run record. Seeds 1 and 3 of run 3 had not finished at this
+   commit.
 2. The card testbench built with Verilator line coverage does not give a
    steady result: one run of a coverage build passed all 20,045 checks, and
    a second run of the same binary failed on candidate fields of output
