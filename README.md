@@ -91,13 +91,13 @@ Open: see the known issues.
 
 1. **No seed meets every clock in the full card yet.** Run 3
    (`runs/2026-12-20-full-3`) reached 120.8 MHz on clk120 on seed 4, which
-   meets 120 MHz, and 103.5 MHz on seed 2. clk240 missed 240 MHz on both
-   (237.0 and 227.0 MHz), on the route from the register added before each
-   output serializer to its pin. Run 1 reached 91.0 and 90.0 MHz on clk120;
+   meets 120 MHz, and 105.2 and 103.5 MHz on seeds 1 and 2. clk240 missed
+   240 MHz on seeds 2 and 4 (237.0 and 227.0 MHz), on the route from the
+   register added before each output serializer to its pin, and on seed 1
+   the clk120 to clk240 crossing exceeded its bound (4.57 against 4.17 ns). Run 1 reached 91.0 and 90.0 MHz on clk120;
    in run 2 router2 did not converge at 88% of the logic cells. The worst
    clk120 path on seed 2 is the core reset crossing the die. The fixes are
-   in the run record. Seeds 1 and 3 of run 3 had not finished at this
-   commit.
+   in the run record. Seed 3 of run 3 had not finished at this commit.
 2. The card testbench built with Verilator line coverage does not give a
    steady result: one run of a coverage build passed all 20,045 checks, and
    a second run of the same binary failed on candidate fields of output

@@ -3,28 +3,28 @@
 The second netlist (synthesized at 17:49 from the work tree of commit
 2231abd, flattened; see `runs/2026-12-20-full-2`) was placed with
 `--placer static` and routed with router1, the default, on seeds 1 to 4 side
-by side, after router2 had not converged on it. Seeds 2 and 4 finished
-(seed 2 routed in 2,939 s). Seeds 1 and 3, started 11 minutes after seed 2
-like seed 4, were still routing when this record was written; their results
-are not reported. No allow-fail or allow-unconstrained option was used.
+by side, after router2 had not converged on it. Seeds 1, 2 and 4 finished
+(seed 2 routed in 2,939 s). Seed 3 was still routing when this record was
+written, and its result is not reported. No allow-fail or allow-unconstrained option was used.
 
 ## Result
 
-| Clock | Seed 2 | Seed 4 | Required | Run 1, seed 2 |
-|---|---|---|---|---|
-| clk120 | 103.5 MHz | 120.8 MHz | 120 MHz | 91.0 MHz |
-| clk240 | 237.0 MHz | 227.0 MHz | 240 MHz | 408.0 MHz |
-| sclk, left side | 237.9 MHz | 219.0 MHz | 120 MHz | 175.7 MHz |
-| sclk, right side | 213.7 MHz | 223.6 MHz | 120 MHz | 232.8 MHz |
-| clk50 | 65.4 MHz | 75.8 MHz | 50 MHz | 104.8 MHz |
+| Clock | Seed 1 | Seed 2 | Seed 4 | Required | Run 1, seed 2 |
+|---|---|---|---|---|---|
+| clk120 | 105.2 MHz | 103.5 MHz | 120.8 MHz | 120 MHz | 91.0 MHz |
+| clk240 | 361.9 MHz | 237.0 MHz | 227.0 MHz | 240 MHz | 408.0 MHz |
+| sclk, left side | 220.0 MHz | 237.9 MHz | 219.0 MHz | 120 MHz | 175.7 MHz |
+| sclk, right side | 245.0 MHz | 213.7 MHz | 223.6 MHz | 120 MHz | 232.8 MHz |
+| clk50 | 66.0 MHz | 65.4 MHz | 75.8 MHz | 50 MHz | 104.8 MHz |
 
-clk120 meets 120 MHz on seed 4 and misses on seed 2. clk240 misses on both,
-so no seed meets every clock.
+clk120 meets 120 MHz on seed 4 only, and clk240 on seed 1 only, so no seed
+meets every clock. On seed 1 the clk120 to clk240 crossing is 4.57 ns,
+beyond its 4.17 ns bound, and `tools/crossings.py` fails it.
 
 Utilization: 73,855 of 83,640 TRELLIS_COMB (88%), 39,686 FF, 1,315 RAMW, 141
 DP16KD, 78 MULT18X18D, 77 I/O, 2 EHXPLLL (LL and LR), 2 ECLKSYNCB, 2 CLKDIVF.
 On seed 2 fewer than 552 endpoints have negative slack, the worst -1.33 ns.
-On both seeds every clock crossing is inside its bound (`crossings_seed*.txt`, checked by
+On seeds 2 and 4 every clock crossing is inside its bound (`crossings_seed*.txt`, checked by
 `tools/crossings.py`), for example clk120 to clk240 at 3.21 ns against
 4.17 ns and sclk to clk120 at 2.42 and 2.48 ns against 8.33 ns.
 
