@@ -151,57 +151,96 @@ module core_regs (
         seen_lane_errors    <= lane_errors;
     end
 
+    // The read multiplexer is split in two registered stages (run 7 missed
+    // clk120 on its nine LUT levels). Stage A registers one value per
+    // 16-address group from the low offset bits; stage B picks the group.
+    // The offset is stable from the second cycle after the access latch on,
+    // and the sequencer waits one cycle (H_PRE2) for stage A.
+    reg [15:0] grp_ctrl, grp_run, grp_mem, grp_spy, grp_stat, grp_err;
+    reg [7:0]  weight_q;
+    reg [3:0]  shift_q;
+
+    always @(posedge clk120) begin
+        weight_q <= weight_value;
+        shift_q  <= shift_read;
+        case (offset[3:0])
+            4'h0: grp_ctrl <= {14'd0, accept_enable, run};
+            4'h1: grp_ctrl <= {10'd0, seen_busy, seen_shadow_blocked, seen_active_bank, seen_swap_armed,
+                               seen_bc0_mismatch, seen_synced};
+            4'h2: grp_ctrl <= {13'd0, seen_slot};
+            4'h3: grp_ctrl <= {14'd0, ttc_phase};
+            4'h4: grp_ctrl <= rx_delay;
+            4'h5: grp_ctrl <= {4'd0, l1_latency};
+            4'h6: grp_ctrl <= lane_mask[15:0];
+            4'h7: grp_ctrl <= lane_mask[31:16];
+            4'h8: grp_ctrl <= seen_lane_lock[15:0];
+            4'h9: grp_ctrl <= seen_lane_lock[31:16];
+            default: grp_ctrl <= 16'd0;
+        endcase
+        case (offset[3:0])
+            4'h0: grp_run <= {14'd0, deep_start};
+            4'h1: grp_run <= {8'd0, ratio_cut};
+            4'h2: grp_run <= tclass[15:0];
+            4'h3: grp_run <= tclass[31:16];
+            4'h4: grp_run <= cand_cut;
+            default: grp_run <= 16'd0;
+        endcase
+        case (offset[3:0])
+            4'h0: grp_mem <= {14'd0, mem_select};
+            4'h1: grp_mem <= mem_index[15:0];
+            4'h2: grp_mem <= mem_index[31:16];
+            4'h4: grp_mem <= {13'd0, mem_copy};
+            default: grp_mem <= 16'd0;
+        endcase
+        case (offset[3:0])
+            4'h0: grp_spy <= {7'd0, spy_ctrl};
+            4'h1: grp_spy <= {13'd0, seen_spy_status};
+            default: grp_spy <= 16'd0;
+        endcase
+        case (offset[3:0])
+            4'h0: grp_stat <= {7'd0, seen_busy, 3'd0, seen_derand_waiting};
+            4'h1: grp_stat <= seen_trunc_count;
+            4'h2: grp_stat <= seen_accept_count;
+            default: grp_stat <= 16'd0;
+        endcase
+        case (offset[3:0])
+            4'h0: grp_err <= seen_bc0_errors;
+            4'h1: grp_err <= seen_cmd_errors;
+            4'h2: grp_err <= seen_lane_errors;
+            default: grp_err <= 16'd0;
+        endcase
+    end
+
     always @(*) begin
         read_value = 16'd0;
         mapped     = 1'b1;
         writable   = 1'b1;
         run_locked = 1'b0;
         if (in_weights) begin
-            read_value = {{8{weight_value[7]}}, weight_value};
+            read_value = {{8{weight_q[7]}}, weight_q};
             run_locked = 1'b1;
         end else if (in_shifts) begin
-            read_value = {12'd0, shift_read};
+            read_value = {12'd0, shift_q};
             run_locked = 1'b1;
         end else if (!in_page) begin
             mapped = 1'b0;
         end else begin
+            case (offset[6:4])
+                3'd0: read_value = grp_ctrl;
+                3'd1: read_value = grp_run;
+                3'd4: read_value = grp_mem;
+                3'd5: read_value = grp_spy;
+                3'd6: read_value = grp_stat;
+                3'd7: read_value = grp_err;
+                default: read_value = 16'd0;
+            endcase
             case (offset)
-                7'h00: read_value = {14'd0, accept_enable, run};
-                7'h01: begin
-                    read_value = {10'd0, seen_busy, seen_shadow_blocked, seen_active_bank, seen_swap_armed,
-                                  seen_bc0_mismatch, seen_synced};
-                    writable   = 1'b0;
-                end
-                7'h02: begin read_value = {13'd0, seen_slot};   writable = 1'b0; end
-                7'h03: read_value = {14'd0, ttc_phase};
-                7'h04: read_value = rx_delay;
-                7'h05: read_value = {4'd0, l1_latency};
-                7'h06: read_value = lane_mask[15:0];
-                7'h07: read_value = lane_mask[31:16];
-                7'h08: begin read_value = seen_lane_lock[15:0];  writable = 1'b0; end
-                7'h09: begin read_value = seen_lane_lock[31:16]; writable = 1'b0; end
-                7'h0A: read_value = 16'd0;
-                7'h0B: read_value = 16'd0;
-                7'h10: read_value = {14'd0, deep_start};
-                7'h11: begin read_value = {8'd0, ratio_cut}; run_locked = 1'b1; end
-                7'h12: begin read_value = tclass[15:0];      run_locked = 1'b1; end
-                7'h13: begin read_value = tclass[31:16];     run_locked = 1'b1; end
-                7'h14: begin read_value = cand_cut;          run_locked = 1'b1; end
-                7'h30: read_value = 16'd0;
-                7'h40: read_value = {14'd0, mem_select};
-                7'h41: read_value = mem_index[15:0];
-                7'h42: read_value = mem_index[31:16];
-                7'h43: read_value = 16'd0;
-                7'h44: read_value = {13'd0, mem_copy};
-                7'h50: read_value = {7'd0, spy_ctrl};
-                7'h51: begin read_value = {13'd0, seen_spy_status}; writable = 1'b0; end
-                7'h60: begin read_value = {7'd0, seen_busy, 3'd0, seen_derand_waiting}; writable = 1'b0; end
-                7'h61: begin read_value = seen_trunc_count;  writable = 1'b0; end
-                7'h62: begin read_value = seen_accept_count; writable = 1'b0; end
-                7'h70: begin read_value = seen_bc0_errors;   writable = 1'b0; end
-                7'h71: begin read_value = seen_cmd_errors;   writable = 1'b0; end
-                7'h72: begin read_value = seen_lane_errors;  writable = 1'b0; end
-                default:  mapped = 1'b0;
+                7'h00, 7'h03, 7'h04, 7'h05, 7'h06, 7'h07, 7'h0A, 7'h0B,
+                7'h10, 7'h30, 7'h40, 7'h41, 7'h42, 7'h43, 7'h44, 7'h50: ;
+                7'h01, 7'h02, 7'h08, 7'h09, 7'h51,
+                7'h60, 7'h61, 7'h62, 7'h70, 7'h71, 7'h72: writable = 1'b0;
+                7'h11, 7'h12, 7'h13, 7'h14: run_locked = 1'b1;
+                default: mapped = 1'b0;
             endcase
         end
     end
@@ -213,6 +252,7 @@ module core_regs (
     // handshake and access sequencer
     localparam [2:0] H_IDLE   = 3'd0,
                      H_PRE    = 3'd5,
+                     H_PRE2   = 3'd6,
                      H_DECODE = 3'd1,
                      H_EXEC   = 3'd2,
                      H_MEM    = 3'd3,
@@ -267,7 +307,8 @@ module core_regs (
                     end
                 end
 
-                H_PRE: state <= H_DECODE;
+                H_PRE:  state <= H_PRE2;
+                H_PRE2: state <= H_DECODE;
 
                 H_DECODE: begin
                     decoded_value <= read_value;

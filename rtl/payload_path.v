@@ -172,6 +172,14 @@ module payload_path (
     // Nibble k is read two cycles before it is due and passes a fabric
     // register behind the block RAM, so nibbles 0 and 1 of the next frame are
     // read at fc 16 and 17.
+    // The frame count changes only at fc 17 and is used here at fc 16 and
+    // 17 of the next frame, so its increment is registered (run 6 seed 2
+    // missed clk120 through the increment into the block RAM address).
+    reg  [5:0] frame_count_p1;
+
+    always @(posedge clk120)
+        frame_count_p1 <= frame_count[5:0] + 6'd1;
+
     reg  [5:0] read_frame;
     reg  [3:0] read_nibble;
 
@@ -181,7 +189,7 @@ module payload_path (
         if (fc >= 5'd16) begin
             read_nibble = {3'd0, fc[0]};
             if (playing && !last_frame)
-                read_frame = frame_count[5:0] + 6'd1;
+                read_frame = frame_count_p1;
             else if (play_go)
                 read_frame = 6'd0;
         end

@@ -280,6 +280,11 @@ module tx_frame #(
                          whitening_base[13] ^ whitening_base[12],
                          whitening_base[14] ^ whitening_base[13]};
 
+    wire [3:0]  white_run = {whitening[11] ^ whitening[10],
+                             whitening[12] ^ whitening[11],
+                             whitening[13] ^ whitening[12],
+                             whitening[14] ^ whitening[13]};
+
     always @(posedge clk)
         if (rst)
             whitening <= 15'h7FFF;
@@ -334,6 +339,11 @@ module tx_frame #(
 
             wire [3:0] plain = first ? opening : line_shift[3:0];
             wire [3:0] coded = plain ^ {white[3:1], white[0] && !first};
+            // The CRC steps only after nibble 0, when plain is the shift
+            // register and the whitening needs no restart, so its input is
+            // taken from those alone and not through the nibble-0 mux (run 6
+            // seed 1 missed clk120 from the result compare into the CRC).
+            wire [3:0] coded_shift = line_shift[3:0] ^ white_run;
             wire [7:0] crc_start = second ? crc_nibble(8'hFF, tx_nib[4*q +: 4]) : crc[8*q +: 8];
 
             always @(posedge clk) begin
@@ -347,7 +357,7 @@ module tx_frame #(
                     tx_nib[4*q +: 4] <= {crc[8*q + 0], crc[8*q + 1], crc[8*q + 2], crc[8*q + 3]};
 
                 if (running && !first && nibble < 5'd16)
-                    crc[8*q +: 8] <= crc_nibble(crc_start, coded);
+                    crc[8*q +: 8] <= crc_nibble(crc_start, coded_shift);
             end
         end
     endgenerate
