@@ -46,11 +46,21 @@ module eye_scan #(
     reg       probe_ack;
     reg       probe_pass;
     reg       probe_busy;
+    reg       fresh;
     reg [1:0] skip;
     reg [3:0] frames_left;
 
-    wire lane_check = |(check & hold);
-    wire lane_ok = |(check_ok & hold);
+    // The checks of the held lane are registered before they are counted,
+    // because the check flags come from receivers across the die (run 7
+    // seed 3). A check of the request cycle then arrives in the first busy
+    // cycle, where fresh drops it as before.
+    reg lane_check;
+    reg lane_ok;
+
+    always @(posedge clk120) begin
+        lane_check <= |(check & hold);
+        lane_ok <= |(check_ok & hold);
+    end
 
     always @(posedge clk120) begin
         if (rst120) begin
@@ -58,19 +68,22 @@ module eye_scan #(
             probe_ack <= 1'b0;
             probe_busy <= 1'b0;
             probe_pass <= 1'b0;
+            fresh <= 1'b0;
             skip <= 2'd0;
             frames_left <= 4'd0;
         end else begin
             req_sync <= {req_sync[0], probe_req};
+            fresh <= 1'b0;
             if (!req_sync[1]) begin
                 probe_ack <= 1'b0;
                 probe_busy <= 1'b0;
             end else if (!probe_ack && !probe_busy) begin
                 probe_busy <= 1'b1;
+                fresh <= 1'b1;
                 probe_pass <= 1'b1;
                 skip <= 2'd2;
                 frames_left <= DWELL[3:0];
-            end else if (probe_busy && lane_check) begin
+            end else if (probe_busy && lane_check && !fresh) begin
                 if (skip != 2'd0) begin
                     skip <= skip - 2'd1;
                 end else begin

@@ -49,7 +49,17 @@ module ttc_rx (
                           : (bx == 12'd0) ? ORBIT - 12'd1 : bx - 12'd1;
 
     // L1 accepts
-    wire [12:0] acc_diff = {1'b0, sample_bx} - {1'b0, l1_latency};
+    //
+    // The crossing decrement of phase 2 is folded into a registered offset,
+    // which leaves two adders between the crossing counter and acc_bx
+    // instead of three (run 7 seed 3). Both forms agree for every
+    // L1_LATENCY below 3564.
+    reg [12:0] accept_offset;
+
+    always @(posedge clk120)
+        accept_offset <= {1'b0, l1_latency} + {12'd0, ttc_phase == 2'd2};
+
+    wire [12:0] acc_diff = {1'b0, bx} - accept_offset;
 
     always @(posedge clk120 or posedge rst) begin
         if (rst) begin

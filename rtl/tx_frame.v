@@ -200,7 +200,6 @@ module tx_frame #(
     reg        frame_data_err;
     reg        frame_timing_base;
     reg [7:0]  frame_crossing;
-    reg        frame_ok;
     reg        stored_hit;
     reg        stored_send;
     reg        stored_bank;
@@ -215,7 +214,6 @@ module tx_frame #(
             frame_data_err <= data_err;
             frame_timing_base <= timing_base;
             frame_crossing <= crossing;
-            frame_ok <= !data_err && !timing_base;
             stored_hit <= stored_hit_next;
             stored_send <= stored_hit_next && !data_err && !timing_base;
             stored_bank <= stored_hit_next && stored_bank_next;
@@ -225,11 +223,38 @@ module tx_frame #(
         end
 
     // Payload assembly
+    //
+    // Each result lane takes the result through its own copy of the frame's
+    // event number and decision, so that the compare with r_fn does not
+    // drive all 304 candidate bits through one net (run 7 seed 3).
+    reg  [49:0]  frame_fn_lane;
+    reg  [4:0]   frame_ok_lane;
+
+    (* keep *)
+    always @(posedge clk)
+        if (load) begin
+            frame_fn_lane <= {5{load_fn}};
+            frame_ok_lane <= {5{!data_err && !timing_base}};
+        end
+
+    wire [4:0] take_lane;
+    genvar t;
+    generate
+        for (t = 0; t < 5; t = t + 1) begin : lane_take
+            assign take_lane[t] = r_valid && r_fn == frame_fn_lane[10*t +: 10] && frame_ok_lane[t];
+        end
+    endgenerate
+
     wire         take_now = r_valid && r_fn == frame_fn;
-    wire         take = take_now && frame_ok;
     wire [303:0] stored_cands = !stored_send ? {8{EMPTY}} :
                                 frame_fn[0] ? result_cands_odd : result_cands_even;
-    wire [303:0] cands_next = take ? r_cands : stored_cands;
+    wire [303:0] cands_next;
+
+    generate
+        for (t = 0; t < 304; t = t + 1) begin : cand_bit
+            assign cands_next[t] = take_lane[(t + 11) / 63] ? r_cands[t] : stored_cands[t];
+        end
+    endgenerate
     wire         bank_next = take_now ? r_bank : stored_bank;
     wire         timing_err_next = frame_timing_base || !(stored_hit || take_now);
     wire [314:0] payload_next = {cands_next, bank_next, timing_err_next, frame_data_err,
