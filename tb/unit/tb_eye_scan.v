@@ -488,6 +488,84 @@ module tb_eye_scan;
         end
     end
 
+    // Frame checks of each probe
+    //
+    // A probe ends at the sixth check of the held lane (2 skipped, 4 checked),
+    // or sooner at a failing checked frame, since its outcome is known there.
+    // The count starts in the cycle after the request first shows in clk120
+    // and ends before the acknowledge, which trails the last check by 1 or 2
+    // cycles. About half the probes see a check in the request cycle itself,
+    // and it is not counted, since that frame ended before the request came.
+    // A probe whose request drops without an acknowledge is abandoned.
+    localparam PROBE_SKIPPED = 2;
+    localparam PROBE_CHECKS = 6;
+
+    wire request120 = left.centring.req_sync[1];
+    wire acknowledge120 = left.centring.probe_ack;
+
+    reg        probe_open = 1'b0;
+    reg        request_before = 1'b0;
+    reg        probe_good;
+    reg [15:0] probe_lanes = 16'd0;
+    integer    probe_lane = 0;
+    integer    probe_count = 0;
+    integer    first_failure = 0;
+    integer    probes_judged = 0;
+    integer    probes_passing = 0;
+    integer    probes_abandoned = 0;
+    integer    request_checks = 0;
+    integer    ended_after [0:PROBE_CHECKS];
+
+    initial begin : probe_tally
+        integer n;
+        for (n = 0; n <= PROBE_CHECKS; n = n + 1)
+            ended_after[n] = 0;
+    end
+
+    always @(posedge clk120) begin : probe_monitor
+        integer k, slot;
+
+        if (core_rst) begin
+            probe_open = 1'b0;
+        end else if (probe_open && acknowledge120) begin
+            probe_good = probe_count == PROBE_CHECKS
+                         || (first_failure != 0 && probe_count == first_failure);
+            probe_good = probe_good && lane_scan == probe_lanes && probe_lane >= 0;
+            if (!probe_good)
+                $display("probe of lane %0d: %0d frame checks, first failing check %0d, held lanes 0x%04h",
+                         probe_lane, probe_count, first_failure, lane_scan);
+            check(probe_good, "probe takes 2 skipped and 4 checked frames of the held lane");
+            probes_judged = probes_judged + 1;
+            if (first_failure == 0)
+                probes_passing = probes_passing + 1;
+            slot = probe_count < PROBE_CHECKS ? probe_count : PROBE_CHECKS;
+            ended_after[slot] = ended_after[slot] + 1;
+            probe_open = 1'b0;
+        end else if (probe_open && !request120) begin
+            probes_abandoned = probes_abandoned + 1;
+            probe_open = 1'b0;
+        end else if (probe_open) begin
+            if ((check_strobe[15:0] & probe_lanes) != 16'd0) begin
+                probe_count = probe_count + 1;
+                if (probe_count > PROBE_SKIPPED && probe_count <= PROBE_CHECKS && first_failure == 0
+                    && (check_ok[15:0] & probe_lanes) == 16'd0)
+                    first_failure = probe_count;
+            end
+        end else if (request120 && !request_before && !acknowledge120) begin
+            probe_open = 1'b1;
+            probe_lanes = lane_scan;
+            probe_lane = -1;
+            for (k = 0; k < 16; k = k + 1)
+                if (lane_scan == 16'd1 << k)
+                    probe_lane = k;
+            probe_count = 0;
+            first_failure = 0;
+            if ((check_strobe[15:0] & lane_scan) != 16'd0)
+                request_checks = request_checks + 1;
+        end
+        request_before = request120;
+    end
+
     task wait_state;
         input integer lane;
         input [1:0] wanted;
@@ -677,6 +755,13 @@ module tb_eye_scan;
                 check_centre(i, "after automatic mode returns");
         wait_locked(16'hFFFF, ORBIT * 150.0 + 2000.0, ok);
         check(ok, "every lane locked at the end");
+
+        $display("probes: %0d judged, %0d passing, %0d abandoned, %0d with a check in the request cycle",
+                 probes_judged, probes_passing, probes_abandoned, request_checks);
+        $display("probes ended after 3, 4, 5 and 6 or more frame checks: %0d %0d %0d %0d, after fewer: %0d",
+                 ended_after[3], ended_after[4], ended_after[5], ended_after[6],
+                 ended_after[0] + ended_after[1] + ended_after[2]);
+        check(probes_passing > 0 && probes_judged > probes_passing, "passing and failing probes seen");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0 || passed == 0)
