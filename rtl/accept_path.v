@@ -71,6 +71,22 @@ module accept_path (
         in_valid <= pl_valid & ~rst;
     end
 
+    // Frame-cycle decodes, registered with the input. The slot flags take
+    // their own copy of the frame start, because they sit beside the accept
+    // decode, far from the ring (run 8 seed 5).
+    reg frame_start;
+    reg slot_start;
+    reg in_last;
+    reg in_early;
+
+    (* keep *)
+    always @(posedge clk) begin
+        frame_start <= pl_valid && !rst && pl_fc == 5'd0;
+        slot_start  <= pl_valid && !rst && pl_fc == 5'd0;
+        in_last     <= pl_fc == 5'd15;
+        in_early    <= pl_fc < 5'd15;
+    end
+
     // ring write
     reg [127:0] ring_payload [0:511];
     reg [31:0]  ring_result  [0:511];
@@ -84,7 +100,6 @@ module accept_path (
     reg [9:0]   newest_wrap;
     reg         frame_whole;
 
-    wire       frame_start = in_valid && in_fc == 5'd0;
     wire [4:0] fill_slot   = frame_start ? next_slot : write_slot;
 
     always @(posedge clk)
@@ -109,13 +124,16 @@ module accept_path (
                 next_slot   <= next_slot + 5'd1;
                 newest_fn   <= in_fn;
                 newest_wrap <= in_fn + EVENTS_PER_ORBIT;
+            end
+
+            if (slot_start) begin
                 frame_whole <= 1'b1;
                 payload_ok[next_slot] <= 1'b0;
-            end else if (in_fc == 5'd15) begin
+            end else if (in_last) begin
                 if (in_valid && frame_whole)
                     payload_ok[write_slot] <= 1'b1;
                 frame_whole <= 1'b0;
-            end else if (in_fc < 5'd15 && !in_valid) begin
+            end else if (in_early && !in_valid) begin
                 frame_whole <= 1'b0;
             end
         end
@@ -203,7 +221,7 @@ module accept_path (
                 end
             end
 
-            if (frame_start)
+            if (slot_start)
                 result_ok[next_slot] <= 1'b0;
         end
     end
