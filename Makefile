@@ -42,6 +42,7 @@ pincheck:
 unit:
 	bash tb/unit/run_all.sh $(BUILD)/unit
 	bash tb/unit/run_feature_mux.sh $(BUILD)/unit
+	bash tb/unit/run_row_extract.sh $(BUILD)/unit
 	bash tb/unit/run_reset_tree.sh $(BUILD)/unit
 
 # Top-level simulation against the model

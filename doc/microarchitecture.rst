@@ -49,6 +49,8 @@ Module             Function                                                 Late
 ``tower_decode``   row unpacking, 24 decode table memories, per-tower        2 to 6
                    moments (72 MULT18X18D), totals, ratio (6 MULT18X18D),
                    timing classes
+``row_extract``    one side's row bits from its last three nibbles, two
+                   4:1 muxes of LUT4 and PFUMX per bit
 ``window_summer``  window sums of energies and moments for each completed   with
                    window row, 6 summer lanes that bin and hand over        decode, 8
 ``scorer``         16 tree pipelines, leaf sum                              12
@@ -79,8 +81,9 @@ multipliers out of the path from the last row to the scorers.
 
 Flip-flops that are copied to keep a fan-out local (the link read control per
 group of eight lanes, the bank register per scorer, the reset tree, the
-decode's energies per moment and the summer's shift per moment bin) carry
-``keep`` on their process, because Yosys merges equal flip-flops otherwise.
+decode's row select, table ports and configuration per tower column and the
+summer's shift per moment bin) carry ``keep`` on their process, because Yosys
+merges equal flip-flops otherwise.
 
 The core reset from ``clock_monitor`` reaches the units through
 ``reset_tree``, two kept registers per unit, per scorer and per group of
@@ -98,6 +101,17 @@ because in run 4 the restart's compare and the mask's route to all 128 XORs
 made the worst clk120 path. The output framing takes nibbles 1 to 15 of each
 lane from a shift register loaded with the payload, so the CRC sees no 16:1
 mux on the nibble count.
+
+The tower decode keeps each tower column together. The four energies of a
+tower come from four tables in the block RAM row, and their sum must reach
+the address of the tower's reciprocal table in the next cycle. While the
+weights, the deep mask, the cut, the row number and the host port were
+registered once for all six columns, the placer spread the tables of one
+tower over more than 60 tiles and that sum missed 160 MHz. Every column
+now has its own copy of these registers, so that the tables of a tower share
+nets only with each other. The row flag and step are copied per column as
+well, and ``row_extract`` cuts the rows out with two logic levels instead of
+four, in the way ``feature_mux`` uses the slice multiplexers.
 
 Feature selects
 ---------------

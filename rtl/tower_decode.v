@@ -40,7 +40,7 @@ module tower_decode (
     output reg  [5:0]       row_pass
 );
 
-    integer q2, m3, k4, k5, k6, k7, k8, k9, k10, k11, k12, k13;
+    integer q2, m3, k5, k6, k7, k8, k9, k10, k11, k12, k13;
 
     // Row r ends in nibble k of the frame. Bits of a side are numbered from
     // 16 in nibble 0 so that nibble k holds positions 64k to 64k+63, and row
@@ -132,20 +132,30 @@ module tower_decode (
     endfunction
 
     // Configuration copies
-    reg [3:0]  deep_mask;
-    reg [7:0]  ratio_cut_q;
+    // Every tower column has its own copy of the weights, the deep mask and
+    // the cut, so that no configuration net ties the columns together.
     reg [31:0] tclass_q;
     reg        run_q;
-    reg signed [7:0] weight [0:11];
+    reg [3:0]  deep_mask [0:5];
+    reg [7:0]  ratio_cut_q [0:5];
+    reg [95:0] weight_q [0:5];
 
     always @(posedge clk) begin
-        deep_mask    <= {1'b1, deep_start <= 2'd2, deep_start <= 2'd1, deep_start == 2'd0};
-        ratio_cut_q  <= ratio_cut;
-        tclass_q     <= tclass;
-        run_q        <= run;
-        for (k4 = 0; k4 < 12; k4 = k4 + 1)
-            weight[k4] <= weights[8 * k4 +: 8];
+        tclass_q <= tclass;
+        run_q    <= run;
     end
+
+    genvar cc;
+    generate
+        for (cc = 0; cc < 6; cc = cc + 1) begin : g_config
+            (* keep *)
+            always @(posedge clk) begin
+                deep_mask[cc]   <= {1'b1, deep_start <= 2'd2, deep_start <= 2'd1, deep_start == 2'd0};
+                ratio_cut_q[cc] <= ratio_cut;
+                weight_q[cc]    <= weights;
+            end
+        end
+    endgenerate
 
     // Nibble history
     // The row select is decoded a cycle ahead from the frame counter, so the
@@ -154,8 +164,6 @@ module tower_decode (
     reg [127:0] nibble_last, nibble_before;
     reg         valid_last, valid_before;
     reg [4:0]   fc_expected;
-    reg [3:0]   row_step;
-    reg         row_any;
     reg [3:0]   row_now;
 
     wire [4:0] fc_next         = (pl_fc == 5'd17) ? 5'd0 : pl_fc + 5'd1;
@@ -171,8 +179,6 @@ module tower_decode (
         nibble_before <= nibble_last;
         fc_expected   <= fc_next;
         row_now       <= completion_next[3:0];
-        row_step      <= row_step_of(completion_next[3:0]);
-        row_any       <= completion_next[4];
         if (rst) begin
             valid_last   <= 1'b0;
             valid_before <= 1'b0;
@@ -182,29 +188,34 @@ module tower_decode (
         end
     end
 
-    // Row extraction
-    // A row starts at bit 48 + 4 row_step of the span of the last three
-    // nibbles, so the span is shifted by 32, 16, 8 and 4 bits in turn.
-    function [83:0] row_of_span;
-        input [191:0] span;
-        input [3:0]   step;
-        input         any;
-        reg [111:0] by32;
-        reg [95:0]  by16;
-        reg [87:0]  by8;
-        begin
-            by32 = step[3] ? span[80 +: 112] : span[48 +: 112];
-            by16 = step[2] ? by32[16 +: 96] : by32[0 +: 96];
-            by8  = step[1] ? by16[8 +: 88] : by16[0 +: 88];
-            row_of_span = {84{any}} & (step[0] ? by8[4 +: 84] : by8[0 +: 84]);
+    // Row select copies
+    // Every column has its own copy of the row flag and step, because a
+    // single copy would drive nearly 400 LUT and mux inputs with each bit.
+    reg [4:0] row_select [0:5];
+
+    genvar sc;
+    generate
+        for (sc = 0; sc < 6; sc = sc + 1) begin : g_select
+            (* keep *)
+            always @(posedge clk)
+                row_select[sc] <= {completion_next[4], row_step_of(completion_next[3:0])};
         end
-    endfunction
+    endgenerate
 
-    wire [191:0] span_left  = {pl_nib[63:0],   nibble_last[63:0],   nibble_before[63:0]};
-    wire [191:0] span_right = {pl_nib[127:64], nibble_last[127:64], nibble_before[127:64]};
+    // Row extraction
+    wire [167:0] row_bits;
 
-    wire [167:0] row_bits = {row_of_span(span_right, row_step, row_any),
-                             row_of_span(span_left, row_step, row_any)};
+    row_extract u_extract_left (
+        .span({pl_nib[63:0], nibble_last[63:0], nibble_before[63:0]}),
+        .select({row_select[2], row_select[1], row_select[0]}),
+        .row(row_bits[83:0])
+    );
+
+    row_extract u_extract_right (
+        .span({pl_nib[127:64], nibble_last[127:64], nibble_before[127:64]}),
+        .select({row_select[5], row_select[4], row_select[3]}),
+        .row(row_bits[167:84])
+    );
 
     // Rows 2, 5 and 8 start in the nibble before last
     wire row_complete = completion[4] && pl_valid && pl_fc == fc_expected && valid_last &&
@@ -219,7 +230,6 @@ module tower_decode (
     reg        host_we;
     reg [15:0] host_addr;
     reg [9:0]  host_wdata;
-    reg [23:0] host_select;
     reg [3:0]  host_row;
     reg [2:0]  host_column;
     reg        host_bad;
@@ -241,22 +251,41 @@ module tower_decode (
             end
     end
 
-    // Tables
+    // Table ports
+    // Every column has its own copy of the row number and of the host port,
+    // so that the four tables of a tower share these nets only with each
+    // other and are placed together.
+    reg [3:0] port_row [0:5];
+    reg [9:0] port_addr [0:5];
+    reg [9:0] port_wdata [0:5];
+    reg       port_we [0:5];
+    reg [3:0] port_enable [0:5];
+
     wire [9:0] table_read [0:23];
     wire [9:0] table_host [0:23];
 
     genvar c, d;
     generate
         for (c = 0; c < 6; c = c + 1) begin : g_column
+            (* keep *)
+            always @(posedge clk) begin
+                port_row[c]    <= completion_next[3:0];
+                port_addr[c]   <= {host_row, host_addr[5:0]};
+                port_wdata[c]  <= host_wdata;
+                port_we[c]     <= host_we;
+                port_enable[c] <= (!rst && host_state == HOST_SELECT && !host_bad && host_column == c) ?
+                                  4'd1 << host_table[1:0] : 4'd0;
+            end
+
             for (d = 0; d < 4; d = d + 1) begin : g_depth
                 tower_table u_table (
                     .clk(clk),
-                    .read_addr({row_now, row_bits[28 * c + 6 * d +: 6]}),
+                    .read_addr({port_row[c], row_bits[28 * c + 6 * d +: 6]}),
                     .read_data(table_read[4 * c + d]),
-                    .host_en(host_state == HOST_ACCESS && !host_bad && host_select[4 * c + d]),
-                    .host_we(host_we),
-                    .host_addr({host_row, host_addr[5:0]}),
-                    .host_wdata(host_wdata),
+                    .host_en(port_enable[c][d]),
+                    .host_we(port_we[c]),
+                    .host_addr(port_addr[c]),
+                    .host_wdata(port_wdata[c]),
                     .host_rdata(table_host[4 * c + d])
                 );
             end
@@ -276,9 +305,8 @@ module tower_decode (
         mem_ack <= 1'b0;
         mem_err <= 1'b0;
         if (rst) begin
-            host_state  <= HOST_IDLE;
-            host_select <= 24'd0;
-            mem_rdata   <= 16'd0;
+            host_state <= HOST_IDLE;
+            mem_rdata  <= 16'd0;
         end else begin
             case (host_state)
                 HOST_IDLE:
@@ -294,10 +322,8 @@ module tower_decode (
                     host_column <= host_column_next;
                     host_state  <= HOST_SELECT;
                 end
-                HOST_SELECT: begin
-                    host_select <= 24'd1 << {host_column, host_table[1:0]};
-                    host_state  <= HOST_ACCESS;
-                end
+                HOST_SELECT:
+                    host_state <= HOST_ACCESS;
                 HOST_ACCESS:
                     if (host_bad) begin
                         mem_ack    <= 1'b1;
@@ -346,8 +372,7 @@ module tower_decode (
     end
 
     // Moment products
-    // Every moment has its own copy of the tower's energies, so that it can
-    // be placed on the way from the tables to its four multipliers. The
+    // The multipliers register the energies in their input registers. The
     // products leave the multipliers without an output register and are
     // registered in the fabric beside them, because the four products of one
     // sum can sit far apart in the DSP rows.
@@ -357,19 +382,11 @@ module tower_decode (
     generate
         for (mc = 0; mc < 6; mc = mc + 1) begin : g_moment_column
             for (mk = 0; mk < 3; mk = mk + 1) begin : g_moment
-                reg [39:0] multiplier_energy;
-
-                (* keep *)
-                always @(posedge clk)
-                    if (valid_1)
-                        multiplier_energy <= {table_read[4 * mc + 3], table_read[4 * mc + 2],
-                                              table_read[4 * mc + 1], table_read[4 * mc]};
-
                 for (md = 0; md < 4; md = md + 1) begin : g_depth
                     summer_mult #(.OUTPUT_REG(0)) u_mult (
                         .clk(clk),
-                        .a({8'd0, multiplier_energy[10 * md +: 10]}),
-                        .b({{10{weight[4 * mk + md][7]}}, weight[4 * mk + md]}),
+                        .a({8'd0, row_energy[40 * mc + 10 * md +: 10]}),
+                        .b({{10{weight_q[mc][8 * (4 * mk + md) + 7]}}, weight_q[mc][8 * (4 * mk + md) +: 8]}),
                         .p(product[mc][4 * mk + md])
                     );
                 end
@@ -377,10 +394,13 @@ module tower_decode (
         end
     endgenerate
 
-    // Stage 3: totals out, deep energy
+    // Stage 3: totals out, deep energy in two halves
+    // The deep energy is finished in stage 4, beside its normalising shift,
+    // so that this stage holds one adder for it instead of two.
     wire [11:0] total_2 [0:5];
     wire [11:0] total_3 [0:5];
-    reg  [11:0] deep_3 [0:5];
+    reg  [10:0] deep_low_3 [0:5];
+    reg  [10:0] deep_high_3 [0:5];
 
     genvar tc;
     generate
@@ -394,10 +414,10 @@ module tower_decode (
     always @(posedge clk)
         for (k7 = 0; k7 < 6; k7 = k7 + 1) begin
             row_total[12 * k7 +: 12] <= total_2[k7];
-            deep_3[k7]  <= ((deep_mask[0] ? {2'd0, row_energy[40 * k7 +: 10]}      : 12'd0) +
-                            (deep_mask[1] ? {2'd0, row_energy[40 * k7 + 10 +: 10]} : 12'd0)) +
-                           ((deep_mask[2] ? {2'd0, row_energy[40 * k7 + 20 +: 10]} : 12'd0) +
-                            {2'd0, row_energy[40 * k7 + 30 +: 10]});
+            deep_low_3[k7]  <= (deep_mask[k7][0] ? {1'b0, row_energy[40 * k7 +: 10]}      : 11'd0) +
+                               (deep_mask[k7][1] ? {1'b0, row_energy[40 * k7 + 10 +: 10]} : 11'd0);
+            deep_high_3[k7] <= (deep_mask[k7][2] ? {1'b0, row_energy[40 * k7 + 20 +: 10]} : 11'd0) +
+                               {1'b0, row_energy[40 * k7 + 30 +: 10]};
         end
 
     // Stage 4: reciprocal, normalised deep energy
@@ -412,6 +432,7 @@ module tower_decode (
             tower_recip u_recip (
                 .clk(clk),
                 .total(total_2[rt]),
+                .total_registered(total_3[rt]),
                 .recip(recip_4[rt])
             );
         end
@@ -419,7 +440,7 @@ module tower_decode (
 
     always @(posedge clk) begin
         for (k8 = 0; k8 < 6; k8 = k8 + 1) begin
-            deep_4[k8]    <= normalised(deep_3[k8], norm_shift(total_3[k8]));
+            deep_4[k8]    <= normalised({1'b0, deep_low_3[k8]} + deep_high_3[k8], norm_shift(total_3[k8]));
             nonzero_4[k8] <= total_3[k8] != 12'd0;
         end
         nonzero_5 <= nonzero_4;
@@ -469,12 +490,14 @@ module tower_decode (
 
     // The product never exceeds 32768, because D <= T gives u <= t and
     // t RECIP[t] <= 32768. Bit 15 alone therefore marks the clamp to 255, and
-    // bits 14:0 are zero when it is set.
+    // bits 14:0 are zero when it is set. A zero total gives a zero product,
+    // so the nonzero flag can sit below the ratio in one compare and the cut
+    // needs no gate after the carry chain.
     always @(posedge clk)
         for (k10 = 0; k10 < 6; k10 = k10 + 1) begin
             row_ratio[8 * k10 +: 8] <= ratio_product[k10][14:7] | {8{ratio_product[k10][15]}};
-            row_pass[k10] <= nonzero_5[k10] &&
-                             (ratio_product[k10][15] || ratio_product[k10][14:7] >= ratio_cut_q);
+            row_pass[k10] <= {ratio_product[k10][15], ratio_product[k10][14:7], nonzero_5[k10]} >=
+                             {1'b0, ratio_cut_q[k10], 1'b1};
         end
 
 endmodule
