@@ -56,6 +56,7 @@ Module             Function                                                 Late
 ``scorer``         16 tree pipelines, leaf sum                              12
 ``tree_pipe``      one tree: root registers, node block RAM, leaf RAMs
 ``feature_mux``    8-bit feature select from LUT4, PFUMX and L6MUX21
+``leaf_add``       signed sum of two leaves or partial sums, one carry chain
 ``bank_ctrl``      bank selection, swap arming, shadow-write blocking
 ``overlap_rank``   overlap removal, block winners, ranking                  5
 ``tx_frame``       output payload, readout payload, whitening, CRC,         28 after
@@ -124,6 +125,42 @@ multiplexers, and folds the zero for feature index 8 to 15 into the LUT4.
 The synthesis option ``-nowidelut`` only keeps ABC from building wide
 functions on its own, which made the scorers larger when tried. Alone, one
 tree pipeline went from 306 to 205 LUT4.
+
+Scorer logic in slice primitives
+--------------------------------
+
+A few more places in the scorer are built from primitives, or written so
+that Yosys cannot merge them, because the generic mapping costs LUT4 that
+the slice already has. Alone, one tree pipeline now takes 191 LUT4 and 15
+CCU2C, and one scorer 3,250 LUT4 and 348 CCU2C, against 205 and 3,770 (with
+276 CCU2C) before.
+
+The leaves of each tree sit in four 16-word RAMs, the even and odd children
+of each bank. All four are read into registers in stage 8. In stage 9 one
+LUT4 per bit picks the bank of each pair and clears the bit beyond the tree
+count, and the slice's PFUMX takes the level-4 compare. Reading a 32-word
+RAM put a 2:1 mux on the bank between the RAM and its register instead.
+
+The leaves are added in pairs on carry chains. Yosys merges a sum of four
+operands into one ``$macc`` and builds its first two levels as full adders
+in LUT4, which costs 20 more logic cells for each sum of four leaves. ``leaf_add``
+therefore carries ``keep_hierarchy``, like ``summer_lane``.
+
+Port B of each tree selects from the feature vector that port A used two
+cycles before. A window at stage 3 or 7 was at stage 1 or 5 then, and since
+no two entries are four cycles apart the port A choice was made for the
+same window. The scorer keeps one 2:1 mux of the features and a two-stage
+copy for port B instead of a second mux.
+
+Receiver logic
+--------------
+
+Each entry of a lane's phase-compensation buffer in ``rx_phy`` is written
+through its own clock enable. Written as a part-select indexed by the write
+pointer, Yosys built a shifter of about 16 LUT4 per lane out of it. In
+``lane_rx`` the frame count and the count of good frames in a row are
+cleared through the synchronous reset of their flip-flops, which keeps the
+clear off the counters' data inputs.
 
 Memory access port
 ------------------

@@ -1006,19 +1006,21 @@ Resources
 
 The table compares each unit with the requirements' estimate. Our figures
 are LUT4 plus two per CCU2C (a CCU2C holds two LUT4), from the CI netlist,
-which keeps the hierarchy, at commit 1c64f16. The feature selects' PFUMX and
-L6MUX21 are not counted, because they are the slices' own multiplexers and
-take no LUT. The estimates are neither padded nor cut to.
+which keeps the hierarchy, at commit 1c64f16. The receivers and the scorers
+were measured again on the CI netlist after the savings described under
+"Fill". The PFUMX and L6MUX21 of the feature and leaf selects are not
+counted, because they are the slices' own multiplexers and take no LUT. The
+estimates are neither padded nor cut to.
 
 =================================  =========  ========  =====  ======  =====  ======
 Unit                               Estimate   Ours      EBR,   EBR,    MULT,  MULT,
                                    LUTs       LUTs      est.   ours    est.   ours
 =================================  =========  ========  =====  ======  =====  ======
-receivers, 32 lanes (with PHY)     6,400      7,715     12     0       0      0
+receivers, 32 lanes (with PHY)     6,400      6,909     12     0       0      0
 payload path, spy and playback     above      866       above  8       0      0
 tower decode                       3,600      4,030     8      30      8      78
 window summers                     9,600      9,116     6      0       72     0
-tree-ensemble scorers, 6           19,200     26,298    96     96      0      0
+tree-ensemble scorers, 6           19,200     24,048    96     96      0      0
 overlap removal and ranking        4,500      5,723     0      0       0      0
 output framing, accept, readout    3,700      3,161     16     10      0      0
 timing, register bus, monitor,     2,000      2,599     0      1       0      0
@@ -1027,9 +1029,9 @@ flash
 
 The receivers include the two eye-centring engines (998 LUT4). The decode
 holds the 72 moment multipliers, which the estimate put in the summers, and
-six reciprocal tables in block RAM, one per tower column. Each scorer takes 4,383 LUTs: 16 trees
-of 234 (three feature selects of 32 LUT4, the node-record muxes and compares,
-and the 32-deep leaf RAM reads) and 639 for the host access and leaf sum.
+six reciprocal tables in block RAM, one per tower column. Each scorer takes 4,008 LUTs: 16 trees
+of 221 (three feature selects of 32 LUT4, the node-record muxes and compares,
+and the leaf select) and 472 for the host access and leaf sum.
 The leaves of each tree sit in 12 DPR16X4, because neither port of the node
 block RAM is free in the leaf-read cycle, and the six scorers' 1,152 DPR16X4
 take another 6,912 logic-cell places, which no LUT count shows.
@@ -1047,9 +1049,16 @@ take 85% (71,100 cells) as the most that the router can be asked to close
 at 120 MHz on this device, and the upgraded image must stay below it.
 
 The field upgrade may grow the summers and scorers by a tenth, which is
-3,541 LUTs at the figures above, or about 3,540 logic cells (4.2% of the
-device). The release must therefore stay at or below 80.8% (67,560 cells).
-Run 6 placed 68,939 cells (82.4%), so the release is about 1,380 cells over
-this fill. The next savings in view are the leaf select of each tree (12 LUT4 per
-tree if the four leaf RAM halves are registered and chosen by a PFUMX, 1,152
-in all), the receivers (1,300 over their estimate) and the decode (430 over).
+3,541 LUTs at the figures of commit 1c64f16, or about 3,540 logic cells
+(4.2% of the device). The release must therefore stay at or below 80.8%
+(67,560 cells). Run 6 placed 68,939 cells (82.4%), about 1,380 cells over
+this fill.
+
+The scorers and the receivers have since been made smaller without a change
+of result, latency or register map (Microarchitecture, "Scorer logic in
+slice primitives" and "Receiver logic"). Packed without placement
+(``make pack``), the card went from 69,017 cells (82.5%) to 66,161 (79.1%),
+which is 1,399 cells inside the 80.8%. It has 46,615 flip-flops instead of
+44,593, and still 1,331 RAMW and 145 DP16KD. At the new figures the
+upgrade's tenth would be 3,316 LUTs, but the limit above keeps the larger
+one. The decode, 430 LUTs over its estimate, is the next saving in view.

@@ -179,9 +179,17 @@ module lane_rx (
             ram_check[{slot_now, index[0]}] <= a_nib;
     end
 
+    // A marker frame restarts the count through the synchronous reset, which
+    // keeps the clear off the counter's data inputs.
+    always @(posedge clk) begin
+        if (rst || lane_reset || (first && a_nib[0]))
+            frame_count <= 10'd0;
+        else if (first)
+            frame_count <= frame_count + 10'd1;
+    end
+
     always @(posedge clk) begin
         if (rst || lane_reset) begin
-            frame_count <= 10'd0;
             frame_marker <= 1'b0;
             slot_crc_ok <= 2'b00;
             slot_marker <= 2'b00;
@@ -189,10 +197,8 @@ module lane_rx (
             slot_event0 <= 9'd0;
             slot_event1 <= 9'd0;
         end else begin
-            if (first) begin
-                frame_count <= count_now;
+            if (first)
                 frame_marker <= a_nib[0];
-            end
             if (frame_end) begin
                 slot_crc_ok[wr_slot] <= crc_ok;
                 slot_marker[wr_slot] <= frame_marker;
@@ -308,24 +314,27 @@ module lane_rx (
     assign check = frame_done;
     assign check_ok = frame_passed;
 
+    // good frames in a row while searching
+    always @(posedge clk) begin
+        if (rst || lane_reset || lose || (!aligned && frame_done && !frame_passed))
+            good_count <= 6'd0;
+        else if (!aligned && frame_done)
+            good_count <= good_count + 6'd1;
+    end
+
     always @(posedge clk) begin
         if (rst || lane_reset) begin
-            good_count <= 6'd0;
             bad_count <= 2'd0;
             aligned <= 1'b0;
             locked <= 1'b0;
             counted <= 1'b0;
         end else begin
             if (!aligned) begin
-                if (frame_done) begin
-                    good_count <= frame_passed ? good_count + 6'd1 : 6'd0;
-                    if (frame_passed && good_count == 6'd63)
-                        aligned <= 1'b1;
-                end
+                if (frame_done && frame_passed && good_count == 6'd63)
+                    aligned <= 1'b1;
                 bad_count <= 2'd0;
             end else if (lose) begin
                 aligned <= 1'b0;
-                good_count <= 6'd0;
                 bad_count <= 2'd0;
             end else if (frame_bad) begin
                 bad_count <= bad_count + 2'd1;

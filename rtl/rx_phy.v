@@ -174,7 +174,7 @@ module rx_phy #(
     reg       wr_running = 1'b0;
     (* ASYNC_REG = "TRUE" *) reg [1:0] rst_sclk;
 
-    genvar l;
+    genvar l, e;
     generate
         for (l = 0; l < 16; l = l + 1) begin : lane
             wire       delayed;
@@ -206,11 +206,15 @@ module rx_phy #(
                 .Q3(q[3])
             );
 
-            always @(posedge sclk) begin
-                if (rst_sclk[1])
-                    entries <= 16'd0;
-                else
-                    entries[4 * wr_ptr +: 4] <= q;
+            // One enable per entry, so that each entry takes q through its
+            // clock enable. Indexing the vector by wr_ptr builds a shifter.
+            for (e = 0; e < 4; e = e + 1) begin : entry
+                always @(posedge sclk) begin
+                    if (rst_sclk[1])
+                        entries[4 * e +: 4] <= 4'd0;
+                    else if (wr_ptr == e)
+                        entries[4 * e +: 4] <= q;
+                end
             end
 
             always @(posedge clk120) begin

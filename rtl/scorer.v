@@ -58,24 +58,31 @@ module scorer #(
         bk <= {bk[10:1], bank_in};
     end
 
-    // window features, kept up to the last level read
-    reg [FW-1:0] feat [1:6];
+    // window features, kept up to the level 3 read
+    reg [FW-1:0] feat [1:4];
     reg [FW-1:0] feat_a;
+    reg [FW-1:0] feat_a_held;
     reg [FW-1:0] feat_b;
     reg          bank_a;
+    reg          bank_a_held;
     reg          bank_b;
     integer k, m, g;
 
+    // Port A serves stage 1 or 5 next cycle, port B stage 3 or 7. A window
+    // at stage 3 or 7 was at stage 1 or 5 two cycles before, and no entries
+    // are four cycles apart, so port B takes the port A choice two cycles
+    // late instead of its own mux.
     always @(posedge clk) begin
         feat[1] <= f_vec;
-        for (k = 2; k <= 6; k = k + 1)
+        for (k = 2; k <= 4; k = k + 1)
             feat[k] <= feat[k-1];
 
-        // port A serves stage 1 or 5 next cycle, port B stage 3 or 7
-        feat_a <= f_valid ? f_vec : feat[4];
-        bank_a <= f_valid ? bank_in : bk[4];
-        feat_b <= v[2] ? feat[2] : feat[6];
-        bank_b <= v[2] ? bk[2] : bk[6];
+        feat_a      <= f_valid ? f_vec : feat[4];
+        bank_a      <= f_valid ? bank_in : bk[4];
+        feat_a_held <= feat_a;
+        bank_a_held <= bank_a;
+        feat_b      <= feat_a_held;
+        bank_b      <= bank_a_held;
     end
 
     // The bank input runs ahead of the active bank while a swap waits for
@@ -243,7 +250,7 @@ module scorer #(
                 .bank_in      (bank_in),
                 .bank_a       (bank_a),
                 .bank_b       (bank_b),
-                .bank8        (bk[8]),
+                .bank9        (bk[9]),
                 .v0           (f_valid),
                 .v1           (v[1]),
                 .v3           (v[3]),
@@ -266,32 +273,41 @@ module scorer #(
         end
     endgenerate
 
-    // leaf sum, 16 to 4 at stage 10 and 4 to 1 at stage 11
-    function signed [13:0] leaf_of;
-        input integer index;
-        leaf_of = {{2{leaves[12*index + 11]}}, leaves[12*index +: 12]};
-    endfunction
+    // leaf sum, 16 to 4 at stage 10 and 4 to 1 at stage 11, in pairs
+    wire [8*13-1:0] pair;
+    wire [2*15-1:0] half;
+    reg  [4*14-1:0] quad;
+    genvar p;
 
-    function signed [15:0] quad_of;
-        input signed [13:0] quad;
-        quad_of = {{2{quad[13]}}, quad};
-    endfunction
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : leaf_pair
+            leaf_add #(.WIDTH(12)) add (
+                .a   (leaves[24*p +: 12]),
+                .b   (leaves[24*p + 12 +: 12]),
+                .sum (pair[13*p +: 13])
+            );
+        end
 
-    reg signed [13:0] quad0, quad1, quad2, quad3;
+        for (p = 0; p < 4; p = p + 1) begin : quad_sum
+            always @(posedge clk)
+                quad[14*p +: 14] <= $signed(pair[26*p +: 13]) + $signed(pair[26*p + 13 +: 13]);
+        end
 
-    always @(posedge clk) begin
-        quad0 <= leaf_of(0) + leaf_of(1) + leaf_of(2) + leaf_of(3);
-        quad1 <= leaf_of(4) + leaf_of(5) + leaf_of(6) + leaf_of(7);
-        quad2 <= leaf_of(8) + leaf_of(9) + leaf_of(10) + leaf_of(11);
-        quad3 <= leaf_of(12) + leaf_of(13) + leaf_of(14) + leaf_of(15);
-    end
+        for (p = 0; p < 2; p = p + 1) begin : quad_pair
+            leaf_add #(.WIDTH(14)) add (
+                .a   (quad[28*p +: 14]),
+                .b   (quad[28*p + 14 +: 14]),
+                .sum (half[15*p +: 15])
+            );
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst)
             s_valid <= 1'b0;
         else
             s_valid <= v[11];
-        s_score <= quad_of(quad0) + quad_of(quad1) + quad_of(quad2) + quad_of(quad3);
+        s_score <= $signed(half[14:0]) + $signed(half[29:15]);
         s_bank  <= bk[11];
         {s_fn, s_cand, s_win, s_ebin} <= meta[11];
     end

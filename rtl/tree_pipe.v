@@ -7,8 +7,8 @@
 // and the node's feature is selected. In the next cycle the RAM delivers the
 // node record, which is only registered. Port A serves levels 1 and 3, port B
 // levels 2 and 4 and the host, so each port is shared by two windows four
-// stages apart. The leaf pair below the level-4 node is read while its record
-// arrives and the taken leaf is chosen and registered one cycle later.
+// stages apart. The leaves below the level-4 node are read from both banks
+// while its record arrives, and the taken leaf is chosen one cycle later.
 
 module tree_pipe #(
     parameter NFEAT = 8
@@ -19,7 +19,7 @@ module tree_pipe #(
     input  wire               bank_in,
     input  wire               bank_a,
     input  wire               bank_b,
-    input  wire               bank8,
+    input  wire               bank9,
     input  wire               v0,
     input  wire               v1,
     input  wire               v3,
@@ -167,30 +167,65 @@ module tree_pipe #(
         if (node_capture)
             port_b_rdata <= host_tree ? rec_b : 16'd0;
 
-    // leaves: even and odd children of each level-4 node
-    reg [11:0] leaf_even [0:31];
-    reg [11:0] leaf_odd  [0:31];
-    reg [11:0] pair_even;
-    reg [11:0] pair_odd;
+    // Leaves: even and odd children of each level-4 node, one 16-word RAM of
+    // each per bank. All four reads are registered in stage 8, and stage 9
+    // picks one by bank and compare, so no mux sits between RAM and register.
+    reg [11:0] even_bank0 [0:15];
+    reg [11:0] even_bank1 [0:15];
+    reg [11:0] odd_bank0  [0:15];
+    reg [11:0] odd_bank1  [0:15];
+    reg [11:0] even0, even1, odd0, odd1;
     reg        take_leaf;
-    wire [4:0] leaf_waddr = {host_bank, host_word[4:1]};
-    wire [4:0] leaf_raddr = {bank8, path8};
+    wire [3:0] leaf_waddr = host_word[4:1];
+    wire       leaf_we = port_b_we & host_leaf;
 
     always @(posedge clk) begin
-        if (port_b_we & host_leaf & ~host_word[0])
-            leaf_even[leaf_waddr] <= host_wdata[11:0];
-        if (port_b_we & host_leaf & host_word[0])
-            leaf_odd[leaf_waddr] <= host_wdata[11:0];
+        if (leaf_we & ~host_word[0] & ~host_bank)
+            even_bank0[leaf_waddr] <= host_wdata[11:0];
+        if (leaf_we & ~host_word[0] & host_bank)
+            even_bank1[leaf_waddr] <= host_wdata[11:0];
+        if (leaf_we & host_word[0] & ~host_bank)
+            odd_bank0[leaf_waddr] <= host_wdata[11:0];
+        if (leaf_we & host_word[0] & host_bank)
+            odd_bank1[leaf_waddr] <= host_wdata[11:0];
     end
 
     always @(posedge clk) begin
-        pair_even <= leaf_even[leaf_raddr];
-        pair_odd  <= leaf_odd[leaf_raddr];
+        even0     <= even_bank0[path8];
+        even1     <= even_bank1[path8];
+        odd0      <= odd_bank0[path8];
+        odd1      <= odd_bank1[path8];
         take_leaf <= counted;
     end
 
     // stage 9: leaf taken by the level-4 compare, zero beyond the tree count
+    wire [11:0] leaf_next;
+
+`ifdef SYNTHESIS
+    // Per bit, each LUT4 picks the bank and clears the bit beyond the tree
+    // count, and the slice's PFUMX takes the compare.
+    genvar b;
+    generate
+        for (b = 0; b < 12; b = b + 1) begin : leaf_bit
+            wire even_bit, odd_bit;
+
+            LUT4 #(.INIT(16'hCA00)) even_lut (
+                .A(even0[b]), .B(even1[b]), .C(bank9), .D(take_leaf), .Z(even_bit)
+            );
+            LUT4 #(.INIT(16'hCA00)) odd_lut (
+                .A(odd0[b]), .B(odd1[b]), .C(bank9), .D(take_leaf), .Z(odd_bit)
+            );
+            PFUMX pick (.ALUT(odd_bit), .BLUT(even_bit), .C0(gl), .Z(leaf_next[b]));
+        end
+    endgenerate
+`else
+    wire [11:0] even_taken = bank9 ? even1 : even0;
+    wire [11:0] odd_taken  = bank9 ? odd1 : odd0;
+
+    assign leaf_next = take_leaf ? (gl ? odd_taken : even_taken) : 12'd0;
+`endif
+
     always @(posedge clk)
-        leaf <= take_leaf ? (gl ? pair_odd : pair_even) : 12'd0;
+        leaf <= leaf_next;
 
 endmodule

@@ -11,7 +11,7 @@ shift || true
 table="
 tb_tower_decode   gen_decode   tower_decode row_extract tower_table tower_recip
 tb_window_summer  gen_summer   window_summer summer_lane summer_mult
-tb_scorer         gen_scorer   scorer tree_pipe bank_ctrl
+tb_scorer         gen_scorer   scorer tree_pipe bank_ctrl leaf_add
 tb_overlap_rank   gen_rank     overlap_rank
 tb_tx_frame       gen_txframe  tx_frame
 tb_accept_path    gen_accept   accept_path accept_locate

@@ -131,11 +131,13 @@ Open: see the known issues.
    registered status for register reads) are in commit 199408b; the third
    (the CRC fed from the shift register alone) is not made. Seed 2 of run 6
    reached 112.3 MHz, and seed 4 was stopped unfinished.
-2. The fill is 82.4% of the logic cells (68,939 in run 6) against the 80.8%
+2. The fill was 82.4% of the logic cells (68,939 in run 6) against the 80.8%
    that the specification derives ("Resources", "Fill") from an 85% routing
-   limit less the field upgrade's tenth. The scorers take 26,298 LUTs
-   against an estimate of 19,200 (the leaves in distributed RAM and the node
-   record muxes), the receivers 7,715 against 6,400 with the eye centring.
+   limit less the field upgrade's tenth. Smaller scorers and receivers bring
+   the packed card from 69,017 to 66,161 cells (79.1%), which has not yet
+   been placed and routed. The scorers still take 24,048 LUTs against an
+   estimate of 19,200 (the leaves in distributed RAM and the node record
+   muxes), and the receivers 6,909 against 6,400 with the eye centring.
 3. Out of context the tower decode reaches 151.9 and 148.5 MHz, short of
    160 MHz, because its tables' block RAM outputs are unregistered and the
    latency leaves no cycle for a register; overlap removal and ranking
