@@ -63,15 +63,17 @@ Every stage reruns only when the content of its inputs changes.
 
 ## Status
 
-Figures below come from commit 199408b and the runs named with them. Run 6
-placed and routed the RTL of commit e1777df; since then the overlap removal
-was retimed, register reads take the status from registers in `core_regs`
-and each output lane has its own serializer reset register. Run 7 routed
-that commit on seed 3 only within the session (`runs/2026-12-20-full-7`):
-clk240 met at 459.3 MHz, clk120 113.9 MHz on the register read path. CI (`.ci/run` in a fresh clone with an empty HOME)
-passed on commit 199408b in 1,055 seconds on a machine that was also placing
-and routing, with 196,458 checks passed and none failed; later commits
-change only documents and run records.
+Timing figures come from run 8 (`runs/2026-12-21-full-8`), which placed and
+routed commit 1a2b848 from a clean build on seeds 1 to 6: seeds 1 to 4 meet
+every clock (clk120 at 122.0, 122.9, 126.3 and 120.8 MHz), with hold and
+every crossing bound met, and `make pnr-check SEED=1` passes. Seed 5 reached
+115.7 MHz. The later commits (02c1d77, 1c549d3, 89c8721, e2b6d7b and their
+neighbours) shorten the paths that run 8 names, bring the tower decode to
+160 MHz out of context and make the scorers and receivers smaller; they are
+not yet placed and routed. CI (`.ci/run` in a fresh clone with an empty HOME)
+passed on commit 199408b in 1,055 seconds with 196,458 checks passed and none
+failed; on commit 89c8721 lint, every unit testbench, the seven card cases
+and the four-state run pass.
 
 Met:
 
@@ -109,39 +111,37 @@ Met:
   the pin constraints. Four-state run: no unknown control output after
   reset.
 - Out of context at 160 MHz: window summer (191.2 and 164.7 MHz) and lane
-  receivers (239.1 and 210.2 MHz) (`runs/2026-12-20-ooc`).
+  receivers (239.1 and 210.2 MHz) (`runs/2026-12-20-ooc`), tower decode
+  (162.6 and 167.8 MHz, commit 1c549d3), and after the savings of
+  `runs/2026-12-21-fill` one lane (227.9 and 222.6), the 32 link receivers
+  (191.5 and 189.1) and one scorer (176.4 and 176.6).
+- Place and route (run 8, commit 1a2b848): every clock met on seeds 1 to 4,
+  hold met on every routed seed (110,825 endpoints each), every crossing
+  inside its bounds.
 
 Open: see the known issues.
 
 ## Known issues
 
-1. **No seed meets every clock in the full card.** After three attempts,
-   each with its fixes from the one before, the best figures are: run 6
-   seed 3 at 119.4 MHz on clk120 (8.37 ns against 8.33 ns, the register
-   read mux of `core_regs`) with clk240 at 213.9 MHz (the new reset register
-   of the serializers placed 86 tiles from its pins), and seed 1 at 114.5
-   and 180.2 MHz (the output framing's result compare into its CRC, and the
-   same reset register); run 4 at 115.7 MHz
-   with clk240 met at 383 to 473 MHz; run 3 seed 4 at 120.8 MHz with clk240
-   at 227.0 MHz (`runs/2026-12-20-full-3`, `-4`, `-6`). Hold and every
-   crossing bound are met on every seed checked. In every run most of each
-   worst path is routing (6.5 to 9 ns), at 82 to 88% of the logic cells.
-   Run 5 stopped in placement with placement regions. Two of the fixes
-   that the run 6 record names (one reset register per output lane,
-   registered status for register reads) are in commit 199408b; the third
-   (the CRC fed from the shift register alone) is not made. Seed 2 of run 6
-   reached 112.3 MHz, and seed 4 was stopped unfinished.
-2. The fill was 82.4% of the logic cells (68,939 in run 6) against the 80.8%
-   that the specification derives ("Resources", "Fill") from an 85% routing
-   limit less the field upgrade's tenth. Smaller scorers and receivers bring
-   the packed card from 69,017 to 66,161 cells (79.1%), which has not yet
-   been placed and routed. The scorers still take 24,048 LUTs against an
-   estimate of 19,200 (the leaves in distributed RAM and the node record
-   muxes), and the receivers 6,909 against 6,400 with the eye centring.
-3. Out of context the tower decode reaches 151.9 and 148.5 MHz, short of
-   160 MHz, because its tables' block RAM outputs are unregistered and the
-   latency leaves no cycle for a register; overlap removal and ranking
-   reaches 159.3 MHz on one seed.
+1. **Timing on the final commit is not shown.** Run 8 meets every clock on
+   seeds 1 to 4 of commit 1a2b848, after seven runs that each fixed the
+   paths of the one before (`runs/2026-12-20-full-1` to `-7`). The commits
+   after it change the accept path, output framing, eye centring, timing
+   line, tower decode, scorers and receivers and have not been placed and
+   routed. Seed 5 of run 8 missed at 115.7 MHz in the accept path (fixed in
+   02c1d77), and the seeds that meet have 0.06 to 0.4 ns of slack.
+2. The fill of the routed card is 82.5% (68,992 logic cells in run 8)
+   against the 80.8% that the specification derives ("Resources", "Fill")
+   from an 85% routing limit less the field upgrade's tenth. Smaller scorers
+   and receivers bring the packed card to 66,161 cells (79.1%,
+   `runs/2026-12-21-fill`), which has not yet been placed and routed. The
+   scorers still take 24,048 LUTs against an estimate of 19,200 (the leaves
+   in distributed RAM and the node record muxes), and the receivers 6,909
+   against 6,400 with the eye centring.
+3. Overlap removal and ranking reaches 159.3 MHz out of context on one seed,
+   0.03 ns short of 160 MHz. The tower decode's margin is small and depends
+   on placement: synthesized from its own files alone it placed 10 MHz
+   apart.
 4. Line coverage of the RTL by the card testbench is 90.4% (2,597 of 2,872
    lines, `make coverage` at commit 5450007, `doc/verification.rst`), but
    the flash master reaches only 45.9% because no card case issues a flash
@@ -186,3 +186,10 @@ Open: see the known issues.
     model, because the card testbench drives one phase for all lanes and the
     model's configuration writes DELAY_TAP for every lane, which makes every
     lane manual.
+16. A carry-chain form of the scorer's port B compare passed an exhaustive
+    check against `x > h` and the scorer testbench in RTL, but failed the
+    scorer testbench once synthesized, and the card netlist failed 181 of
+    467 smoke frames with it. It was taken out and the cause was not found
+    (`runs/2026-12-21-fill`). The feature selects, the leaf select and the
+    row cut-out also instantiate slice primitives under `SYNTHESIS`; only
+    their own testbenches and the netlist smoke case check that form.
