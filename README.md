@@ -94,7 +94,8 @@ Met:
   (each reset alone in mid-traffic with an access in the first cycle after
   it, outputs low, the active bank kept). Outside CI: errors, overflow and
   full pass.
-- Rates, in Verilator (`runs/2026-12-20-fullrun`): one whole orbit on all 32
+- Rates, in Verilator (`runs/2026-12-20-fullrun`, repeated on commit
+  89c8721): one whole orbit on all 32
   lanes with the BC0 wrap, 725 events and 4,056 frames checked; 1,008
   accepts at 150.02 kHz in bursts of eight at the leaky bucket's limit, every
   readout record bit-exact, none lost, busy never raised.
@@ -169,24 +170,21 @@ Open: see the known issues.
    the spines may add before a path fails.
 10. Placement regions (`flow/floorplan.py`) made the static placer's
     legaliser stall in run 5 and are not used.
-11. The full-length runs were made on the RTL of commit 1a7a4e8 with the
-    work tree of that hour (`runs/2026-12-20-fullrun` lists it), before the
-    later timing changes, and were not repeated on the final commit.
-12. The specification gives no tolerance for the bunch clock or the
+11. The specification gives no tolerance for the bunch clock or the
     oscillator, no recovery time for the resets and no reset values for
     CORE_CTRL; the card tests assume ±100 ppm, 20 µs for a soft reset and
     400 µs for a clock stop or card reset (`doc/model.rst`).
-13. The tagging efficiencies come from simple generated shower shapes.
-14. The CI netlist keeps the unit hierarchy to synthesize in 6 instead of
+12. The tagging efficiencies come from simple generated shower shapes.
+13. The CI netlist keeps the unit hierarchy to synthesize in 6 instead of
     18 minutes, so CI packs a larger netlist than the one placed and routed.
-15. Automatic eye centring is tested at the receiver level only
+14. Automatic eye centring is tested at the receiver level only
     (`tb/unit/tb_eye_scan.v`: every lane centred at start-up, and a lane whose
     phase moves by more than half a bit while it is dark rescanned, centred
     and locked, with no bus access). There is no card-level test against the
     model, because the card testbench drives one phase for all lanes and the
     model's configuration writes DELAY_TAP for every lane, which makes every
     lane manual.
-16. A carry-chain form of the scorer's port B compare passed an exhaustive
+15. A carry-chain form of the scorer's port B compare passed an exhaustive
     check against `x > h` and the scorer testbench in RTL, but failed the
     scorer testbench once synthesized, and the card netlist failed 181 of
     467 smoke frames with it. It was taken out and the cause was not found

@@ -174,3 +174,14 @@ not exercised there.
 - With 39-frame records no legal pattern we tried got past 7 records
   waiting, so the derandomizer's 16 records and the busy level were not
   approached.
+
+## Repeated on commit 89c8721
+
+`make fullrun` was run again on commit 89c8721, from a clean worktree,
+after the timing changes of runs 7 and 8 and the smaller scorers and
+receivers. Both cases pass with the same figures as above: one orbit with
+4,056 result frames and 426 readout frames, every frame start at 36 cycles
+and 594 event numbers checked; 1,008 accepts at 150.02 kHz, 268,634 frames
+and 1,008 whole readout records, none lost, busy never raised and at most 7
+records waiting. The testbenches took 386 s and 399 s, the `readout_rate`
+vectors 171 s.
