@@ -71,9 +71,9 @@ every crossing bound met, and `make pnr-check SEED=1` passes. Seed 5 reached
 neighbours) shorten the paths that run 8 names, bring the tower decode to
 160 MHz out of context and make the scorers and receivers smaller; they are
 not yet placed and routed. CI (`.ci/run` in a fresh clone with an empty HOME)
-passed on commit 199408b in 1,055 seconds with 196,458 checks passed and none
-failed; on commit 89c8721 lint, every unit testbench, the seven card cases
-and the four-state run pass.
+passed on commit 1c5617d in 1,214 seconds, on a machine that was also
+placing and routing, with 197,179 checks passed and none failed; later
+commits change only documents and run records.
 
 Met:
 
