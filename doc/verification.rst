@@ -54,47 +54,50 @@ data has no line of ``avocado_top``, or when the total is below 90%.
 ``make coverage-smoke`` takes about 5 minutes, and ``make coverage`` about
 40 minutes with one run at a time (``COV_JOBS=1``).
 
-The figures come from commit 5450007 with seed 1 and all eleven runs of
+The figures come from commit 89c8721 with seed 1 and all eleven runs of
 ``make coverage``: bus, eight, errors, lanes, orbit, overflow, resets, smoke,
-spy, swap and the reset mode of full. All passed, and the total of 90.4%
+spy, swap and the reset mode of full. All passed, and the total of 90.7%
 meets the 90% that the specification asks for. ``fallback_top`` is not part
-of the card and has no figure.
+of the card and has no figure, and ``leaf_add`` and ``row_extract`` have no
+line that Verilator counts. The groups of unreached lines below were counted
+on commit 5450007 (275 lines), where the total was 90.4%; the run on commit
+89c8721 leaves 272 lines unreached.
 
 =================  =====  =======  =======
 Module             Lines  Reached  Percent
 =================  =====  =======  =======
 ``accept_locate``      7        7    100.0
-``accept_path``      309      307     99.4
+``accept_path``      315      313     99.4
 ``avocado_top``       32       32    100.0
 ``bank_ctrl``         29       29    100.0
 ``bx_frame``         121      110     90.9
 ``clock_gen``         12       12    100.0
 ``clock_monitor``    111       98     88.3
-``core_regs``        194      185     95.4
-``eye_scan``         196      182     92.9
+``core_regs``        231      225     97.4
+``eye_scan``         202      188     93.1
 ``feature_mux``        1        1    100.0
 ``flash_spi``        207       95     45.9
-``lane_rx``          151      151    100.0
+``lane_rx``          155      155    100.0
 ``link_rx``           19       19    100.0
 ``overlap_rank``     216      159     73.6
-``payload_path``     189      185     97.9
+``payload_path``     191      187     97.9
 ``regbus``           145      129     89.0
 ``reset_tree``         9        9    100.0
-``rx_phy``            75       72     96.0
-``scorer``           119      106     89.1
+``rx_phy``            76       73     96.1
+``scorer``           114      101     88.6
 ``summer_lane``       74       67     90.5
 ``summer_mult``        7        7    100.0
 ``sync_bit``           7        7    100.0
 ``sync_reset``         4        4    100.0
-``tower_decode``     180      174     96.7
-``tower_recip``       12       12    100.0
+``tower_decode``     175      169     96.6
+``tower_recip``       14       14    100.0
 ``tower_table``       10       10    100.0
-``tree_pipe``         61       61    100.0
-``ttc_rx``            61       58     95.1
-``tx_frame``         122      119     97.5
-``tx_phy``            33       33    100.0
+``tree_pipe``         70       70    100.0
+``ttc_rx``            63       60     95.2
+``tx_frame``         126      123     97.6
+``tx_phy``            38       38    100.0
 ``window_summer``    159      157     98.7
-total               2872     2597     90.4
+total              2,940    2,668     90.7
 =================  =====  =======  =======
 
 The 275 lines that are not reached fall into six groups.

@@ -143,11 +143,11 @@ Open: see the known issues.
    0.03 ns short of 160 MHz. The tower decode's margin is small and depends
    on placement: synthesized from its own files alone it placed 10 MHz
    apart.
-4. Line coverage of the RTL by the card testbench is 90.4% (2,597 of 2,872
-   lines, `make coverage` at commit 5450007, `doc/verification.rst`), but
+4. Line coverage of the RTL by the card testbench is 90.7% (2,668 of 2,940
+   lines, `make coverage` at commit 89c8721, `doc/verification.rst`), but
    the flash master reaches only 45.9% because no card case issues a flash
    command, and overlap removal 73.6% because Verilator counts its constant
-   functions. The full set was not repeated on the final commit.
+   functions.
 5. The synthesized netlist passed the smoke case bit-exact
    (`runs/2026-12-20-netlist`, netlist of commit 0d8e028), which takes about
    80 minutes and runs outside CI; CI checks only the block RAM and
