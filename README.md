@@ -149,7 +149,7 @@ Open: see the known issues.
    command, and overlap removal 73.6% because Verilator counts its constant
    functions.
 5. The synthesized netlist passed the smoke case bit-exact
-   (`runs/2026-12-20-netlist`, netlist of commit 0d8e028), which takes about
+   (`runs/2026-12-20-netlist`, netlist of commit 89c8721), which takes 55 to
    80 minutes and runs outside CI; CI checks only the block RAM and
    multiplier models against their RTL (`make netlist-cells`). Only the
    smoke case was run on the netlist.
@@ -189,5 +189,6 @@ Open: see the known issues.
     scorer testbench once synthesized, and the card netlist failed 181 of
     467 smoke frames with it. It was taken out and the cause was not found
     (`runs/2026-12-21-fill`). The feature selects, the leaf select and the
-    row cut-out also instantiate slice primitives under `SYNTHESIS`; only
-    their own testbenches and the netlist smoke case check that form.
+    row cut-out also instantiate slice primitives under `SYNTHESIS`; their
+    own testbenches and the netlist smoke case (passed on commit 89c8721)
+    check that form, and no other case runs on the netlist.

@@ -13,9 +13,12 @@ same commit.
 |---|---|---|---|---|---|---|
 | c9dbf9e | 46,659 | 41,509 | 141 | 78 | 467 passed, 0 failed | 20,045 passed |
 | 0d8e028 | 45,114 | 44,064 | 145 | 78 | 467 passed, 0 failed | 20,045 passed |
+| 89c8721 | 41,007 | 46,929 | 145 | 78 | 467 passed, 0 failed | 20,045 passed |
 
-On both netlists every frame came out 36 cycles after its last input word,
-as in the RTL run. The log of 0d8e028:
+On every netlist each frame came out 36 cycles after its last input word,
+as in the RTL run. The netlist of commit 89c8721 is the first with the slice
+primitives of the leaf select and the row cut-out, and it took 3,300 s with
+the machine placing and routing. The log of 0d8e028:
 
 ```
 configuration done: 19566 accesses, 0 failed
