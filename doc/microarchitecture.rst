@@ -152,6 +152,17 @@ no two entries are four cycles apart the port A choice was made for the
 same window. The scorer keeps one 2:1 mux of the features and a two-stage
 copy for port B instead of a second mux.
 
+With these, a scorer takes 4,008 LUTs on the CI netlist (LUT4 plus two per
+CCU2C) against 3,200 in the requirements' estimate, 24,048 for the six
+against 19,200. The estimate leaves 200 per tree, and our trees take 221:
+96 for the three 8-way feature selects, whose PFUMX and L6MUX21 are not
+counted, and the rest for the node-record muxes, the compares and the leaf
+select. The remaining 472 per scorer are the host access and the leaf sum.
+The leaves' 12 DPR16X4 per tree take slice places that no LUT count shows.
+A smaller tree needs another node-record format or a second block RAM port
+in the leaf-read cycle, and the ensemble format and intake schedule are
+fixed, so the scorers stay above the estimate.
+
 Receiver logic
 --------------
 

@@ -1058,7 +1058,9 @@ The scorers and the receivers have since been made smaller without a change
 of result, latency or register map (Microarchitecture, "Scorer logic in
 slice primitives" and "Receiver logic"). Packed without placement
 (``make pack``), the card went from 69,017 cells (82.5%) to 66,161 (79.1%),
-which is 1,399 cells inside the 80.8%. It has 46,615 flip-flops instead of
-44,593, and still 1,331 RAMW and 145 DP16KD. At the new figures the
+which is 1,399 cells inside the 80.8%, with 46,615 flip-flops instead of
+44,593 and still 1,331 RAMW and 145 DP16KD. With the tower decode's column
+copies as well, run 9 placed and routed 66,195 cells (79.1%) and 46,929
+flip-flops. At the new figures the
 upgrade's tenth would be 3,316 LUTs, but the limit above keeps the larger
 one. The decode, 430 LUTs over its estimate, is the next saving in view.

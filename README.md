@@ -63,17 +63,16 @@ Every stage reruns only when the content of its inputs changes.
 
 ## Status
 
-Timing figures come from run 8 (`runs/2026-12-21-full-8`), which placed and
-routed commit 1a2b848 from a clean build on seeds 1 to 6: seeds 1 to 4 meet
-every clock (clk120 at 122.0, 122.9, 126.3 and 120.8 MHz), with hold and
-every crossing bound met, and `make pnr-check SEED=1` passes. Seed 5 reached
-115.7 MHz. The later commits (02c1d77, 1c549d3, 89c8721, e2b6d7b and their
-neighbours) shorten the paths that run 8 names, bring the tower decode to
-160 MHz out of context and make the scorers and receivers smaller; they are
-not yet placed and routed. CI (`.ci/run` in a fresh clone with an empty HOME)
-passed on commit 1c5617d in 1,214 seconds, on a machine that was also
-placing and routing, with 197,179 checks passed and none failed; later
-commits change only documents and run records.
+Timing figures come from run 9 (`runs/2026-12-21-full-9`), which placed and
+routed commit 89c8721 (later commits leave the RTL as it is) from a clean build on seeds 1
+to 6: the committed seed 1 and seed 4 meet every clock (clk120 at 120.7 and
+121.9 MHz), with hold and every crossing bound met on every routed seed, and
+`make pnr-check SEED=1` passes. Seeds 2, 5 and 6 miss clk120 (118.4, 86.0
+and 115.4 MHz) and seed 3 did not finish routing. Run 8, on commit 1a2b848,
+met every clock on seeds 1 to 4. CI (`.ci/run` in a fresh clone with an
+empty HOME) passed on commit 1c5617d in 1,214 seconds, on a machine that
+was also placing and routing, with 197,179 checks passed and none failed;
+later commits change only documents and run records.
 
 Met:
 
@@ -102,11 +101,11 @@ Met:
 - Latency: 36 cycles from the last input word to the first output word at
   the pins on every checked frame, with a 3-cycle reserve.
 - The fallback image meets every clock on both of its seeds with hold and
-  every crossing checked (`runs/2026-12-20-fallback`, 128.2 and 132.1 MHz on
-  clk120).
-- Hold: no endpoint below zero slack on the four routed seeds of run 4
-  (105,904 endpoints each), on seeds 1 to 3 of run 6 (110,492) and on the
-  fallback's two seeds (18,680).
+  every crossing checked (`runs/2026-12-21-fallback`, 123.7 and 127.3 MHz on
+  clk120, commit 89c8721).
+- Hold: no endpoint below zero slack on the five routed seeds of run 9
+  (111,704 endpoints each), the six of run 8 (110,825) and the fallback's
+  two seeds (19,454).
 - Every port has its ball and I/O standard, checked against the device
   database. The planted-fault table's four rows are caught, one of them in
   the pin constraints. Four-state run: no unknown control output after
@@ -116,29 +115,28 @@ Met:
   (162.6 and 167.8 MHz, commit 1c549d3), and after the savings of
   `runs/2026-12-21-fill` one lane (227.9 and 222.6), the 32 link receivers
   (191.5 and 189.1) and one scorer (176.4 and 176.6).
-- Place and route (run 8, commit 1a2b848): every clock met on seeds 1 to 4,
-  hold met on every routed seed (110,825 endpoints each), every crossing
-  inside its bounds.
+- Place and route (run 9, commit 89c8721): every clock met on seeds 1 and
+  4, hold met on every routed seed (111,704 endpoints each), every crossing
+  inside its bounds, and the bitstream packs. The card fills 66,195 logic
+  cells (79.1%), inside the 80.8% that the specification derives for the
+  release ("Resources", "Fill"). The fallback image meets every clock on
+  its two seeds from the same commit (`runs/2026-12-21-fallback`).
 
 Open: see the known issues.
 
 ## Known issues
 
-1. **Timing on the final commit is not shown.** Run 8 meets every clock on
-   seeds 1 to 4 of commit 1a2b848, after seven runs that each fixed the
-   paths of the one before (`runs/2026-12-20-full-1` to `-7`). The commits
-   after it change the accept path, output framing, eye centring, timing
-   line, tower decode, scorers and receivers and have not been placed and
-   routed. Seed 5 of run 8 missed at 115.7 MHz in the accept path (fixed in
-   02c1d77), and the seeds that meet have 0.06 to 0.4 ns of slack.
-2. The fill of the routed card is 82.5% (68,992 logic cells in run 8)
-   against the 80.8% that the specification derives ("Resources", "Fill")
-   from an 85% routing limit less the field upgrade's tenth. Smaller scorers
-   and receivers bring the packed card to 66,161 cells (79.1%,
-   `runs/2026-12-21-fill`), which has not yet been placed and routed. The
-   scorers still take 24,048 LUTs against an estimate of 19,200 (the leaves
-   in distributed RAM and the node record muxes), and the receivers 6,909
-   against 6,400 with the eye centring.
+1. **Timing margin is small.** The committed seed and one other meet
+   clk120 on commit 89c8721, but only two of the five seeds that finished
+   routing do, with 0.05 and 0.13 ns of slack, and seed 5 reaches only
+   86.0 MHz. The worst paths are the interfaces between units (decode into
+   summer, the spy start point's event number, the output framing's
+   nibble 0), where the placer puts the two ends far apart. Their fixes are
+   named in `runs/2026-12-21-full-9` and are not made. Seed 3 of run 9 did
+   not finish routing.
+2. The scorers take 24,048 LUTs against an estimate of 19,200 (the leaves in
+   distributed RAM and the node record muxes), and the receivers 6,909
+   against 6,400 with the eye centring (CI netlist).
 3. Overlap removal and ranking reaches 159.3 MHz out of context on one seed,
    0.03 ns short of 160 MHz. The tower decode's margin is small and depends
    on placement: synthesized from its own files alone it placed 10 MHz
