@@ -164,8 +164,9 @@ Open: see the known issues.
    primitive models in `sim/ecp5` follow our reading of the vendor
    documents.
 9. The hold check does not model the spine skew of the global clocks, PLL
-   phase error or jitter; its worst slack (0.289 ns in run 4) is the skew
-   the spines may add before a path fails.
+   phase error or jitter; its worst slack (0.289 ns on seed 6 of run 9,
+   0.333 ns on the others) is the skew the spines may add before a path
+   fails.
 10. Placement regions (`flow/floorplan.py`) made the static placer's
     legaliser stall in run 5 and are not used.
 11. The specification gives no tolerance for the bunch clock or the
