@@ -72,9 +72,9 @@ These are not in commit 89c8721 and were not placed and routed:
 
 ## Not run
 
-Seed 3 did not finish routing: its last 1,000 iterations took 660 s with
-about 500 wires still overused after 6,800 s, and it was stopped, so it has
-no figure. The fallback image was routed from the same commit
+Seed 3 did not finish routing: its router1 iterations slowed to 100 to
+660 s per thousand with 320 to 520 wires still overused, and it was stopped
+after 7,900 s, so it has no figure. The fallback image was routed from the same commit
 (`runs/2026-12-21-fallback`).
 
 Files: `summary_seed*.txt` (`tools/pnr_summary.py`), `critical_path_*`,
