@@ -41,9 +41,9 @@ The balls are in ``constraints/avocado.lpf`` and are checked against the
 device database by ``tools/pincheck.py``. The frequency and jitter that the
 card accepts on ``clk40_p`` and ``clk50`` are given in the specification,
 section "Tolerance and jitter". In the primary image ``led[0]`` shows core
-ready, ``led[1]`` synchronized (CORE_STATUS bit 0), ``led[2]`` every lane
-locked and ``led[3]`` a late result or a scheduling fault in overlap
-removal, held until the next core reset.
+ready, ``led[1]`` synchronized (CORE_STATUS bit 0), ``led[2]`` every one of
+the 32 lanes locked, masked lanes included, and ``led[3]`` a late result or a
+scheduling fault in overlap removal, held until the next core reset.
 
 A late result is one that the ranking delivers after its output frame has
 started. A scheduling fault is an event, opened by window 4 from scorer 0,
@@ -770,6 +770,12 @@ core is ready again. The active ensemble bank and an armed swap belong to
 the configuration and survive a core reset. RELOAD is a ``clk50`` register,
 so a core reset neither clears its arm nor ends its pulse.
 
+An access whose strobe falls while ``rst50`` is still asserted, or in the
+first ``clk50`` cycle after it ends, ends with a bus error and is not served.
+``rst50`` ends three ``clk50`` cycles after ``rst_n`` rises, so a strobe that
+falls up to four cycles after ``rst_n`` rises gets the bus error, and one that
+falls five or more cycles after is served.
+
 The time from the release of each reset to core ready, to every lane
 locked and to the first output frame without an error flag is derived, as a
 maximum, in the specification, section "Resets and recovery".
@@ -798,7 +804,9 @@ to the specification.
      - 0
      - none
    * - CLOCK_COUNT
-     - 0 until the first count window ends
+     - 0 until the first count window ends. The first window after a
+       ``clk50`` reset can count up to 3 edges fewer, because the toggle
+       synchronizer starts with it
      - none
    * - FLASH_CTRL, FLASH_STATUS, FLASH_ADDR_LO, FLASH_ADDR_HI, FLASH_COUNT, FLASH_BUF_ADDR
      - 0

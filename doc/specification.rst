@@ -575,17 +575,22 @@ Banks
 The ensemble has two banks. Bank 0 is active after a ``clk50`` reset, and a
 core reset keeps the active bank. The host writes the shadow bank, then arms a
 swap. The bank-swap command on the timing line makes the shadow bank active
-for the first event whose first window enters after the command. Every window
-carries its bank through root, node memory and leaves. Shadow writes get a bus
-error while a swap is armed, and after the swap until the last window of the
-previous bank has read its leaf in every scorer. The tree count,
-``SCORE2_TREES``, ``RANK_KEY`` and ``SCORE2_SHIFT`` belong to the bank. Like
-the rest of the bank they are 0 after configuration and keep their values
+for the first event whose first window enters after the command. While the
+card is synchronized, that is the first event whose reference arrival comes no
+earlier than 1 cycle before the cycle that samples the command's parity bit.
+The first window of an event enters 4 cycles after its reference arrival, and
+it takes a command whose parity bit was sampled 3 or more cycles earlier.
+Every window carries its bank through root, node memory and leaves. Shadow
+writes get a bus error while a swap is armed, and after the swap until the
+last window of the previous bank has read its leaf in every scorer. The tree
+count, ``SCORE2_TREES``, ``RANK_KEY`` and ``SCORE2_SHIFT`` belong to the bank.
+Like the rest of the bank they are 0 after configuration and keep their values
 through every reset, a core reset included, so the second score's trees stay
-out of the first score after a recovery without the host. A write of the tree count also sets the bank's
-``SCORE2_TREES``, ``RANK_KEY`` and ``SCORE2_SHIFT`` to 0, their release 1.0
-values, so a loader that knows only release 1.0 always gets a release 1.0
-bank. A loader for release 1.1 writes the three after the tree count.
+out of the first score after a recovery without the host. A write of the tree
+count also sets the bank's ``SCORE2_TREES``, ``RANK_KEY`` and ``SCORE2_SHIFT``
+to 0, their release 1.0 values, so a loader that knows only release 1.0 always
+gets a release 1.0 bank. A loader for release 1.1 writes the three after the
+tree count.
 
 Each scorer holds its own copy of both banks. A write through MEM_DATA goes to
 all six copies and completes when every copy has taken it, while a read comes
@@ -665,7 +670,8 @@ Frame    Payload
 Header      Field
 ==========  ==========================================
 11:0        crossing ``b``
-35:12       accept number since EC0
+35:12       accept number, the accepts taken since EC0
+            before this one (0 for the first after EC0)
 41:36       record length in frames (39, or 2)
 42          truncated
 43          data error
@@ -676,13 +682,18 @@ Header      Field
 62:56       0
 ==========  ==========================================
 
-The trailer carries the crossing in bits 11:0 and the count of truncated
-records in bits 27:12. The readout lane sends frames of 0 payload with no
-marker when it has no record. The derandomizer holds 16 full records. An
-accept that finds them all in use gets a truncated record of 2 frames (header
-and trailer) and is counted. Busy is asserted while 10 or more records wait,
-because the accept rule (150 kHz of accepts for this card's events, leaky
-bucket of depth 8) allows a backlog of 9.
+The trailer carries the crossing in bits 11:0 and, in bits 27:12,
+TRUNC_COUNT just after the record's own accept, so a truncated record counts
+itself. The readout lane sends frames of 0 payload with no marker when it has
+no record. The derandomizer holds 16 full records. An accept that finds them
+all in use gets a truncated record of 2 frames (header and trailer) and is
+counted.
+
+With the core ready, ``busy`` is high exactly while the records-waiting
+count (DERAND_STATUS bits 4:0) is 10 or more, because the accept rule
+(150 kHz of accepts for this card's events, leaky bucket of depth 8) allows a
+backlog of 9. A record enters the count 9 cycles after its accept is
+sampled.
 
 Readout timing
 ~~~~~~~~~~~~~~
@@ -743,13 +754,15 @@ Code  Command             Action
 4     PLAYBACK_START      play back from the first event at or after
                           crossing ``arg``
 5     BANK_SWAP           make the armed shadow bank active
-6     RESYNC              take the next BC0 whatever the count
+6     RESYNC              take the next BC0 whatever the count. The card
+                          stays synchronized until that BC0
 ====  ==================  ==================================================
 
 A BC0 that arrives at any count other than 0 is flagged and ignored. When
 three BC0s in a row arrive one orbit apart at the same unexpected count, the
 card adopts that position as after a resync. A command with bad parity is
-counted and ignored.
+counted (CMD_ERRORS) and ignored, whatever its code. Codes 0 and 7 to 15 are
+otherwise ignored and not counted.
 
 Register bus
 ------------
@@ -801,25 +814,24 @@ Addr   Name           Acc  Content
 0x0016 FLASH_BUF_DATA RW   page buffer word ``w``, byte ``2w`` in bits 7:0 and
                            byte ``2w+1`` in bits 15:8
 0x0100 CORE_CTRL      RW   bit 0 run, 1 accept enable, both 0 after a ``clk50``
-                           reset and kept through a core reset, bits 15:2
-                           read as 0
+                           reset and kept through a core reset
 0x0101 CORE_STATUS    R    bit 0 synchronized (event frame valid), 1 BC0
                            mismatch (sticky), 2 swap armed, 3 active bank,
                            4 shadow writes blocked, 5 busy
 0x0102 SLOT           R    slot, 0 to 5
-0x0103 TTC_PHASE      RW   0 to 2
+0x0103 TTC_PHASE      RW   bits 1:0, 0 to 2
 0x0104 RX_DELAY       RW   reference arrival after crossing start, cycles.
                            A write that moves the event frame drops
                            synchronization until the next event 0 (see
                            "Changing RX_DELAY")
-0x0105 L1_LATENCY     RW   crossings
+0x0105 L1_LATENCY     RW   bits 11:0, crossings
 0x0106 LANE_MASK_LO   RW   lanes 15:0 ignored for the data error
 0x0107 LANE_MASK_HI   RW   lanes 31:16
 0x0108 LANE_LOCK_LO   R    lanes locked, 15:0
 0x0109 LANE_LOCK_HI   R    lanes locked, 31:16
 0x010A LANE_RESET_LO  W    realign lanes 15:0
 0x010B LANE_RESET_HI  W    realign lanes 31:16
-0x0110 DEEP_START     RW   1 to 3
+0x0110 DEEP_START     RW   bits 1:0, 1 to 3
 0x0111 RATIO_CUT      RW   bits 7:0
 0x0112 TCLASS_LO      RW   classes of timing codes 7 to 0, 2 bits each
 0x0113 TCLASS_HI      RW   classes of timing codes 15 to 8
@@ -827,21 +839,22 @@ Addr   Name           Acc  Content
 0x0118 WEIGHT k,d     RW   0x0118 + 4k + d, signed 8 bits
 0x0124 SHIFT f        RW   0x0124 + f, bits 3:0, f = 0 to 11
 0x0130 BANK_CTRL      W    bit 0 arm swap
-0x0140 MEM_SELECT     RW   0 decode tables, 1 shadow bank, 2 active bank
-                           (read only), 3 spy and playback
+0x0140 MEM_SELECT     RW   bits 1:0, 0 decode tables, 1 shadow bank, 2
+                           active bank (read only), 3 spy and playback
 0x0141 MEM_ADDR       RW   word index, increments after each MEM_DATA access
                            that completes without a bus error
 0x0142 MEM_ADDR_HI    RW   bits 31:16 of the word index
 0x0143 MEM_DATA       RW   memory word
 0x0144 MEM_COPY       RW   bits 2:0, scorer copy 0 to 5 that serves ensemble
                            reads (values 6 and 7 end a read in a bus error)
-0x0150 SPY_CTRL       RW   bits 6:0 frames minus 1, bit 8 playback mode
+0x0150 SPY_CTRL       RW   bits 6:0 frames minus 1, bit 8 playback mode.
+                           PLAYBACK_START is ignored while bit 8 is clear
 0x0151 SPY_STATUS     R    bit 0 capture running, 1 playback running,
                            2 done (sticky)
 0x0160 DERAND_STATUS  R    bits 4:0 records waiting, bit 8 busy
 0x0161 TRUNC_COUNT    R    truncated records
 0x0162 ACCEPT_COUNT   R    accepts taken, bits 15:0
-0x0170 BC0_ERRORS     R    BC0 mismatches
+0x0170 BC0_ERRORS     R    BC0 mismatches, the adopted third BC0 included
 0x0171 CMD_ERRORS     R    commands with bad parity
 0x0172 LANE_ERRORS    R    events with a data error
 0x0180 DELAY_TAP l    RW   0x0180 + lane, bits 6:0, input delay taps of lane
@@ -856,8 +869,11 @@ Addr   Name           Acc  Content
                            While 0 every lane is manual
 ====== ============== ==== ==================================================
 
-Writes to decode tables, weights, shifts, cuts and classes get a bus error
-while ``run`` is set.
+Bits above a register's listed field are ignored on write and read as 0.
+WEIGHT is the exception on read, because it reads back sign-extended, and
+RELOAD on write, because it acts on the whole value written. Writes to decode
+tables, weights, shifts, cuts and classes get a bus error while ``run`` is
+set.
 
 Memories behind MEM_DATA
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -868,8 +884,10 @@ entry in bits 9:0. An ensemble bank (select 1 or 2) has 64 words per tree at
 in bits 11:8, word 1 the root's child features (``2j`` in bits 3:0, ``2j+1``
 in bits 7:4), words 2 to 31 the node records of levels 1 to 4 (word
 ``2 + 2^L - 2 + j``), and words 32 to 63 the leaves in bits 11:0. Words 1024
-to 1027 are the bank's registers below. Words 1028 to 2047 end in a bus
-error.
+to 1027 are the bank's registers below. In words 0, 1 and 32 to 63, bits
+above these fields are ignored and read as 0. Words 1028 to 2047 end in a bus
+error. Words 18,432 and above of select 0, and 16,384 and above of select 3,
+end in a bus error as well.
 
 ====  ================  ======================================================
 Word  Register          Write refused with a bus error when
@@ -1012,12 +1030,12 @@ Code  Operation     Flash commands (hexadecimal)
                     buffer from byte 0
 ====  ============  ======================================================
 
-The flash wraps a program inside its page, so the card refuses a program
-that would cross a page boundary. When the write enable is not latched (a
-protected or absent flash), ERASE and PROGRAM stop before their command and
-set FLASH_STATUS bit 1. When the flash stays busy for 2^28 ``clk50`` cycles
-(5.4 s), the operation stops and sets bit 2. Both flags clear when the next
-operation starts.
+The flash wraps a program inside its page, so the card refuses a program that
+would cross a page boundary, with a bus error, and nothing is sent. When the
+write enable is not latched (a protected or absent flash), ERASE and PROGRAM
+stop before their command and set FLASH_STATUS bit 1. When the flash stays
+busy for 2^28 ``clk50`` cycles (5.4 s), the operation stops and sets bit 2.
+Both flags clear when the next operation starts.
 
 We chose whole operations and a page buffer over byte commands with a
 chip-select bit. A driver then writes a page with one address phase and 128
