@@ -243,8 +243,8 @@ Crossing                     RTL
 ``clk50`` to ``clk120``      ``core_regs``: ``u_req_sync``, address and data
                              held by ``regbus``. ``eye_scan``: ``req_sync``
 ``clk120`` to ``clk50``      ``regbus``: ``u_ack_sync``. ``clock_monitor``:
-                             ``u_alive_sync``. ``eye_scan``: acknowledge and
-                             aligned flags
+                             ``u_alive_sync``. ``eye_scan``: pass and fail
+                             acknowledges, aligned flags
 ``clk50`` to ``sclk``        ``rx_phy``: ``iddr_rst`` into ``rst_sclk``
 bunch clock to ``clk50``     ``clock_monitor``: ``u_toggle_sync``
 PLL lock to ``clk50``        ``clock_monitor``: ``u_left_sync``,

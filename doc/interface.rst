@@ -693,8 +693,10 @@ yet.
        CMD_ERRORS and ignored.
    * - L1_LATENCY or LANE_MASK written while running
      - L1_LATENCY applies to accepts sampled from the second cycle after the
-       write, LANE_MASK to events whose frames end after it. Which event is
-       the first is free.
+       write. LANE_MASK applies to the data error of events whose frames end
+       after it, and to the payload from the second cycle after it, so the
+       event being read at the write can take part of a lane's payload as 0.
+       Which event is the first is free.
    * - CORE_CTRL accept enable cleared while records wait
      - Queued records are still sent. Later accepts are neither taken nor
        counted in ACCEPT_COUNT.

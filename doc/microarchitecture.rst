@@ -137,6 +137,17 @@ nets only with each other. The row flag and step are copied per column as
 well, and ``row_extract`` cuts the rows out with two logic levels instead of
 four, in the way ``feature_mux`` uses the slice multiplexers.
 
+Masked lanes
+------------
+
+The payload path clears a masked lane's nibbles through the synchronous
+reset of ``pl_nib``, driven by a registered copy of LANE_MASK
+(``payload_clear``), so the mask adds no LUT between the lane receivers and
+the tower tables. ``pl_nib`` therefore has no asynchronous reset. The core
+reset sets ``payload_clear`` instead, which clears ``pl_nib`` at the first
+clock edge inside the reset. The spy writes from ``capture_nib``, a second
+register of the plain nibbles, so it still captures what a masked lane sends.
+
 Delayed features in the summer
 ------------------------------
 

@@ -94,7 +94,8 @@ File              Content, one value per line in hex
 ``expect.hex``    per cycle, the six tx lane nibbles and six check enables
 ``settings.txt``  host style and clock offsets, one name and integer a line,
                   and in a case with automatic delays ``bus_silent`` and
-                  ``eye_checks``
+                  ``eye_checks``, with an RX_DELAY write ``move_cycle`` and
+                  ``move_rx_delay``, and ``no_candidates``
 ``phases.txt``    per line a cycle, a lane and its phase in ps, only in a case
                   that gives the lanes their own phases
 ``events.txt``    readable list of checked events and readout records
@@ -151,6 +152,12 @@ Step            Bus operations
 ``wait``        nothing for some events
 ==============  ==============================================================
 
+A corrupted frame (``"corrupt"``) has one line bit inverted and keeps the
+CRC of the correct frame: bit 20 with ``"where": "payload"``, bit 66 with
+``"crc"`` and the marker bit 0 with ``"marker"``. ``"regions": "empty"``
+sends zero towers in every event, and ``"no_candidates": true`` has the
+testbench fail on any candidate at the output.
+
 A program swap needs ``"swap_timing": "exact"``. The model then takes the
 command to be decoded within 6 cycles after the sample of its parity bit,
 and an event takes the new bank when its first window, 4 cycles after its
@@ -183,9 +190,13 @@ again at the first event 0 whose frame begins after the write has settled
 before the write are checked as usual, events up to the settled write are
 left unchecked, and the events after it up to event 592 are checked with
 both error flags, no candidate and bank bit 0. An accept for one of them
-gets a truncated record with the data error. Event 593 is not checked at
-all, because its output frame at the old place is cut short and the one at
-the new place follows a frame of unknown length. From the new event 0 on,
+gets a truncated record with the data error. Event 593 is not compared,
+because its output frame at the old place is cut short and the one at the
+new place follows a frame of unknown length. After a write that lowers
+``RX_DELAY`` the old frame of event 592 is still being sent when event 593
+begins at the new place, and its nibbles from there on are not compared
+either. The testbench reads these frames as a receiver does instead (see the
+verification document, "Frames read as a receiver reads them"). From the new event 0 on,
 the reference arrival uses ``R``, and ``settings.txt`` gives the testbench
 ``move_cycle`` and ``move_rx_delay`` so that it checks the frames at their
 new phase. The run reads CORE_STATUS bit 0 and LANE_LOCK as 0 in the dropped
@@ -214,7 +225,7 @@ full          22200   1008     23       accepts at the bucket limit,
                                         accepts, second orbit
 overflow      15900   659      20       20 accepts in a row, the last 4 truncated
 lanes         14800   646      4        corrupt and lost lanes, a masked lost lane
-                                        (header checked only), relock at event 0,
+                                        (payload taken as 0), relock at event 0,
                                         drifting bunch clock, ``TTC_PHASE`` 2
 clocks        7200    175      2        oscillator at +100 ppm, bunch clock at
                                         +2,100 ppm, ``CLOCK_COUNT`` read twice
@@ -258,6 +269,19 @@ bus2          31500   1526     2        every illegal second-score setting befor
                                         armed, registers read from every copy
 resets2       145000  876      2        the resets case with a release 1.1 bank,
                                         its registers read back after the resets
+rxlower       15600   620      2        slot 3, ``RX_DELAY`` 103 changed to 95 at
+                                        event 200, frames of events 582 to 593
+                                        read as a receiver does
+rxraise       15600   618      2        the same with ``RX_DELAY`` 123 changed
+                                        to 133
+rxnudge       15600   619      2        the same with ``RX_DELAY`` 103 changed
+                                        to 101
+marker        14400   626      3        marker bit inverted in the frames of
+                                        event 114 on lane 7 and event 594 on
+                                        lane 22, ``LANE_LOCK`` read after each
+darklane      5460    79       0        empty regions, ``CAND_CUT`` 1, lane 10
+                                        masked and dark, candidates counted at
+                                        the output
 ============  ======  =======  =======  ==========================================
 
 Readings of the specification
@@ -298,8 +322,6 @@ records).
   the generator refuses a phase whose bit edge falls within 3 taps of one.
   The bit edge of a lane sits at ``(-phase mod 2083.3 ps) / 25 ps`` taps,
   because the sampling edges lie on the bit boundaries of the timeline.
-* The data of a masked lane that gives no valid frame is not stated, so for
-  such events only the header (crossing, flags, bank) is compared.
 * A core reset is given 20 µs, a bunch-clock stop and the reset pin 400 µs,
   to make the card ready again, more than the specification's maxima
   ("Resets and recovery"). Results are compared again from event 1 of
@@ -312,8 +334,8 @@ records).
   line (reference arrival from 24 cycles before the start bit to 14 cycles
   after the parity crossing) are not checked and get no accepts.
 * A masked lane carries zero bits in the generated regions and fails only in
-  its CRC bits, so the results do not depend on whether the card uses its
-  data.
+  its CRC bits. The card takes its payload as 0 in any case, so events in
+  which a masked lane is lost are compared in full.
 * ``SHIFT f`` at ``0x0124 + f`` would put ``SHIFT 12`` on ``BANK_CTRL``
   (0x0130), so the configuration writes ``SHIFT 0`` to ``SHIFT 11`` only.
   Slots 8 to 15 read as 0 in release 1.0, so their shifts have no effect.

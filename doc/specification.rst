@@ -129,6 +129,13 @@ not locked, or its frame of that event is missing or fails its check. The
 results of such an event are sent with every candidate empty and the data
 error flag set.
 
+The payload of a masked lane is taken as 0, energy codes and timing bits
+together, whether or not its frame is valid. Its towers and its frame in the
+readout record are 0, while the spy memory still captures what the lane
+sends. A lane that is not masked reaches the towers whatever its state,
+because the check of the latest lane ends after the first tower rows of the
+event are decoded. Its invalid frames set the data error instead.
+
 Receive timing and the skew window
 ----------------------------------
 
@@ -825,7 +832,9 @@ Addr   Name           Acc  Content
                            synchronization until the next event 0 (see
                            "Changing RX_DELAY")
 0x0105 L1_LATENCY     RW   bits 11:0, crossings
-0x0106 LANE_MASK_LO   RW   lanes 15:0 ignored for the data error
+0x0106 LANE_MASK_LO   RW   lanes 15:0 ignored for the data error, with their
+                           payload taken as 0 (see "Lock, loss and lane
+                           errors")
 0x0107 LANE_MASK_HI   RW   lanes 31:16
 0x0108 LANE_LOCK_LO   R    lanes locked, 15:0
 0x0109 LANE_LOCK_HI   R    lanes locked, 31:16
@@ -1459,7 +1468,9 @@ Crossing                    Synchronizer                         Bound, ns
                             synchronizer, data held while the
                             request is up
 ``clk120`` to ``clk50``     acknowledge and status, two-flop     20.0
-                            synchronizers
+                            synchronizers. Core read data held
+                            under the acknowledge, taken only
+                            while the core is ready
 ``clk50`` to ``sclk``       gearing start-up, two-flop           8.316
                             synchronizers. The delay taps drive
                             DELAYF directly from ``clk50``

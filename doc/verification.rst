@@ -150,12 +150,13 @@ the early edge of the skew window. Every output frame is compared with the model
 the write, the dropped events 540 to 592 with both flags and no candidate,
 the truncated record of an accept for event 545, and the frames from event
 0 of the next orbit on, 36 cycles after the new reference arrival. Events
-520 to 539, where the drop cannot be placed exactly, and event 593 are not
-checked. The rxlimit case runs slot 5 at ``RX_DELAY`` 68 and ``TTC_PHASE``
-2, exactly at the rule of 83 cycles, and matches the model from event 0 on,
-every frame at 36 cycles. The rxbelow case runs the same card at
-``RX_DELAY`` 62, reads CORE_STATUS bit 0 and LANE_LOCK as 0 halfway through
-the first orbit and matches the model from event 594 on.
+520 to 539, where the drop cannot be placed exactly, are not checked, and
+event 593 is checked only by the receiver check below. The rxlimit case runs
+slot 5 at ``RX_DELAY`` 68 and ``TTC_PHASE`` 2, exactly at the rule of 83
+cycles, and matches the model from event 0 on, every frame at 36 cycles.
+The rxbelow case runs the same card at ``RX_DELAY`` 62, reads CORE_STATUS
+bit 0 and LANE_LOCK as 0 halfway through the first orbit and matches the
+model from event 594 on.
 
 The card's own edge was found with the rxbelow case file at other values.
 It failed on those three reads at ``RX_DELAY`` 67, 66, 65, 64 and 63 with
@@ -174,6 +175,72 @@ fails on it::
 
 With only the drop taken out of ``bx_frame``, ``tb_ttc_frame`` fails 5 of
 its 37 checks, the first being "frame dropped after an RX_DELAY change".
+
+Frames read as a receiver reads them
+------------------------------------
+
+The model comparison covers only the frames that the model can place, so
+the card testbench also reads the output and readout lanes the way a
+receiving card does (``tb/receiver_checks.vh``). It takes a frame whose CRC
+passes, de-whitens it as the frame of the event that its place on the frame
+grid gives, and judges the content from the specification alone. A frame
+that fails its CRC is dropped by a receiver and is left alone here.
+
+In a case with an ``RX_DELAY`` write, every frame of events 582 to 593 is
+read this way on all six lanes, on the old grid up to the new place of event
+593 and on the new grid from there, so the frame in the place of event 593
+and any old frame that the move cuts short are both read. The output lanes
+must carry the crossing, both error flags, bank bit 0 and eight empty slots,
+and the readout lane a frame of 0 payload without a marker. The cases keep
+their accepts far enough from event 582 that no record is being sent then.
+After a write that lowers ``RX_DELAY`` the old frame of event 592 is still
+being sent when event 593 begins at its new place. The model leaves its
+nibbles from there on unchecked, which keeps 10 of them after a lowering by
+8 and 16 after a lowering by 2.
+
+=======  ====  ============  ==============  =======================
+Case     Slot  RX_DELAY      Write at event  Skew of the lanes, bits
+=======  ====  ============  ==============  =======================
+rxmove   5     80 to 85      520             0 to 76
+rxlower  3     103 to 95     200             32 to 96
+rxraise  3     123 to 133    200             0 to 56
+rxnudge  3     103 to 101    200             8 to 96
+=======  ====  ============  ==============  =======================
+
+A lowering by 1 or 2 cuts only CRC nibbles of the old frame, so rxnudge
+checks that the frame in the place of event 593 is still right when the
+whitening has not been disturbed.
+
+With the ``no_candidates`` setting the testbench counts the candidates of
+every checked event in its five output frames and fails on any slot whose
+window index is not 63. The darklane case uses it. Every region is empty,
+so the only code in use is 0, which the realistic tables decode to 0, and
+``CAND_CUT`` is 1, so no window can become a candidate. Lane 10 is masked
+and its line is held low for the whole run, as for a lane that is not
+fitted. The model knows no payload for the dark lane and compares only the
+header of output lane 0, so the count at the output is what checks that a
+lane without a valid frame puts nothing into the towers.
+
+Lane errors that cost one event
+-------------------------------
+
+The marker case inverts the marker bit of one frame and leaves the CRC of
+the correct frame, so that frame fails its check. Lane 7 gets a marker in
+its frame of event 114, and lane 22 loses the marker of its frame of event
+594, which is event 0 of the second orbit. The model expects the data error
+on those two events alone, and every other output frame up to event 624 is
+compared with it. LANE_LOCK is read as all ones at events 116, 300 and 596.
+
+Each of these checks was seen to fail on commit e32f95a. The rxmove, rxlower
+and rxraise cases fail 6 receiver checks each, one per lane, all on the frame
+in the place of event 593, for example in rxlower::
+
+    ERROR: lane 0 frame at cycle 14714, read as event 593: passes its CRC but is not the dropped-frame content
+
+The darklane case counts 203 candidates, found in every one of the 80
+events it reads, and the marker case fails 865 of 3,748 frames and all three
+LANE_LOCK reads. The rxnudge case passes there, as it should, because a
+lowering by 2 leaves the whitening of the next frame in step.
 
 Flash update and reload
 -----------------------
@@ -268,6 +335,24 @@ testbench. The flash model checks the setup and hold of ``flash_mosi`` and
 that the clock is low at select and deselect, but not the chip-select setup,
 hold and high times. A host time-out on the last RELOAD write, as on the
 card, is not simulated.
+
+Handshake answers
+-----------------
+
+Two unit testbench assertions check what the ``clk50`` side takes from a
+handshake with ``clk120``. In ``tb_regbus``, every core access that ends
+without a bus error must carry exactly the data and error that ``core_regs``
+raised its acknowledge with, because these cross without a synchronizer. In
+``tb_eye_scan``, the engine must score every probe as the testbench's own
+count of its frame checks.
+
+Both were seen to fail on copies of the testbenches that cut the handshake.
+With ``regbus`` taking an acknowledge while ``core_ready`` was low, a lock
+loss placed at 80 points over the first 240 ns of a core read ended 6 reads
+with data 0 and no bus error, and the assertion flagged each. With the probe
+outcome taken from a plain ``clk120`` register, a core reset within 20 ns of
+a probe's acknowledge made the engine score 19 of 40 such probes wrongly.
+These sweeps are not part of CI.
 
 Netlist simulation
 ------------------

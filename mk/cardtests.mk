@@ -2,7 +2,7 @@
 # CI runs cardtests; make -j spreads the cases over the free jobs.
 
 CARD_CASES := swap eight lanes clocks bus spy resets eye flash reload update rxmove rxlimit rxbelow \
-              upgrade compat swap2 bus2 resets2
+              upgrade compat swap2 bus2 resets2 rxlower rxraise rxnudge marker darklane
 CARD_DIR   := $(BUILD)/cardtests
 
 # The older cases were written for the standard host; the fast host only

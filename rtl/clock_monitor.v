@@ -69,6 +69,9 @@ module clock_monitor #(
     reg [15:0]            edges;
     reg                   window_end;
 
+    wire        edge_now     = toggle_sync != toggle_last;
+    wire [15:0] window_count = edges + {15'd0, edge_now};
+
     always @(posedge clk50 or posedge rst50) begin
         if (rst50) begin
             toggle_last   <= 1'b0;
@@ -82,10 +85,10 @@ module clock_monitor #(
             window      <= window + 1'b1;
             window_end  <= &window;
             if (&window) begin
-                edges         <= {15'd0, toggle_sync != toggle_last};
-                clock_count   <= edges + {15'd0, toggle_sync != toggle_last};
-                clock_present <= (edges >= COUNT_MIN) && (edges <= COUNT_MAX);
-            end else if (toggle_sync != toggle_last && edges != 16'hFFFF) begin
+                edges         <= 16'd0;
+                clock_count   <= window_count;
+                clock_present <= (window_count >= COUNT_MIN) && (window_count <= COUNT_MAX);
+            end else if (edge_now && edges != 16'hFFFF) begin
                 edges <= edges + 16'd1;
             end
         end

@@ -43,9 +43,16 @@ module eye_scan #(
     // Only the lane under scan is held, so hold selects its checks. The first
     // two checks after the request can still hold bits taken before the last
     // tap step, so they are skipped.
+    //
+    // The outcome goes back on one of two acknowledge lines, each through its
+    // own synchronizer, and no data crosses beside them. A core reset clears
+    // the probe while the engine can still see the old acknowledge for two
+    // cycles, so an outcome kept in a register beside the acknowledge could
+    // be taken after the reset had cleared it.
     (* ASYNC_REG = "TRUE" *) reg [1:0] req_sync;
     reg       probe_req;
-    reg       probe_ack;
+    reg       ack_pass;
+    reg       ack_fail;
     reg       probe_pass;
     reg       probe_busy;
     reg       fresh;
@@ -59,6 +66,8 @@ module eye_scan #(
     reg lane_check;
     reg lane_ok;
 
+    wire probe_ack = ack_pass || ack_fail;
+
     always @(posedge clk120) begin
         lane_check <= |(check & hold);
         lane_ok <= |(check_ok & hold);
@@ -67,7 +76,8 @@ module eye_scan #(
     always @(posedge clk120) begin
         if (rst120) begin
             req_sync <= 2'b00;
-            probe_ack <= 1'b0;
+            ack_pass <= 1'b0;
+            ack_fail <= 1'b0;
             probe_busy <= 1'b0;
             probe_pass <= 1'b0;
             fresh <= 1'b0;
@@ -77,7 +87,8 @@ module eye_scan #(
             req_sync <= {req_sync[0], probe_req};
             fresh <= 1'b0;
             if (!req_sync[1]) begin
-                probe_ack <= 1'b0;
+                ack_pass <= 1'b0;
+                ack_fail <= 1'b0;
                 probe_busy <= 1'b0;
             end else if (!probe_ack && !probe_busy) begin
                 probe_busy <= 1'b1;
@@ -94,7 +105,8 @@ module eye_scan #(
                     frames_left <= frames_left - 4'd1;
                     if (frames_left == 4'd1) begin
                         probe_busy <= 1'b0;
-                        probe_ack <= 1'b1;
+                        ack_pass <= probe_pass && lane_ok;
+                        ack_fail <= !(probe_pass && lane_ok);
                     end
                 end
             end
@@ -104,19 +116,23 @@ module eye_scan #(
     // Receiver status into clk50
     (* ASYNC_REG = "TRUE" *) reg [15:0] aligned_meta;
     (* ASYNC_REG = "TRUE" *) reg [15:0] aligned_now;
-    (* ASYNC_REG = "TRUE" *) reg [1:0]  ack_sync;
+    (* ASYNC_REG = "TRUE" *) reg [1:0]  pass_sync;
+    (* ASYNC_REG = "TRUE" *) reg [1:0]  fail_sync;
 
-    wire ack_now = ack_sync[1];
+    wire pass_now = pass_sync[1];
+    wire ack_now = pass_sync[1] || fail_sync[1];
 
     always @(posedge clk50 or posedge rst50) begin
         if (rst50) begin
             aligned_meta <= 16'd0;
             aligned_now <= 16'd0;
-            ack_sync <= 2'b00;
+            pass_sync <= 2'b00;
+            fail_sync <= 2'b00;
         end else begin
             aligned_meta <= aligned;
             aligned_now <= aligned_meta;
-            ack_sync <= {ack_sync[0], probe_ack};
+            pass_sync <= {pass_sync[0], ack_pass};
+            fail_sync <= {fail_sync[0], ack_fail};
         end
     end
 
@@ -334,7 +350,7 @@ module eye_scan #(
                         probe_req <= 1'b1;
                     end else if (probe_req && ack_now) begin
                         probe_req <= 1'b0;
-                        pass <= probe_pass;
+                        pass <= pass_now;
                         state <= E_DECIDE;
                     end
                 end

@@ -246,6 +246,7 @@ module payload_path (
     reg  [5:0]  head_index;
     reg  [31:0] head_ok;
     reg  [511:0] head_buffer;
+    reg  [127:0] capture_nib;
 
     wire head_write = head_pending && pl_head;
 
@@ -256,7 +257,7 @@ module payload_path (
     wire [9:0]   port_a_addr = (head_write || body_write) ?
                                {(head_write ? head_index : capture_index), pl_fc[3:0]} :
                                {read_frame, read_nibble};
-    wire [127:0] port_a_nib  = head_write ? head_buffer[127:0] : pl_nib;
+    wire [127:0] port_a_nib  = head_write ? head_buffer[127:0] : capture_nib;
 
     reg  [9:0]   host_entry;
     reg  [2:0]   host_group;
@@ -325,7 +326,6 @@ module payload_path (
 
     always @(posedge clk120 or posedge rst) begin
         if (rst) begin
-            pl_nib        <= 128'd0;
             pl_fc         <= 5'd0;
             decode_fc     <= 5'd0;
             accept_fc     <= 5'd0;
@@ -344,12 +344,6 @@ module payload_path (
             accept_fc <= fc;
             pl_fn    <= fn;
             pl_valid <= fvalid;
-            if (!playing)
-                pl_nib <= plain_nib;
-            else if (fc < 5'd16)
-                pl_nib <= play_nib;
-            else
-                pl_nib <= 128'd0;
 
             if (fc < 5'd4)
                 for (lane = 0; lane < 8; lane = lane + 1)
@@ -364,6 +358,33 @@ module payload_path (
             end
             if (ev_flag_valid && ev_data_err && lane_errors != 16'hFFFF)
                 lane_errors <= lane_errors + 16'd1;
+        end
+    end
+
+    // payload to the towers
+    // A masked lane's payload is cleared through the synchronous reset of
+    // pl_nib, so the mask adds no logic level between the lanes and the tower
+    // tables. The spy captures the line from its own copy.
+    reg [31:0] payload_clear;
+
+    always @(posedge clk120 or posedge rst) begin
+        if (rst)
+            payload_clear <= 32'hFFFFFFFF;
+        else
+            payload_clear <= lane_mask;
+    end
+
+    always @(posedge clk120) begin
+        capture_nib <= plain_nib;
+        for (lane = 0; lane < 32; lane = lane + 1) begin
+            if (payload_clear[lane])
+                pl_nib[4*lane +: 4] <= 4'd0;
+            else if (!playing)
+                pl_nib[4*lane +: 4] <= plain_nib[4*lane +: 4];
+            else if (fc < 5'd16)
+                pl_nib[4*lane +: 4] <= play_nib[4*lane +: 4];
+            else
+                pl_nib[4*lane +: 4] <= 4'd0;
         end
     end
 
@@ -392,7 +413,7 @@ module payload_path (
 
     always @(posedge clk120) begin
         if (pl_head) begin
-            head_buffer <= {pl_nib, head_buffer[511:128]};
+            head_buffer <= {capture_nib, head_buffer[511:128]};
         end
     end
 

@@ -286,9 +286,15 @@ module regbus #(
                     end
                 end
 
+                // core_rdata and core_err are taken without a synchronizer,
+                // which is safe while they hold under the acknowledge. The
+                // core reset clears them at once, while ack_sync can show the
+                // old acknowledge for two more cycles. The monitor drops
+                // core_ready in the cycle that starts the reset, so an
+                // acknowledge seen without core_ready ends in a bus error.
                 S_CORE_REQ: begin
                     timer <= timer + 9'd1;
-                    if (ack_sync) begin
+                    if (ack_sync && core_ready) begin
                         reply_data <= core_rnw ? core_rdata : 16'd0;
                         reply_err  <= core_err;
                         core_req   <= 1'b0;

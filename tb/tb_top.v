@@ -71,8 +71,9 @@ module tb_top;
   task summary_and_exit(input timed_out);
     integer passed, failed;
     begin
-      passed = frames_passed + bus_passed + reset_passed;
-      failed = frames_failed + bus_failed + reset_failed + other_failed;
+      receiver_summary;
+      passed = frames_passed + bus_passed + reset_passed + receiver_passed;
+      failed = frames_failed + bus_failed + reset_failed + other_failed + receiver_failed;
       $display("frames: %0d passed, %0d failed", frames_passed, frames_failed);
       $display("bus accesses: %0d passed, %0d failed", bus_passed, bus_failed);
       $display("reset checks: %0d passed, %0d failed", reset_passed, reset_failed);
@@ -316,6 +317,7 @@ module tb_top;
             else if (name == "eye_checks") eye_checks = value;
             else if (name == "move_cycle") move_cycle = value;
             else if (name == "move_rx_delay") move_rx_delay = value;
+            else if (name == "no_candidates") no_candidates = value;
             else begin
               $display("ERROR: unknown setting %0s in %0s", name, path);
               fail_now("settings.txt");
@@ -749,6 +751,7 @@ module tb_top;
           for (q = 0; q < 6; q = q + 1) actual[q * RING + c % RING] = nibble[q];
           sampled_cycles = c + 1;
           if (c >= 17 + SEARCH) check_frame(c - 17 - SEARCH);
+          if (c >= 17) receiver_checks(c - 17);
           if (watch_errors && c >= 17 && (c - 17 + 18 - phase_of(c - 17)) % 18 == 0) check_error_frame(c - 17);
           if (frame_watch && c >= 17 && (c - 17 + 18 - phase_of(c - 17)) % 18 == 0) watch_frame(c - 17);
         end
@@ -1434,6 +1437,7 @@ module tb_top;
   end
 
   `include "tb/tb_eye.vh"
+  `include "tb/receiver_checks.vh"
 
   initial begin : finish
     wait (timeline_done && bus_done && !recovery_pending && eye_done);

@@ -43,13 +43,14 @@ def test_data_error_while_a_lane_is_lost_and_until_it_relocks(lost):
     assert lost.data_error(595) is False and lost.checked[595]
 
 
-def test_masked_lost_lane_checks_the_header_only(lost):
+def test_masked_lost_lane_is_taken_as_zero(lost):
     g = 50
-    assert lost.checked[g] and lost.header_only[g] and lost.data_error(g) is False
+    assert lost.checked[g] and lost.data_error(g) is False
+    assert lost.core_input(g)[0][27] == 0
     expect = lost.expect_lines()
     start = lost.output_start(g)
     enables = [(expect[start + k] >> 24) & 0x3F for k in range(params.NIBBLES)]
-    assert [e & 0x1F for e in enables] == [1, 1, 1] + [0] * 15
+    assert [e & 0x1F for e in enables] == [0x1F] * 18
 
 
 def test_lane_lock_reads(lost):
@@ -170,3 +171,36 @@ def test_clock_settings_and_count_range():
 def test_blocks_that_collide_are_refused():
     with pytest.raises(ValueError):
         vectors.Timeline(case(bus_test={"event": 3})).build()
+
+
+@pytest.fixture(scope="module")
+def marker():
+    return vectors.Timeline(case(corrupt=[{"lane": 7, "events": [114], "where": "marker"},
+                                          {"lane": 22, "events": [594], "where": "marker"}])).build()
+
+
+@pytest.mark.parametrize("lane, g, bit", [(7, 114, 0), (22, 594, 1)])
+def test_marker_error_fails_the_check_of_its_own_frame(marker, lane, g, bit):
+    lanes = marker.lane_lines()
+    line = frame_of(lanes, marker.lane_arrival(g) - 17, lane)
+    assert not frame.check_frame(line)
+    assert line & 1 != bit
+    assert frame.check_frame(line ^ 1)
+
+
+def test_marker_error_costs_its_own_event_only(marker):
+    assert [marker.data_error(g) for g in (113, 114, 115, 593, 594, 595)] == [False, True, False, False, True, False]
+    assert all(marker.checked[g] for g in (114, 115, 594, 595))
+
+
+def test_unknown_corruption_is_refused():
+    with pytest.raises(ValueError, match="unknown corruption"):
+        vectors.Timeline(case(corrupt=[{"lane": 7, "events": [114], "where": "timing"}])).build()
+
+
+def test_empty_regions_and_no_candidate_setting():
+    timeline = vectors.Timeline(case(regions="empty", no_candidates=True, ncyc=5460,
+                                     config={"cand_cut": 1})).build()
+    assert all(payload == 0 for g in (0, 50) for payload in timeline.lane_payloads[g])
+    assert ("no_candidates", 1) in timeline.settings()
+    assert all(not timeline.results[g][1].candidates for g in timeline.results)

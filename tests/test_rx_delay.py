@@ -130,3 +130,16 @@ def test_record_of_an_event_not_in_the_buffer_is_truncated():
     queue = Derandomizer()
     record = queue.accept(Record(35, 0, False, 1, 0, 0, 0, 11, present=False))
     assert record.truncated and queue.truncated_count == 1 and queue.last_full is None
+
+
+@pytest.mark.parametrize("value, kept", [(72, 10), (78, 16)])
+def test_lowering_cuts_the_old_frame_of_event_592(value, kept):
+    timeline = vectors.Timeline(move_case(rx_delay_write={"event": 520, "value": value},
+                                          skew=[40] * 32, l1_latency=50)).build()
+    expect = timeline.expect_lines()
+    start = timeline.output_start(592)
+    assert timeline.output_start(593) - start == kept
+    enables = [expect[start + k] >> 24 & 0x3F for k in range(18)]
+    assert enables == [0x3F] * kept + [0] * (18 - kept)
+    first = timeline.output_start(594)
+    assert [expect[first + k] >> 24 & 0x3F for k in range(18)] == [0x3F] * 18

@@ -232,10 +232,7 @@ def check_vectors(directory, case_path, inject=False, release=P.RELEASE):
         if not timeline.checked.get(g) or out + 17 >= ncyc:
             continue
         enables = [(expected[out + k] >> 24) & 0x1F for k in range(P.NIBBLES)]
-        if timeline.header_only[g]:
-            expect(enables == [1, 1, 1] + [0] * 15, f"event {g} header checks")
-        else:
-            expect(all(e == 0x1F for e in enables), f"event {g} output checks not enabled")
+        expect(all(e == 0x1F for e in enables), f"event {g} output checks not enabled")
         stream = 0
         for lane in range(P.OUTPUT_LANES):
             frame = frame_at(expected, out, lane)
@@ -249,7 +246,7 @@ def check_vectors(directory, case_path, inject=False, release=P.RELEASE):
         expect(header["data_error"] == int(timeline.data_error(g)), f"event {g} data error flag")
         sent = [] if timeline.data_error(g) else result.candidates
         want = [(c.window, c.score, c.energy_bin, c.score2) for c in sent] + [(63, 0, 0, 0)] * (8 - len(sent))
-        expect(timeline.header_only[g] or fields == want, f"event {g} candidates")
+        expect(fields == want, f"event {g} candidates")
         checked += 1
     expect(checked > 0, "no checked events")
 

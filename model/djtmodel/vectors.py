@@ -17,7 +17,7 @@ from .frame import (build_frame, frame_nibbles, region_to_lane_payloads, lane_pa
 from .output import score_event, output_payload, split_output
 from .readout import Derandomizer, Record
 from .samples import (make_config, random_ensemble, random_nested, mixed_region, eight_region, late_region,
-                      upgrade_ensemble, compat_ensemble, rng_for)
+                      empty_region, upgrade_ensemble, compat_ensemble, rng_for)
 from .scorer import HostBank, bank_words, expand, tree_words
 
 # Checks start at event 0 of the first orbit, which the event frame makes
@@ -42,6 +42,10 @@ FORCE_EDGE = 76
 # the new place at the next event 0. Events within this many cycles of an
 # event boundary that the model cannot place exactly are left unchecked.
 FRAME_MARGIN = 18
+
+# Line bit that a corrupted frame has inverted. The CRC stays that of the
+# correct frame, so the frame fails its check.
+CORRUPT_BITS = {"payload": 20, "crc": 66, "marker": 0}
 
 # A bank swap reaches an event whose first window enters after the command.
 # Entry lies within these bounds of the reference arrival, and events in
@@ -122,7 +126,7 @@ DEFAULTS = {
     "delays": "manual", "bus_during_run": True, "phases_ps": None,
     "rx_delay_write": None, "below_limit": False,
     "model_release": "1.1", "program": [], "swap_timing": "window", "bank_checks": False,
-    "late_shifts": None,
+    "late_shifts": None, "no_candidates": False,
 }
 
 
@@ -430,12 +434,16 @@ class Timeline:
                 region = eight_region(rng, rng.choice((0, 0, 0, 1, 2)))
             elif c["regions"] == "late":
                 region = late_region(rng)
+            elif c["regions"] == "empty":
+                region = empty_region()
             else:
                 region = mixed_region(rng)
             self.regions[g] = self._masked(region)
             self.lane_payloads[g] = region_to_lane_payloads(self.regions[g])
         self.corrupt = {}
         for item in c["corrupt"]:
+            if item.get("where", "payload") not in CORRUPT_BITS:
+                raise ValueError(f"unknown corruption {item['where']}")
             for g in item["events"]:
                 self.corrupt.setdefault(g, []).append((item["lane"], item.get("where", "payload")))
 
@@ -575,11 +583,14 @@ class Timeline:
         return None
 
     def core_input(self, g):
-        """(payloads, statuses) after playback, None where undecided."""
+        """(payloads, statuses) after playback, None where undecided. A masked lane's payload is 0."""
         if g in self.played:
-            return self.played[g]
-        return ([self.received(lane, g) for lane in range(P.LANES)],
-                [self.status(lane, g) for lane in range(P.LANES)])
+            payloads, statuses = self.played[g]
+        else:
+            payloads = [self.received(lane, g) for lane in range(P.LANES)]
+            statuses = [self.status(lane, g) for lane in range(P.LANES)]
+        mask = self.case["lane_mask"]
+        return ([0 if (mask >> lane) & 1 else payload for lane, payload in enumerate(payloads)], statuses)
 
     def _error_of(self, statuses):
         unmasked = [s for lane, s in enumerate(statuses) if not (self.case["lane_mask"] >> lane) & 1]
@@ -595,7 +606,7 @@ class Timeline:
         return any(first <= g <= last for first, last in self.dark)
 
     def _score_events(self):
-        self.results, self.outputs, self.checked, self.header_only = {}, {}, {}, {}
+        self.results, self.outputs, self.checked = {}, {}, {}
         for g in range(self.g_first, self.g_last + 1):
             index, bank, certain = self.bank_of(g)
             synchronized = g >= self.first_synced
@@ -603,7 +614,6 @@ class Timeline:
             payloads, statuses = self.core_input(g)
             error = self._error_of(statuses)
             known = None not in payloads
-            self.header_only[g] = error is False and not known
             self.checked[g] = (synchronized and g >= FIRST_CHECKED_EVENT and certain and bank is not None
                                and error is not None and not self.in_dark(g))
             if bank is None:
@@ -624,7 +634,7 @@ class Timeline:
         for g in events:
             if g in self.flagged and self.checked.get(g):
                 continue
-            if not self.checked.get(g) or self.header_only.get(g) or None in self.core_input(g)[0]:
+            if not self.checked.get(g) or None in self.core_input(g)[0]:
                 raise ValueError(f"accept for event {g}, which is not checked or has undecided payloads")
         self.accepted = sorted(set(events))
         for g in self.accepted:
@@ -1318,6 +1328,8 @@ class Timeline:
             values.append(("eye_checks", 1))
         if self.move:
             values += [("move_cycle", self.output_start(self.move_event)), ("move_rx_delay", self.move["value"])]
+        if self.case["no_candidates"]:
+            values.append(("no_candidates", 1))
         return values
 
     def _build_clock_checks(self):
@@ -1422,7 +1434,7 @@ class Timeline:
                     continue
                 frame = build_frame(payload, n, n == 0)
                 if lane in corrupt:
-                    frame ^= 1 << (20 if corrupt[lane] == "payload" else 66)
+                    frame ^= 1 << CORRUPT_BITS[corrupt[lane]]
                 for k, nibble in enumerate(frame_nibbles(frame)):
                     if 0 <= start + k < self.ncyc:
                         words[start + k] |= nibble << (4 * lane)
@@ -1432,21 +1444,23 @@ class Timeline:
         """Per cycle the six tx lane nibbles and check enables."""
         words = [0] * self.ncyc
 
-        def put(cycle0, lane, frame, enable, nibbles=P.NIBBLES):
+        # After a write that lowers RX_DELAY the old frame of event 592 is
+        # still being sent when event 593 begins at the new place. Its nibbles
+        # from there on are cut, and are left unchecked.
+        cut = self.output_start(self.move_event - 1) if self.move else self.ncyc
+
+        def put(cycle0, lane, frame, enable):
             for k, nibble in enumerate(frame_nibbles(frame)):
                 cycle = cycle0 + k
                 if 0 <= cycle < self.ncyc:
-                    words[cycle] |= nibble << (4 * lane) | (int(enable and k < nibbles) << (24 + lane))
+                    kept = cycle0 >= cut or cycle < cut
+                    words[cycle] |= nibble << (4 * lane) | (int(enable and kept) << (24 + lane))
 
-        # Where a masked lane's data is undecided only the header is compared:
-        # the crossing, both error flags and the bank in nibbles 0 to 2 of lane 0.
         for g in range(self.g_first, self.g_last + 1):
             if g in self.outputs and g not in self.skipped:
                 n = self.event_number(g)
                 for lane, payload in enumerate(split_output(self.outputs[g])):
-                    header = self.header_only.get(g)
-                    put(self.output_start(g), lane, build_frame(payload, n, n == 0),
-                        self.checked[g] and (lane == 0 or not header), 3 if header else P.NIBBLES)
+                    put(self.output_start(g), lane, build_frame(payload, n, n == 0), self.checked[g])
 
         for m, (frame, enable) in self.readout_frames.items():
             if m not in self.skipped:
@@ -1482,8 +1496,6 @@ class Timeline:
                 flags.append("accepted")
             if g in self.played:
                 flags.append("played")
-            if self.header_only[g]:
-                flags.append("header_only")
             if g in self.flagged:
                 flags.append("frame_dropped")
             candidates = [] if self.data_error(g) else result.candidates

@@ -74,9 +74,12 @@ module tb_eye_scan;
     );
 
     // Gearing start and core reset
+    // soft_reset stands for a later core reset, as GLOBAL_CTRL bit 0 gives.
     reg  phy_start = 1'b0;
     wire phy_ready;
-    reg  core_rst = 1'b1;
+    reg  startup_rst = 1'b1;
+    reg  soft_reset = 1'b0;
+    wire core_rst = startup_rst || soft_reset;
     reg [1:0] ready_sync = 2'b00;
     integer ready_cycles = 0;
 
@@ -92,7 +95,7 @@ module tb_eye_scan;
         if (ready_sync[1])
             ready_cycles = ready_cycles + 1;
         if (ready_cycles > 4)
-            core_rst <= 1'b0;
+            startup_rst <= 1'b0;
     end
 
     // Frames
@@ -513,6 +516,7 @@ module tb_eye_scan;
     reg        probe_open = 1'b0;
     reg        request_before = 1'b0;
     reg        probe_good;
+    reg        probe_outcome = 1'b0;
     reg [15:0] probe_lanes = 16'd0;
     integer    probe_lane = 0;
     integer    probe_count = 0;
@@ -523,6 +527,32 @@ module tb_eye_scan;
     integer    request_checks = 0;
     integer    ended_after [0:PROBE_CHECKS];
 
+    // Core reset placed on a passing probe above the search tap
+    //
+    // Once armed for a lane, the monitor waits for the last check of such a
+    // probe and asserts soft_reset reset_offset cycles later, for 2 us.
+    // reset_with_ack records whether the acknowledge was up as the reset
+    // took effect.
+    reg        reset_armed = 1'b0;
+    reg        reset_fired = 1'b0;
+    reg        reset_done = 1'b0;
+    reg        reset_with_ack = 1'b0;
+    integer    reset_lane = 0;
+    integer    reset_offset = 0;
+    integer    reset_wait = 0;
+    integer    reset_hold = 0;
+    integer    reset_tap = 0;
+    reg  [6:0] scan_tap [0:15];
+    reg  [15:0] held_before = 16'd0;
+
+    always @(posedge clk120) begin : scan_taps
+        integer k;
+        for (k = 0; k < 16; k = k + 1)
+            if (lane_scan[k] && !held_before[k])
+                scan_tap[k] = taps_now[k];
+        held_before = lane_scan;
+    end
+
     initial begin : probe_tally
         integer n;
         for (n = 0; n <= PROBE_CHECKS; n = n + 1)
@@ -531,6 +561,21 @@ module tb_eye_scan;
 
     always @(posedge clk120) begin : probe_monitor
         integer k, slot;
+
+        if (reset_wait > 0) begin
+            reset_wait = reset_wait - 1;
+            if (reset_wait == 0)
+                soft_reset <= 1'b1;
+        end
+        if (soft_reset) begin
+            if (reset_hold == 240)
+                reset_with_ack = acknowledge120;
+            reset_hold = reset_hold - 1;
+            if (reset_hold == 0) begin
+                soft_reset <= 1'b0;
+                reset_done = 1'b1;
+            end
+        end
 
         if (core_rst) begin
             probe_open = 1'b0;
@@ -545,6 +590,7 @@ module tb_eye_scan;
             probes_judged = probes_judged + 1;
             if (first_failure == 0)
                 probes_passing = probes_passing + 1;
+            probe_outcome = first_failure == 0;
             slot = probe_count < PROBE_CHECKS ? probe_count : PROBE_CHECKS;
             ended_after[slot] = ended_after[slot] + 1;
             probe_open = 1'b0;
@@ -557,6 +603,17 @@ module tb_eye_scan;
                 if (probe_count > PROBE_SKIPPED && probe_count <= PROBE_CHECKS && first_failure == 0
                     && (check_ok[15:0] & probe_lanes) == 16'd0)
                     first_failure = probe_count;
+                if (reset_armed && probe_lane == reset_lane && probe_count == PROBE_CHECKS && first_failure == 0
+                    && taps_now[probe_lane] > scan_tap[probe_lane] && taps_now[probe_lane] != 7'd127) begin
+                    reset_armed = 1'b0;
+                    reset_fired = 1'b1;
+                    reset_tap = taps_now[probe_lane];
+                    reset_hold = 240;
+                    if (reset_offset == 0)
+                        soft_reset <= 1'b1;
+                    else
+                        reset_wait = reset_offset;
+                end
             end
         end else if (request120 && !request_before && !acknowledge120) begin
             probe_open = 1'b1;
@@ -571,6 +628,57 @@ module tb_eye_scan;
                 request_checks = request_checks + 1;
         end
         request_before = request120;
+    end
+
+    // Probe outcome as the engine takes it
+    //
+    // The outcome is latched as the acknowledge rises in clk120 and compared
+    // with what the engine records when it leaves its probe state for its
+    // decision. A take with no acknowledge since the last one is a fault too.
+    // State codes of the engine, as eye_scan numbers them. A renumbering
+    // leaves takes at 0, and the check fails.
+    localparam [2:0] ENGINE_PROBE = 3'd4;
+    localparam [2:0] ENGINE_DECIDE = 3'd5;
+
+    reg       ack_before = 1'b0;
+    reg       ack_outcome = 1'b0;
+    reg       ack_fresh = 1'b0;
+    reg [2:0] engine_before = 3'd0;
+    integer   takes = 0;
+    integer   take_faults = 0;
+
+    always @(posedge clk120) begin
+        if (acknowledge120 && !ack_before) begin
+            ack_outcome = left.centring.probe_pass;
+            ack_fresh = 1'b1;
+        end
+        ack_before = acknowledge120;
+    end
+
+    always @(posedge clk50) begin
+        if (left.centring.state == ENGINE_DECIDE && engine_before == ENGINE_PROBE) begin
+            takes = takes + 1;
+            if (!ack_fresh || left.centring.pass != ack_outcome) begin
+                take_faults = take_faults + 1;
+                $display("%0.1f ns: engine records probe of lane %0d at tap %0d as %0s, acknowledge gave %0s",
+                         $realtime, left.centring.lane, left.centring.tap, left.centring.pass ? "passing" : "failing",
+                         !ack_fresh ? "nothing" : ack_outcome ? "passing" : "failing");
+            end
+            ack_fresh = 1'b0;
+        end
+        engine_before = left.centring.state;
+    end
+
+    // Outcome taken by the engine
+    //
+    // The engine must score a probe exactly as its frame checks went, also
+    // when a core reset clears the probe while the acknowledge is on its way.
+    reg engine_probing = 1'b0;
+
+    always @(posedge clk50) begin
+        if (engine_probing && left.centring.state == 3'd5)
+            check(left.centring.pass == probe_outcome, "engine takes the outcome of the acknowledged probe");
+        engine_probing <= left.centring.state == 3'd4;
     end
 
     task wait_state;
@@ -619,9 +727,9 @@ module tb_eye_scan;
     endtask
 
     // Sequence
-    integer i, lane, writes_before, centre_before;
+    integer i, lane, writes_before, centre_before, offset, reset_faults, resets_with_ack;
     reg ok;
-    reg [15:0] status;
+    reg [15:0] status, status_before;
     real t_dark, t_back;
 
     initial begin
@@ -762,6 +870,60 @@ module tb_eye_scan;
                 check_centre(i, "after automatic mode returns");
         wait_locked(16'hFFFF, ORBIT * 150.0 + 2000.0, ok);
         check(ok, "every lane locked at the end");
+
+        // Core reset in each cycle around the acknowledge of a passing probe
+        // above the search tap. The scan must end without taking the probe
+        // as failed, so EYE_STATUS keeps the last completed scan.
+        // Every lane scans again after each reset, and a rescan of lane 0
+        // starts the first.
+        reset_faults = 0;
+        resets_with_ack = 0;
+        write_rescan(0);
+        for (offset = 0; offset <= 12; offset = offset + 1) begin
+            reset_fired = 1'b0;
+            reset_done = 1'b0;
+            while (!reset_fired) begin
+                t_back = $realtime;
+                while (lane_scan == 16'd0 && $realtime - t_back < RETURN_LIMIT_NS)
+                    @(posedge clk120);
+                if (lane_scan == 16'd0) begin
+                    $display("reset %0d: no scan within %0.1f us", offset, RETURN_LIMIT_NS / 1000.0);
+                    reset_faults = reset_faults + 1;
+                    write_rescan(0);
+                end
+                for (i = 0; i < 16; i = i + 1)
+                    if (lane_scan[i])
+                        lane = i;
+                read_status(lane, status_before);
+                reset_lane = lane;
+                reset_offset = offset;
+                reset_armed = 1'b1;
+                while (!reset_fired && lane_scan[lane])
+                    @(posedge clk120);
+                reset_armed = 1'b0;
+            end
+            wait (reset_done);
+            t_back = $realtime;
+            read_status(lane, status);
+            while (status[15:14] == 2'd1 && $realtime - t_back < 50_000.0)
+                read_status(lane, status);
+            if (reset_with_ack)
+                resets_with_ack = resets_with_ack + 1;
+            if ($test$plusargs("trace_resets"))
+                $display("reset %0d cycles after the last check of lane %0d at tap %0d, acknowledge %0s",
+                         offset, lane, reset_tap, reset_with_ack ? "up" : "down");
+            if (status[15:14] == 2'd1 || status[13:0] != status_before[13:0]) begin
+                reset_faults = reset_faults + 1;
+                $display("reset %0d cycles after the last check of lane %0d at tap %0d, acknowledge %0s: state %0d, centre %0d width %0d, before centre %0d width %0d",
+                         offset, lane, reset_tap, reset_with_ack ? "up" : "down", status[15:14],
+                         status[6:0], status[13:7], status_before[6:0], status_before[13:7]);
+            end
+        end
+        $display("core resets around a probe acknowledge: 13, %0d with the acknowledge up, %0d wrong",
+                 resets_with_ack, reset_faults);
+        check(reset_faults == 0, "core reset at a probe keeps the last completed scan in EYE_STATUS");
+        $display("probe outcomes taken by the engine: %0d, %0d not as acknowledged", takes, take_faults);
+        check(takes > 0 && take_faults == 0, "engine records each probe as its acknowledge gave it");
 
         $display("probes: %0d judged, %0d passing, %0d abandoned, %0d with a check in the request cycle",
                  probes_judged, probes_passing, probes_abandoned, request_checks);

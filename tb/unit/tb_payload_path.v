@@ -182,10 +182,16 @@ module tb_payload_path;
 
     integer epoch_frame = 0;
 
+    // The mask reaches pl_nib two cycles after it is written
+    reg [31:0] mask_seen = 32'd0;
+    reg [31:0] mask_applied = 32'd0;
+
     always @(posedge clk) begin
         if (fc == 5'd17)
             epoch_frame <= epoch;
         epoch_sent <= epoch_frame;
+        mask_seen <= lane_mask;
+        mask_applied <= mask_seen;
     end
 
     always @(negedge clk) begin
@@ -196,7 +202,8 @@ module tb_payload_path;
             source_epoch  = playing_frame ? capture_epoch : epoch_sent;
             for (lane = 0; lane < 32; lane = lane + 1) begin
                 expect_frame  = plain_frame(source_event, lane, source_epoch);
-                expect_nibble = (playing_frame && pl_fc >= 16) ? 4'd0 : expect_frame[4*pl_fc +: 4];
+                expect_nibble = ((playing_frame && pl_fc >= 16) || mask_applied[lane]) ? 4'd0
+                                                                                       : expect_frame[4*pl_fc +: 4];
                 expect_ok[lane] = lane_ok(source_event, lane, source_epoch);
                 if (pl_nib[4*lane +: 4] !== expect_nibble)
                     nibble_errors = nibble_errors + 1;
@@ -294,6 +301,7 @@ module tb_payload_path;
         lane_mask = (32'd1 << 5) | (32'd1 << 20);
         wait_event(110);
         check(flag_errors == 0, "masked lanes give no data error");
+        check(nibble_errors == 0, "masked lanes give a zero payload");
         repeat (3) @(negedge clk);
         lane_mask = 32'd0;
 

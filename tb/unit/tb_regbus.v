@@ -1,5 +1,5 @@
 // Unit testbench for regbus, core_regs and clock_monitor
-`timescale 1ns/100ps
+`timescale 1ns/1ps
 module tb_regbus;
 
     reg     trace = 1'b0;
@@ -23,9 +23,28 @@ module tb_regbus;
     reg clk40 = 1'b0;
     reg bunch_running = 1'b1;
 
-    always #10 clk50 = !clk50;
-    always #4.2 if (bunch_running) clk120 = !clk120;
-    always #12.5 if (bunch_running) clk40 = !clk40;
+    // Edges are placed on an absolute time grid from the half periods, so a
+    // period that is not a whole number of picoseconds keeps its mean
+    // frequency. The CLOCK_COUNT checks depend on the exact ratio.
+    real clk50_half = 10.0;
+    real clk40_half = 12.5;
+    real clk50_next = 0.0;
+    real clk40_next = 0.0;
+    reg  stop_clk120 = 1'b0;
+
+    initial forever begin
+        clk50_next = clk50_next + clk50_half;
+        #(clk50_next - $realtime);
+        clk50 = !clk50;
+    end
+
+    initial forever begin
+        clk40_next = clk40_next + clk40_half;
+        #(clk40_next - $realtime);
+        if (bunch_running) clk40 = !clk40;
+    end
+
+    always #4.2 if (bunch_running && !stop_clk120) clk120 = !clk120;
 
     reg clk40_toggle = 1'b0;
     always @(posedge clk40) clk40_toggle <= !clk40_toggle;
@@ -96,6 +115,14 @@ module tb_regbus;
         end
     end
 
+    // Forced core loss
+    // cut_core raises the core reset and clears core_ready in one clk50 edge,
+    // as the monitor does on a lock loss, so that the loss can be placed on
+    // any cycle of an access. With stop_clk120 the core clock stops as well.
+    reg  cut_core = 1'b0;
+    wire regs_rst = core_rst || cut_core;
+    wire bus_core_ready = core_ready && !cut_core;
+
     clock_monitor #(.WAIT_BITS(14), .RETRY_BITS(15)) u_monitor (
         .clk50(clk50), .rst_n(rst_n), .clk120(clk120),
         .clk40_toggle(clk40_toggle), .pll_lock_left(pll_lock), .pll_lock_right(pll_lock),
@@ -110,7 +137,7 @@ module tb_regbus;
         .bus_ale(bus_ale), .bus_rnw(bus_rnw), .bus_stb_n(bus_stb_n),
         .bus_ack_n(bus_ack_n), .bus_err_n(bus_err_n),
         .core_req(core_req), .core_addr(core_addr), .core_wdata(core_wdata), .core_rnw(core_rnw),
-        .core_ack(core_ack), .core_rdata(core_rdata), .core_err(core_err), .core_ready(core_ready),
+        .core_ack(core_ack), .core_rdata(core_rdata), .core_err(core_err), .core_ready(bus_core_ready),
         .soft_reset(soft_reset), .lost_clear(lost_clear),
         .pll_lock_left(lock_left), .pll_lock_right(lock_right),
         .clock_present(clock_present), .clock_lost(clock_lost), .clock_count(clock_count),
@@ -136,7 +163,7 @@ module tb_regbus;
     reg         shadow_blocked = 1'b0;
 
     core_regs u_core (
-        .clk120(clk120), .rst(core_rst), .rst50(rst50),
+        .clk120(clk120), .rst(regs_rst), .rst50(rst50),
         .req(core_req), .addr(core_addr), .wdata(core_wdata), .rnw(core_rnw),
         .ack(core_ack), .rdata(core_rdata), .err(core_err),
         .run(run), .accept_enable(accept_enable), .ttc_phase(ttc_phase), .rx_delay(rx_delay),
@@ -210,6 +237,31 @@ module tb_regbus;
             unit_port = -1;
     end
 
+    // Answers taken by regbus
+    //
+    // core_rdata and core_err cross without a synchronizer, so a core access
+    // that ends without a bus error must carry exactly the answer that
+    // core_regs raised its acknowledge with, for that request.
+    reg [15:0] answer_rdata = 16'd0;
+    reg        answer_err = 1'b0;
+    reg        answered = 1'b0;
+    reg        bus_requesting = 1'b0;
+
+    always @(posedge core_req) answered = 1'b0;
+
+    always @(posedge core_ack) begin
+        answered = 1'b1;
+        answer_rdata = core_rdata;
+        answer_err = core_err;
+    end
+
+    always @(posedge clk50) begin
+        if (bus_requesting && u_regbus.state == 3'd4 && !u_regbus.reply_err)
+            check(answered && !answer_err && u_regbus.reply_data == (core_rnw ? answer_rdata : 16'd0),
+                  "core answer taken as acknowledged");
+        bus_requesting <= u_regbus.state == 3'd3;
+    end
+
     // host bus tasks
     reg [15:0] read_data;
     reg        bus_error;
@@ -273,6 +325,143 @@ module tb_regbus;
                 bus_read(16'h0003);
                 polls = polls + 1;
             end
+        end
+    endtask
+
+    // Core read cut by a forced loss
+    // The loss is placed on a clk50 edge counted from the falling strobe, or
+    // from the first edge that sees the core acknowledge. The read counts as
+    // answered when regbus dropped its request on or before that edge, since
+    // it had then taken the core's answer before the loss.
+    real    core_ack_rose;
+    real    core_req_fell;
+    real    cut_time;
+    integer sweep_reads, sweep_faults, sweep_in_sync;
+
+    always @(posedge core_ack) core_ack_rose = $realtime;
+    always @(negedge core_req) core_req_fell = $realtime;
+
+    task cut_read(input integer cut_edge, input from_ack, input stop_clock);
+        reg answered;
+        begin
+            core_ack_rose = -1.0;
+            core_req_fell = -1.0;
+            bus_address(16'h0104);
+            fork
+                bus_strobe(1'b1, 16'd0);
+                begin
+                    @(negedge bus_stb_n);
+                    @(posedge clk50);
+                    while (from_ack && !core_ack && bus_ack_n)
+                        @(posedge clk50);
+                    repeat (cut_edge - 1) @(posedge clk50);
+                    cut_core <= 1'b1;
+                    stop_clk120 <= stop_clock;
+                    cut_time = $realtime;
+                end
+            join
+
+            answered = core_req_fell >= 0.0 && core_req_fell <= cut_time;
+            sweep_reads = sweep_reads + 1;
+            if (!answered && core_ack_rose >= 0.0 && core_ack_rose < cut_time)
+                sweep_in_sync = sweep_in_sync + 1;
+            if (trace)
+                $display("cut %0d %0s: core ack %0.1f, request fell %0.1f, cut %0.1f ns, data 0x%04h, error %b",
+                         cut_edge, from_ack ? "after the acknowledge" : "after the strobe",
+                         core_ack_rose, core_req_fell, cut_time, read_data, bus_error);
+            if (answered ? !(bus_error || read_data == 16'h0155) : !bus_error) begin
+                sweep_faults = sweep_faults + 1;
+                $display("cut on edge %0d %0s, %0s: data 0x%04h, no error",
+                         cut_edge, from_ack ? "after the acknowledge" : "after the strobe",
+                         answered ? "after regbus took the answer" : "before regbus took the answer",
+                         read_data);
+            end
+
+            @(posedge clk50);
+            cut_core <= 1'b0;
+            stop_clk120 <= 1'b0;
+            repeat (20) @(posedge clk50);
+        end
+    endtask
+
+    task cut_sweep(input stop_clock);
+        integer cut_edge, last_edge;
+        begin
+            sweep_reads = 0;
+            sweep_faults = 0;
+            sweep_in_sync = 0;
+            bus_read(16'h0104);
+            last_edge = ack_cycles + 2;
+            for (cut_edge = 1; cut_edge <= last_edge; cut_edge = cut_edge + 1)
+                cut_read(cut_edge, 1'b0, stop_clock);
+            for (cut_edge = 1; cut_edge <= 4; cut_edge = cut_edge + 1)
+                cut_read(cut_edge, 1'b1, stop_clock);
+            $display("%0s sweep: %0d reads, %0d cut between the core acknowledge and regbus taking it, %0d wrong",
+                     stop_clock ? "lost clock" : "lock loss", sweep_reads, sweep_in_sync, sweep_faults);
+        end
+    endtask
+
+    // CLOCK_COUNT windows
+    // Count windows end every 4096 clk50 cycles from the release of rst50. The
+    // phase is taken from a change of the count, and each window is read at
+    // its middle.
+    integer cycle50 = 0;
+    integer window_phase;
+    integer window_values [0:5];
+    integer window_total;
+
+    always @(posedge clk50) cycle50 <= cycle50 + 1;
+
+    task find_window_phase;
+        reg [15:0] last;
+        integer start;
+        begin
+            last = clock_count;
+            start = cycle50;
+            window_phase = -1;
+            while (window_phase < 0 && cycle50 - start < 6 * 4096) begin
+                @(posedge clk50);
+                if (clock_count != last)
+                    window_phase = cycle50;
+            end
+        end
+    endtask
+
+    // Six windows after the one in which the clocks change and the one after
+    // it. The bunch clock can also be delayed by a fraction of its period.
+    // A window of exactly 4096 cycles holds the floor or the ceiling of the
+    // expected edges, and six successive windows the floor or the ceiling of
+    // six times that, whatever the phase.
+    task count_windows(input real bunch_mhz, input real oscillator_mhz, input real delay,
+                       input [8*28-1:0] name);
+        integer boundary, k;
+        real    edges, low, high;
+        reg     each_ok;
+        begin
+            clk40_half = 500.0 / bunch_mhz;
+            clk50_half = 500.0 / oscillator_mhz;
+            clk40_next = clk40_next + delay * 2.0 * clk40_half;
+            edges = 4096.0 * clk50_half / clk40_half;
+            low = $floor(edges);
+            high = $ceil(edges);
+            boundary = cycle50 - (cycle50 - window_phase) % 4096 + 4096;
+            each_ok = 1'b1;
+            window_total = 0;
+            for (k = 0; k < 6; k = k + 1) begin
+                while (cycle50 < boundary + 4096 * (k + 2) + 2048)
+                    @(posedge clk50);
+                bus_read(16'h0005);
+                window_values[k] = read_data;
+                window_total = window_total + read_data;
+                if (bus_error || read_data < low || read_data > high)
+                    each_ok = 1'b0;
+            end
+            $display("CLOCK_COUNT %0s: %0d %0d %0d %0d %0d %0d, total %0d, %0.4f edges per window",
+                     name, window_values[0], window_values[1], window_values[2], window_values[3],
+                     window_values[4], window_values[5], window_total, edges);
+            check(each_ok, {name, ", CLOCK_COUNT of each window"});
+            check(window_total >= $floor(6.0 * edges) && window_total <= $ceil(6.0 * edges),
+                  {name, ", CLOCK_COUNT of six windows"});
         end
     endtask
 
@@ -474,6 +663,28 @@ module tb_regbus;
         check(bus_error, "access cut by the clk50 reset ends in error");
         bus_read(16'h0000);
         check(!bus_error && read_data == 16'hD17A, "next access after the cut one");
+
+        // core loss in every cycle around the acknowledge of an RX_DELAY read
+        wait_ready;
+        bus_write(16'h0104, 16'h0155);
+        cut_sweep(1'b0);
+        check(sweep_faults == 0, "read cut by a lock loss ends in a bus error");
+        cut_sweep(1'b1);
+        check(sweep_faults == 0, "read cut by a lost clock ends in a bus error");
+
+        // CLOCK_COUNT at the nominal clocks and at the ends of the bands
+        find_window_phase;
+        check(window_phase >= 0, "CLOCK_COUNT window end found");
+        // At +2,100 and -100 ppm the phase of the window ends moves by only
+        // 1% of a bunch-clock period per window, so the six windows are
+        // counted at three phases a third of a period apart.
+        count_windows(40.0, 50.0, 0.0, "40 and 50 MHz");
+        count_windows(40.079, 50.0, 0.0, "40.079 and 50 MHz");
+        count_windows(40.0 * 1.0021, 50.0 * 0.9999, 0.0, "+2,100 and -100 ppm");
+        count_windows(40.0 * 1.0021, 50.0 * 0.9999, 1.0 / 3.0, "+2,100 and -100 ppm, delayed");
+        count_windows(40.0 * 1.0021, 50.0 * 0.9999, 1.0 / 3.0, "+2,100 and -100 ppm, again");
+        clk40_half = 12.5;
+        clk50_half = 10.0;
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0 || passed == 0)
