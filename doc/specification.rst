@@ -113,16 +113,25 @@ sees 4 invalid frames in a row (failed CRC, slot not written, or marker where
 it is not expected or missing where it is) returns to search and relocks by
 itself.
 
-Each lane numbers its own frames with 10 bits. A frame whose marker is set
-restarts the number at 0, and every other frame takes the previous number
-plus one. The lane counts from the first marker frame that passes its check
-while it is aligned, and stops when alignment is lost. Each skew-buffer slot
-keeps the number of its frame and whether the lane was counting. When event
-``n`` is read from a slot whose frame is valid but was numbered other than
-``n``, the frame is out of step. The lane is then no longer locked and gives
-no valid frame for that event, but it stays aligned, because an out-of-step
-frame counts as valid for the loss rule. A lane that arrives later than the
-skew window therefore stays aligned and never locks.
+Each lane numbers its own frames from 0 to 593. Every frame takes the
+previous number plus one, and 0 after 593. The lane counts from the first
+marker frame that passes its check while it is aligned, and stops when
+alignment is lost. Until it counts, a frame whose marker is set takes the
+number 0 instead, unless the frame before it had its marker set too. A
+counting lane numbers its frames without looking at the marker, because the
+number is needed from the first nibble and the check comes only with the
+last. A frame that fails its check therefore never moves the numbering, and a
+bit error that sets the marker of event 114 or clears the marker of event 0
+costs that event alone. When a marker frame with a number other than 0 passes
+its check, set markers restart the numbering again until a marker frame
+numbered 0 passes, so a lane whose source has moved its orbit can lock at its
+next marker frame. Each skew-buffer slot keeps the number of its frame and
+whether the lane was counting. When event ``n`` is read from a slot whose
+frame is valid but was numbered other than ``n``, the frame is out of step.
+The lane is then no longer locked and gives no valid frame for that event,
+but it stays aligned, because an out-of-step frame counts as valid for the
+loss rule. A lane that arrives later than the skew window therefore stays
+aligned and never locks.
 
 An event has a data error when any lane that is not masked (``LANE_MASK``) is
 not locked, or its frame of that event is missing or fails its check. The
@@ -180,13 +189,13 @@ there, as after a BC0. That takes at most one orbit (89.1 µs). In between:
   event never reaches the accept buffer.
 
 The event that is being read when the frame is dropped is still sent in
-full. The output frame of event 593 that is being sent when the frame moves
-is cut short, and the first whole frames at the new place are those of
-event 0, 36 cycles after its new reference arrival. The lanes themselves do
-not move, so after a write that raises ``RX_DELAY`` by ``d`` cycles a lane
-is read correctly only while it arrives no more than ``24 - d`` cycles ahead
-of its old reference arrival. A write of the value already held changes
-nothing.
+full. The output frame that is being sent when the frame moves (of event
+592 or 593) is cut short, and a whole frame of event 593 follows at the new
+place, whitened as frame 593 like any other. The frames of event 0 start 36
+cycles after its new reference arrival. The lanes themselves do not move,
+so after a write that raises ``RX_DELAY`` by ``d`` cycles a lane is read
+correctly only while it arrives no more than ``24 - d`` cycles ahead of its
+old reference arrival. A write of the value already held changes nothing.
 
 The frame is dropped only between two events, because a frame cut in the
 middle of an event leaves the scorers with the windows of that event's

@@ -4,7 +4,9 @@
 // frames in a row send it back to search. Every frame is also written to one
 // of two skew-buffer slots, which link_rx reads on the card's event frame, and
 // a nibble that is written in the cycle it is read goes straight to rx_nib.
-module lane_rx (
+module lane_rx #(
+    parameter [9:0] LAST_EVENT = 10'd593
+) (
     input  wire       clk,
     input  wire       rst,
     input  wire       lane_reset,
@@ -49,6 +51,8 @@ module lane_rx (
     reg [7:0] crc;
     reg       crc_hi_ok;
     reg       frame_end;
+    reg       frame_done;
+    reg       frame_passed;
 
     wire [6:0] window = {nib_in, nib_prev[3:1]};
     wire [1:0] shift_next = shift + 2'd1;
@@ -149,11 +153,17 @@ module lane_rx (
 
     // Skew buffer write side
     //
-    // frame_count is the lane's own event number, restarted by every frame
-    // whose marker is set. Its parity selects the slot, and the slot keeps the
-    // other nine bits so that a frame left over from an earlier event is never
-    // taken for the one being read.
+    // frame_count is the lane's own event number. Its parity selects the slot,
+    // and the slot keeps the other nine bits so that a frame left over from an
+    // earlier event is never taken for the one being read. The number is
+    // needed from the first nibble, long before the CRC, so once the lane is
+    // counting it runs on whatever the marker bit says, and a bit error in a
+    // marker costs only its own frame. Before that a set marker restarts it.
     reg [9:0] frame_count;
+    reg       count_last;
+    reg       count_zero;
+    reg       marker_restarts;
+    reg       marker_moved;
     reg       frame_marker;
     reg       counted;
     reg [1:0] tag;
@@ -164,9 +174,17 @@ module lane_rx (
     reg [9:1] slot_event1;
 
     wire       first = !skip && index == 5'd0;
-    wire [9:0] count_now = !first ? frame_count
-                         : a_nib[0] ? 10'd0 : frame_count + 10'd1;
-    wire       slot_now = count_now[0];
+
+    // The terms that do not need the aligned nibble are formed on nets of
+    // their own, so that its marker bit joins them in the last LUT level of
+    // the count clear and of the slot. The step from 593 to 0 flips the
+    // parity like any other, so the slot depends on the restart alone.
+    (* keep *)
+    wire       restart_here = first && marker_restarts;
+    (* keep *)
+    wire       count_clear = rst || lane_reset || (first && count_last);
+    wire       restart = restart_here && a_nib[0];
+    wire       slot_now = first ? !restart && !frame_count[0] : frame_count[0];
     wire       wr_slot = frame_count[0];
     wire       write = !skip;
     wire       counted_now = counted || (frame_marker && crc_ok);
@@ -184,14 +202,37 @@ module lane_rx (
             ram_check[{slot_now, index[0]}] <= a_nib;
     end
 
-    // A marker frame restarts the count through the synchronous reset, which
-    // keeps the clear off the counter's data inputs.
+    // The restart and the step from 593 to 0 go through the synchronous reset,
+    // which keeps them off the counter's data inputs.
     always @(posedge clk) begin
-        if (rst || lane_reset || (first && a_nib[0]))
+        if (count_clear || restart) begin
             frame_count <= 10'd0;
-        else if (first)
+            count_zero <= 1'b1;
+        end else if (first) begin
             frame_count <= frame_count + 10'd1;
+            count_zero <= 1'b0;
+        end
     end
+
+    // Count flags, registered because the count holds for a whole frame
+    // before the next first nibble uses them. The count never passes
+    // LAST_EVENT, so the bits set in LAST_EVENT are enough to find it. A
+    // passing marker frame starts the count only at the end of the next
+    // first nibble, so a marker right after a marker frame is never taken as
+    // a restart. A passing marker at a number other than 0 lets markers
+    // restart the count again until one numbered 0 passes, which is how a
+    // lane follows a source that has moved its orbit.
+    always @(posedge clk)
+        if (rst || lane_reset) begin
+            count_last <= 1'b0;
+            marker_moved <= 1'b0;
+            marker_restarts <= 1'b1;
+        end else begin
+            count_last <= (frame_count & LAST_EVENT) == LAST_EVENT;
+            if (frame_done && frame_marker && frame_passed)
+                marker_moved <= !count_zero;
+            marker_restarts <= (!counted || marker_moved) && !frame_marker;
+        end
 
     always @(posedge clk) begin
         if (rst || lane_reset) begin
@@ -325,8 +366,6 @@ module lane_rx (
     // neither locked nor reported valid.
     reg [5:0] good_count;
     reg [1:0] bad_count;
-    reg       frame_done;
-    reg       frame_passed;
 
     always @(posedge clk) begin
         frame_done <= frame_end && !rst && !lane_reset;

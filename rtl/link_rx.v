@@ -4,7 +4,9 @@
 // cycle after it is on rx_nib_l or rx_nib_r, and six cycles after the clk120
 // cycle in which it is at the pins (P_rx, simulated with rx_phy and the ECP5
 // models). Lanes may arrive up to 24 cycles earlier than that.
-module link_rx (
+module link_rx #(
+    parameter [9:0] LAST_EVENT = 10'd593
+) (
     input  wire         clk120,
     input  wire [3:0]   rst,
     input  wire [63:0]  rx_nib_l,
@@ -79,7 +81,7 @@ module link_rx (
                     end
                 end
 
-                lane_rx receiver (
+                lane_rx #(.LAST_EVENT(LAST_EVENT)) receiver (
                     .clk(clk120),
                     .rst(rst[g]),
                     .lane_reset(lane_reset[l]),

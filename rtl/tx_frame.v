@@ -302,12 +302,31 @@ module tx_frame #(
 `endif
 
     // Whitening sequence
-    // The register holds the state before the current nibble. The frame of
-    // event 0 starts again from all ones, and the CRC nibbles take no steps.
-    // Reset also loads all ones, so the frames sent before the first event 0
-    // are whitened as if an orbit had just begun.
+    // The register holds the state before the current nibble, and the CRC
+    // nibbles take no steps. The frame of event 0 starts again from all ones
+    // and the frame of event 593 from its own state (64 x 593 steps on). A
+    // frame start that cuts the running frame comes from the force of the
+    // event frame, which always starts event 593, so no whole frame is
+    // whitened from where a cut one stopped. Reset also loads all ones, so
+    // the frames sent before the first event 593 or 0 are whitened as if an
+    // orbit had just begun.
+    localparam [14:0] LAST_START = 15'h39D9;
+
+    reg         restart_zero;
+    reg         restart_last;
+
+    always @(posedge clk)
+        if (rst) begin
+            restart_zero <= 1'b0;
+            restart_last <= 1'b0;
+        end else begin
+            restart_zero <= load && load_fn == 10'd0;
+            restart_last <= load && load_fn == LAST_EVENT;
+        end
+
     reg  [14:0] whitening;
-    wire [14:0] whitening_base = (first && marker) ? 15'h7FFF : whitening;
+    wire [14:0] whitening_base = restart_zero ? 15'h7FFF :
+                                 restart_last ? LAST_START : whitening;
     wire [3:0]  white = {whitening_base[11] ^ whitening_base[10],
                          whitening_base[12] ^ whitening_base[11],
                          whitening_base[13] ^ whitening_base[12],
@@ -371,7 +390,9 @@ module tx_frame #(
                     line_shift <= {4'd0, line_shift[59:4]};
 
             wire [3:0] plain = first ? opening : line_shift[3:0];
-            wire [3:0] coded = plain ^ {white[3:1], white[0] && !first};
+            // Line bit 0 goes out plain in nibble 0, so its whitening bit is
+            // taken from the running state, which keeps the restart off it.
+            wire [3:0] coded = plain ^ {white[3:1], white_run[0] && !first};
             // The CRC steps only after nibble 0, when plain is the shift
             // register and the whitening needs no restart, so its input is
             // taken from those alone and not through the nibble-0 mux (run 6

@@ -30,6 +30,10 @@ def whitening_steps(state, count):
     return state, bits
 
 
+# The frame of event 593 restarts the whitening from its own state
+LAST_START = whitening_steps(0x7FFF, 64 * (EVENTS_PER_ORBIT - 1))[0]
+
+
 def bits_of(value, width):
     return [value >> i & 1 for i in range(width)]
 
@@ -196,7 +200,12 @@ def main():
         next_white = white
         if running and not rst[c]:
             if nibble < 16:
-                base = 0x7FFF if (nibble == 0 and frame_fn == 0) else white
+                if nibble == 0 and frame_fn == 0:
+                    base = 0x7FFF
+                elif nibble == 0 and frame_fn == EVENTS_PER_ORBIT - 1:
+                    base = LAST_START
+                else:
+                    base = white
                 next_white, wbits = whitening_steps(base, 4)
                 for q in range(6):
                     if nibble == 0:

@@ -149,7 +149,7 @@ module tb_link_rx;
     wire [31:0] lane_locked;
     wire [31:0] lane_aligned;
 
-    link_rx dut (
+    link_rx #(.LAST_EVENT(ORBIT - 1)) dut (
         .clk120(clk),
         .rst({4{rst}}),
         .rx_nib_l(nib_lanes[63:0]),

@@ -276,7 +276,7 @@ module tb_phy_smoke;
     wire [127:0] rx_nib;
     wire [31:0]  rx_ok, locked, aligned;
 
-    link_rx links (
+    link_rx #(.LAST_EVENT(ORBIT - 1)) links (
         .clk120(clk120), .rst(core_rst), .rx_nib_l(nib_left), .rx_nib_r(nib_right),
         .fc(fc), .fn(fn), .fvalid(fvalid), .lane_reset(32'd0), .lane_scan(32'd0), .rx_nib(rx_nib),
         .rx_ok(rx_ok), .lane_locked(locked), .lane_aligned(aligned), .lane_check(), .lane_check_ok()
