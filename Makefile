@@ -68,8 +68,9 @@ cases:
 	for case in $(CASES); do bash tb/run_top.sh $$case $(BUILD)/cases/$$case || exit 1; done
 	bash tb/run_top.sh full $(BUILD)/cases/reset +reset_test +reset_cycle=6000
 
+# Four-state run of the smoke case in Icarus
 xcheck:
-	bash tb/xcheck/run.sh $(BUILD)/xcheck
+	bash tb/xcheck/run.sh $(BUILD)/xcheck smoke
 
 # Planted faults: every row of tests/cases/mutants.tsv must be caught
 mutants:

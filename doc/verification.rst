@@ -17,6 +17,7 @@ Target                     Run                                                  
 ``make netlist-cells``     block RAM and multiplier models against their RTL      CI
 ``make equiv``             primitive forms proved equal to their behavioural RTL  CI
 ``make smoke-primitives``  smoke case with the primitive forms simulated          CI
+``make xcheck``            smoke case in Icarus, no unknown control output        CI
 ``make coverage``          every case, merged line coverage, at least 90%         outside CI
 ``make netlist-smoke``     smoke case on the release netlist                      outside CI
 =========================  =====================================================  ==========
@@ -49,6 +50,64 @@ fails when such a select changes a result, and ``tb_window_summer`` built
 with the coverage options fails on the summer's form (575 of 2,560
 checks). The record of the coverage runs in
 ``runs/`` shows the fault.
+
+Four-state run
+--------------
+
+``make xcheck`` (``tb/xcheck/run.sh``) plays the smoke case on the RTL in
+Icarus, with the clock and I/O models of ``sim/ecp5``. Icarus starts every
+register and memory word unknown (x), so a register that the card reset
+leaves alone shows at the pins as x once it reaches them. The testbench
+(``tb/xcheck/tb_xcheck.v``) releases ``rst_n`` at 200 ns, polls
+GLOBAL_STATUS until the core is ready and reads the registers with a stated
+reset value. It then makes the bring-up accesses of the vectors and plays
+their lanes, timing line and run accesses until the last output frame has
+left.
+
+We leave out the words written to MEM_DATA, which are 19,465 of the 19,566
+bring-up accesses, and the two MEM_DATA reads of the run. Each access takes
+about 0.4 us, and Icarus runs the card at about 0.9 us of simulated time per
+second, so the table and ensemble loads alone would take two and a half
+hours. Every other bring-up access is checked as the card testbench checks
+it. The output frames no longer match the model, and the lanes lock later
+than the vectors expect, so the run accesses only have to be acknowledged,
+and a frame counts as sent when its header line on output lane 0 passes its
+check byte. Near the end of the traffic 19 of the 32 lanes are locked
+(LANE_LOCK_HI and LANE_LOCK_LO read 0x01FF and 0x03FF). The card testbench
+in Verilator, given the same accesses, reads 0xC1FF and 0x03FF at 276 us, so
+the late lock comes from the short bring-up and not from an unknown. Every
+event then has the data error and is sent with every candidate empty, so no
+score reaches the pins in this run.
+
+From the release of ``rst_n`` to the end the testbench samples the control
+outputs every 1.7 ns, off the grid of every clock: ``bus_ack_n``,
+``bus_err_n``, ``busy``, ``tx_p``, ``led``, ``flash_cs_n``, ``reload_n``, and
+``bus_ad`` whenever the host does not drive it. The bus has the pull-ups of
+the backplane, so an idle bus reads high and an unknown output enable reads
+as x. The run passes when no sample holds an x, every checked access passes,
+at least one frame is sent and no frame fails its check from the first one
+that the model checks. A missing vector file, a time-out or a log without
+the verdict fails it. ``+force_x_ns=T`` drives ``busy`` to x for 20 ns from
+T ns, to see the run fail.
+
+The card is ready 171.2 us after the release, the bring-up accesses end at
+240.8 us and the traffic at 286.7 us.
+
+=================================  =======  =======  ===========  ======  ===========
+Run                                Samples  Unknown  Frames sent  Result  Time
+=================================  =======  =======  ===========  ======  ===========
+smoke                              168,537        0           81  pass    4 to 5 min
+smoke, ``+force_x_ns=250000``      168,537       11           81  fail    4 to 5 min
+=================================  =======  =======  ===========  ======  ===========
+
+The simulation takes 232 s on one core of an idle machine and 303 s beside
+place and route, and the vectors and the build add about 3 s. The run also fails, with no verdict
+in its log, when ``XCHECK_TIMEOUT`` (1,800 s unless set) stops it, and when a
+vector file is missing.
+
+A read of a table or node word that was never written returns x in Icarus,
+where the device returns the zero of its configuration. The run makes no
+such read, and the loads themselves are not simulated in four states.
 
 Line coverage
 -------------

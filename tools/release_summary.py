@@ -118,7 +118,7 @@ def main():
         print("  full-length %s: %s" % (case, verdict or "no result"))
     smoke = last_line(os.path.join(args.build, "netlist", "smoke", "run.log"), r"^\d+ passed, \d+ failed$")
     print("  netlist smoke: %s" % (smoke or "no result"))
-    xcheck = last_line(os.path.join(out, "xcheck.log"), r"^.*(?:passed|unknown).*$")
+    xcheck = last_line(os.path.join(out, "xcheck.log"), r"^\d+ samples, .*$")
     print("  four-state run: %s" % (xcheck or "no result"))
 
     if failed:

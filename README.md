@@ -42,12 +42,13 @@ the pin plan check, seventeen unit testbenches, the card testbench against
 the bit-exact model on twenty cases (smoke, played from a relative vector
 folder, and swap, eight, lanes, clocks, bus, spy, resets, eye, flash,
 reload, update, rxmove, rxlimit, rxbelow, upgrade, compat, swap2, bus2 and
-resets2), a four-state run of the card in Icarus, the smoke case with line
-coverage and random initial values, and the planted-fault table. It proves
-every primitive form of the RTL equal to its behavioural form and plays the
-smoke case with the primitive forms, synthesizes and packs the card and the
-fallback image for the device, and prints the resources per unit against
-release 1.0 with the upgrade's limit. The CI netlist keeps the unit
+resets2), a four-state run of the smoke case in Icarus from reset through
+bring-up and traffic, the smoke case with line coverage and random initial
+values, and the planted-fault table. It proves every primitive form of the
+RTL equal to its behavioural form and plays the smoke case with the
+primitive forms, synthesizes and packs the card and the fallback image for
+the device, and prints the resources per unit against release 1.0 with the
+upgrade's limit. The CI netlist keeps the unit
 hierarchy so that it synthesizes in about 6 minutes; the release netlist for
 place and route is flattened.
 
@@ -69,7 +70,7 @@ inputs changes.
 | `make unit` | unit testbenches in Verilator (`tb/unit/run_all.sh`) |
 | `make sim CASE=smoke` | card testbench with vectors from the model |
 | `make cases` | card testbench on every case, and the reset mode, outside CI |
-| `make xcheck` | four-state run after reset (Icarus) |
+| `make xcheck` | smoke case in Icarus from the release of `rst_n` through bring-up and traffic, no unknown control output (CI) |
 | `make mutants` | every planted fault of `tests/cases/mutants.tsv` must be caught |
 | `make release` | every full-size check of a release, one summary |
 | `make synth`, `make pnr` | release netlist, place and route on seeds 1 to 4 (`FLOORPLAN=1` adds the placement regions of `flow/floorplan.py`) |
