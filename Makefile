@@ -125,6 +125,8 @@ pnr: $(BUILD)/full/$(TOP).json
 pnr-check: hold
 	$(PYTHON) tools/pnr_summary.py $(BUILD)/pnr/report_seed$(SEED).json $(BUILD)/pnr/seed$(SEED).log
 	$(PYTHON) tools/crossings.py $(BUILD)/pnr/seed$(SEED).log
+	$(PYTHON) tools/bus_timing.py $(BUILD)/pnr/routed_seed$(SEED).json $(HOLD_DIR)/delays_seed$(SEED).json \
+	    --report $(BUILD)/pnr/report_seed$(SEED).json
 	met=0; for seed in $(filter-out $(SEED),$(SEEDS)); do \
 	    $(PYTHON) tools/pnr_summary.py $(BUILD)/pnr/report_seed$$seed.json $(BUILD)/pnr/seed$$seed.log > /dev/null && met=1; \
 	done; test $$met = 1

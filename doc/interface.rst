@@ -191,16 +191,18 @@ card sees an edge between 20 and 60 ns after it happens. The figures marked
    * - write data held
      - until ``bus_ack_n`` falls
      - handshake
+   * - output spread, by which ``bus_ad`` can trail ``bus_ack_n`` and
+       ``bus_err_n`` at the card's balls
+     - at most 12 ns
+     - routed design, checked on every seed (below)
    * - read data valid before ``bus_ack_n`` falls, at the card's balls
      - at least 8 ns
-     - one ``clk50`` cycle, less the spread of the card's ``clk50`` output
-       paths, below 12 ns (the largest ``clk50`` to pin delay of run 9
-       seed 1 is 11.95 ns)
+     - one ``clk50`` cycle less the output spread
    * - host drives ``bus_ad`` again after ``bus_ack_n`` rises
      - at least 20 ns
      - the card releases ``bus_ad`` in the cycle that raises ``bus_ack_n``,
-       and at the balls the release can trail by the output spread (12 ns)
-       and the board skew (5 ns)
+       and at the balls the release can trail by the output spread and the
+       board skew (5 ns)
    * - ``bus_stb_n`` falls again after ``bus_ack_n`` rises
      - at least 0 ns
      - four-phase handshake. The card serves a strobe only after it has
@@ -208,6 +210,31 @@ card sees an edge between 20 and 60 ns after it happens. The figures marked
    * - board skew between bus lines
      - at most 5 ns
      - assumed
+
+The read data and its output enable are loaded one ``clk50`` cycle before
+the acknowledge, and the enable that releases ``bus_ad`` falls at the edge
+that raises it. What the budget needs is therefore the difference between
+the paths, not a bound on each. The spread is the latest ``bus_ad`` path
+(value or enable) less the earliest ``bus_ack_n`` or ``bus_err_n`` path,
+each counted from the ``clk50`` ball to the output ball. For example, with
+``bus_ack_n`` at its ball 6 ns after the ``clk50`` edge and the slowest
+``bus_ad`` bit at 9.5 ns, the spread is 3.5 ns and the data leads the
+acknowledge by 16.5 ns. A card whose every path takes 14 ns would still
+lead by the whole cycle, while one with the acknowledge at 2 ns and a data
+bit at 15 ns would not meet the budget.
+
+``make bus-timing`` runs ``tools/bus_timing.py`` on every routed seed, from
+the extract of the hold check. For each of the 18 bus output balls it adds
+the clock route, the register's clock-to-out, the routed connections and
+LUTs, and the output buffer of the speed data (PADDO to PAD for the value,
+PADDT to PAD for the enable). The handshake lines take the least figures and
+``bus_ad`` the largest, and the spread gets the 0.15 ns of spine skew that
+the clock and reset plan assumes for ``clk120`` (section "Constraints and
+clock uncertainty"). The check fails when either spread is above its bound,
+when a bus ball or one of its routes is missing, and when nextpnr's own
+worst ``clk50`` to pin path does not match the extract. ``make pnr-check``
+runs it on the committed seed, and the release summary gives it for every
+seed.
 
 A local register (below 0x0100) answers within 5 ``clk50`` cycles of the
 synchronized strobe. A core register or memory word answers within the

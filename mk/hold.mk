@@ -65,3 +65,18 @@ pad-delays:
 	        > $(HOLD_DIR)/pad_delays_seed$$seed.txt || failed=1; \
 	    cat $(HOLD_DIR)/pad_delays_seed$$seed.txt; \
 	done; exit $$failed
+
+# Register-bus output spreads against the bus budget on every seed, from the same extract
+BUS_SPREAD ?= 12.0
+
+.PHONY: bus-timing
+
+bus-timing:
+	@mkdir -p $(HOLD_DIR)
+	failed=0; for seed in $(SEEDS); do \
+	    echo "== seed $$seed"; \
+	    $(hold_extract); \
+	    $(PYTHON) tools/bus_timing.py $$routed $$delays --report $$report --spread $(BUS_SPREAD) \
+	        > $(HOLD_DIR)/bus_timing_seed$$seed.txt || failed=1; \
+	    grep -E '^(read data|release) |^bus_timing:' $(HOLD_DIR)/bus_timing_seed$$seed.txt; \
+	done; exit $$failed

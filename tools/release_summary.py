@@ -40,6 +40,28 @@ def clocks(report, log):
     return run.returncode == 0, lines
 
 
+BUS_VERDICT = re.compile(r"^bus_timing: 18 pins, read data spread -?[0-9.]+ ns, release spread -?[0-9.]+ ns, "
+                         r"bound [0-9.]+ ns, (passed|FAILED)$", re.M)
+
+
+def bus_timing(build, seed):
+    """Verdict line of tools/bus_timing.py for one routed seed, on the extract of make hold."""
+    pnr = os.path.join(build, "pnr")
+    files = [os.path.join(pnr, "routed_seed%s.json" % seed), os.path.join(build, "hold", "delays_seed%s.json" % seed),
+             os.path.join(pnr, "report_seed%s.json" % seed)]
+    for path in files:
+        if not os.path.exists(path):
+            return False, "bus timing FAILED: no %s" % path
+    run = subprocess.run([sys.executable, "tools/bus_timing.py", files[0], files[1], "--report", files[2]],
+                         capture_output=True, text=True)
+    lines = [line for line in run.stdout.splitlines() if line.startswith("bus_timing:")]
+    if run.returncode != 0:
+        return False, "bus timing FAILED: " + (lines[-1] if lines else run.stderr.strip()[-200:] or "no output")
+    if len(lines) != 1 or BUS_VERDICT.findall(lines[0]) != ["passed"]:
+        return False, "bus timing FAILED, verdict not understood: %s" % (lines or "none")
+    return True, lines[0]
+
+
 def last_line(path, pattern):
     text = read(path)
     if text is None:
@@ -73,7 +95,7 @@ def main():
         print("  %-14s %-5s %s" % (name, verdict, note))
 
     print("Card, place and route")
-    met = {}
+    met, bus = {}, {}
     for seed in args.seeds.split():
         pnr = os.path.join(args.build, "pnr")
         ok, lines = clocks(os.path.join(pnr, "report_seed%s.json" % seed), os.path.join(pnr, "seed%s.log" % seed))
@@ -95,12 +117,17 @@ def main():
         else:
             met[seed] = False
         print("    %s" % crossing)
+        bus_ok, bus_line = bus_timing(args.build, seed)
+        bus[seed] = bus_ok
+        print("    %s" % bus_line)
     committed = met.get(args.committed, False)
     others = [seed for seed, ok in met.items() if ok and seed != args.committed]
     print("  committed seed %s met: %s; other seeds met: %s" %
           (args.committed, "yes" if committed else "NO", " ".join(others) or "none"))
     if not committed or not others:
         failed.append("card timing")
+    if not bus.get(args.committed, False):
+        failed.append("register-bus output spread on the committed seed")
 
     print("Fallback image, place and route")
     for seed in args.fallback_seeds.split():

@@ -74,9 +74,10 @@ inputs changes.
 | `make mutants` | every planted fault of `tests/cases/mutants.tsv` must be caught |
 | `make release` | every full-size check of a release, one summary |
 | `make synth`, `make pnr` | release netlist, place and route on seeds 1 to 4 (`FLOORPLAN=1` adds the placement regions of `flow/floorplan.py`) |
-| `make pnr-check` | committed seed and one other meet every clock, hold, crossings bounded |
+| `make pnr-check` | committed seed and one other meet every clock, hold, crossings bounded, bus output spread on the committed seed |
 | `make hold` | hold check of every routed seed (`HOLD_PNR`, `SEEDS`) |
 | `make pad-delays` | pad-to-register delays and sampling window of the timing line on every routed seed |
+| `make bus-timing` | register-bus output spreads against the bus budget on every routed seed (`BUS_SPREAD` sets the bound) |
 | `make setup-paths` | worst setup paths behind nextpnr's single worst path, from the same extract |
 | `make cardtests` | card testbench on the CI cases, one job per case |
 | `make fullrun` | one orbit on all lanes, and 1,008 accepts at 150 kHz, outside CI |
