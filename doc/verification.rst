@@ -57,57 +57,76 @@ Four-state run
 ``make xcheck`` (``tb/xcheck/run.sh``) plays the smoke case on the RTL in
 Icarus, with the clock and I/O models of ``sim/ecp5``. Icarus starts every
 register and memory word unknown (x), so a register that the card reset
-leaves alone shows at the pins as x once it reaches them. The testbench
+leaves alone can show at the pins as x once it reaches them. The testbench
 (``tb/xcheck/tb_xcheck.v``) releases ``rst_n`` at 200 ns, polls
 GLOBAL_STATUS until the core is ready and reads the registers with a stated
-reset value. It then makes the bring-up accesses of the vectors and plays
-their lanes, timing line and run accesses until the last output frame has
-left.
+reset value, the registers of both banks included. It then makes the
+bring-up accesses of the vectors and plays their lanes, timing line and run
+accesses until the last output frame has left.
 
-We leave out the words written to MEM_DATA, which are 19,465 of the 19,566
-bring-up accesses, and the two MEM_DATA reads of the run. Each access takes
-about 0.4 us, and Icarus runs the card at about 0.9 us of simulated time per
-second, so the table and ensemble loads alone would take two and a half
-hours. Every other bring-up access is checked as the card testbench checks
-it. The output frames no longer match the model, and the lanes lock later
-than the vectors expect, so the run accesses only have to be acknowledged,
-and a frame counts as sent when its header line on output lane 0 passes its
-check byte. Near the end of the traffic 19 of the 32 lanes are locked
-(LANE_LOCK_HI and LANE_LOCK_LO read 0x01FF and 0x03FF). The card testbench
-in Verilator, given the same accesses, reads 0xC1FF and 0x03FF at 276 us, so
-the late lock comes from the short bring-up and not from an unknown. Every
-event then has the data error and is sent with every candidate empty, so no
-score reaches the pins in this run.
+Writing the decode tables and the shadow bank through MEM_DATA would take
+more than two hours in Icarus (19,465 accesses of about 0.4 us, at about
+1 us of simulated time per second). The testbench therefore places the
+words that sit in block RAM (the 18,432 table words and words 2 to 63 of
+every tree) in the memories before it releases ``rst_n``, and sets every
+word that the configuration leaves unwritten to 0, as the device holds it
+after configuration. The words held in registers still go over the bus: words 0
+and 1 of each tree (the root record) and the tree count. So do every other
+bring-up access and the read-backs of the tables and the bank, with MEM_ADDR
+written again where a preloaded word would have advanced it.
+
+The lanes need one more change of order. Until the traffic starts, every
+lane is dark and hunts between the search taps, and each side's engine moves
+one lane at a time, so the moves to the manual taps of the configuration
+(DELAY_TAP 0 in the smoke case) can take up to 16 times 5.5 us per side. The
+testbench writes the manual taps right after the reset values have been read
+and starts the timeline no earlier than 88 us after the last of them. Every
+lane then locks on the first event 0, as the model expects, and the run
+checks what the card testbench checks: every bring-up and run access, and
+every output nibble that the model checks on the six output lanes.
 
 From the release of ``rst_n`` to the end the testbench samples the control
 outputs every 1.7 ns, off the grid of every clock: ``bus_ack_n``,
 ``bus_err_n``, ``busy``, ``tx_p``, ``led``, ``flash_cs_n``, ``reload_n``, and
 ``bus_ad`` whenever the host does not drive it. The bus has the pull-ups of
 the backplane, so an idle bus reads high and an unknown output enable reads
-as x. The run passes when no sample holds an x, every checked access passes,
-at least one frame is sent and no frame fails its check from the first one
-that the model checks. A missing vector file, a time-out or a log without
-the verdict fails it. ``+force_x_ns=T`` drives ``busy`` to x for 20 ns from
-T ns, to see the run fail.
+as x. The run passes when no sample holds an x, every access passes, at
+least one frame is compared and none differs from the model, and no frame
+header on output lane 0 fails its check byte from the first event that the
+model checks. A missing vector file, a time-out or a log without the verdict
+fails it. ``+force_x_ns=T`` drives ``busy`` to x for 20 ns from T ns, to see
+the run fail.
 
-The card is ready 171.2 us after the release, the bring-up accesses end at
-240.8 us and the traffic at 286.7 us.
+The card is ready 171.2 us after the release, the manual taps are written
+by 214.1 us, the bring-up accesses end at 278.6 us and the traffic runs from
+302.3 to 347.9 us. The 472 compared frames are those of the six lanes
+for the 79 events that the model checks in full, each with one to five
+candidates, and for the last event, cut by the end of the vectors.
 
-=================================  =======  =======  ===========  ======  ===========
-Run                                Samples  Unknown  Frames sent  Result  Time
-=================================  =======  =======  ===========  ======  ===========
-smoke                              168,537        0           81  pass    4 to 5 min
-smoke, ``+force_x_ns=250000``      168,537       11           81  fail    4 to 5 min
-=================================  =======  =======  ===========  ======  ===========
+==================================  =======  =======  ========  ======  ======  ========
+Run                                 Samples  Unknown  Compared  Differ  Result  Time
+==================================  =======  =======  ========  ======  ======  ========
+smoke                               204,549        0       472       0  pass    293 s
+smoke, ``+force_x_ns=330000``       204,549       11       472       0  fail    298 s
+==================================  =======  =======  ========  ======  ======  ========
 
-The simulation takes 232 s on one core of an idle machine and 303 s beside
-place and route, and the vectors and the build add about 3 s. The run also fails, with no verdict
-in its log, when ``XCHECK_TIMEOUT`` (1,800 s unless set) stops it, and when a
-vector file is missing.
+The times are those of the simulation alone on one core of a loaded
+machine, and the vectors and the build add about 5 s. The run also fails,
+with no verdict in its log, when ``XCHECK_TIMEOUT`` (1,800 s unless set)
+stops it, and when a vector file is missing.
 
-A read of a table or node word that was never written returns x in Icarus,
-where the device returns the zero of its configuration. The run makes no
-such read, and the loads themselves are not simulated in four states.
+Icarus takes an x in an ``if`` or ``case`` condition as false, so an
+unknown can become a wrong but known value on its way to the pins. With the
+memories left unknown, for example, ``tx_p`` carries no x, and the run sees
+the fault only as frames that differ from the model and as x on ``bus_ad``
+in the read-backs.
+
+The bank registers (the tree count, ``SCORE2_TREES``, ``RANK_KEY`` and
+``SCORE2_SHIFT`` in ``scorer`` and the root records in ``tree_pipe``) have no
+reset, because the bank survives every reset, and configuration clears them.
+Their initial values of 0 say so to the simulators. Right after core ready
+the run reads the four registers of both banks and expects 0. Without the
+initial values these reads put x on ``bus_ad`` (377 unknown samples).
 
 Line coverage
 -------------

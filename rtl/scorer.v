@@ -513,4 +513,21 @@ module scorer #(
         end
 `endif
 
+    // Power-up values
+    // The bank registers have no reset, because the bank survives every
+    // reset. Configuration clears them, and the initial values say so to the
+    // simulators, so a bank read before its first write is 0 there too.
+    initial begin
+        count0 = 5'd0;
+        count1 = 5'd0;
+        mask0  = 16'd0;
+        mask1  = 16'd0;
+        trees0 = 2'd0;
+        trees1 = 2'd0;
+        key0   = 2'd0;
+        key1   = 2'd0;
+        shift0 = 4'd0;
+        shift1 = 4'd0;
+    end
+
 endmodule

@@ -266,4 +266,12 @@ module tree_pipe #(
     always @(posedge clk)
         leaf <= leaf_next;
 
+    // Power-up values of the root records, cleared by configuration
+    initial begin
+        root0  = 12'd0;
+        root1  = 12'd0;
+        child0 = 8'd0;
+        child1 = 8'd0;
+    end
+
 endmodule

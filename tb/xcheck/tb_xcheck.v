@@ -14,12 +14,15 @@ module tb_xcheck;
   localparam real SAMPLE = 1.7;
   localparam real ACK_TIMEOUT = 20000.0;
   localparam real READY_LIMIT = 500000.0;
+  localparam real TAP_SETTLE = 16 * 5500.0;
 
   localparam [15:0] GLOBAL_STATUS = 16'h0003;
   localparam [15:0] CORE_CTRL = 16'h0100;
   localparam [15:0] DELAY_TAP_0 = 16'h0180;
   localparam [15:0] EYE_STATUS_0 = 16'h01A0;
   localparam [15:0] EYE_CTRL = 16'h01C0;
+  localparam [15:0] MEM_SELECT = 16'h0140;
+  localparam [15:0] MEM_ADDR = 16'h0141;
   localparam [15:0] MEM_DATA = 16'h0143;
   localparam [15:0] LANE_LOCK_LO = 16'h0108;
   localparam [15:0] LANE_LOCK_HI = 16'h0109;
@@ -86,6 +89,8 @@ module tb_xcheck;
   integer bus_failed = 0;
   integer frames_sent = 0;
   integer frames_failed = 0;
+  integer frames_compared = 0;
+  integer frames_differ = 0;
   reg     timeline_done = 1'b0;
   reg     host_done = 1'b0;
 
@@ -94,9 +99,10 @@ module tb_xcheck;
       if (reason != "") $display("ERROR: %0s at %0.1f ns", reason, $realtime);
       $display("bus accesses: %0d passed, %0d failed", bus_passed, bus_failed);
       $display("output frames: %0d sent, %0d failed their check", frames_sent, frames_failed);
+      $display("checked frames: %0d compared with the model, %0d differ", frames_compared, frames_differ);
       $display("%0d samples, %0d with an unknown control output", samples, unknown);
       if (reason != "" || unknown != 0 || samples == 0 || bus_failed != 0 || frames_failed != 0 ||
-          frames_sent == 0)
+          frames_sent == 0 || frames_differ != 0 || frames_compared == 0)
         $fatal(1);
       $display("xcheck passed");
       $finish;
@@ -121,6 +127,15 @@ module tb_xcheck;
   reg [31:0]  expect_mem [0:MAX_CYCLES-1];
   integer     ncyc, ncross, nconfig, nbusrun, max_skew;
   reg         vectors_loaded = 1'b0;
+
+  // Accesses of the configuration set apart: the manual taps, written first,
+  // and the table and shadow bank words that sit in block RAM, preloaded
+  reg [6:0]   manual_tap [0:31];
+  reg [31:0]  manual_lane;
+  reg [9:0]   table_word [0:18431];
+  reg [15:0]  shadow_word [0:1023];
+  reg         set_apart [0:MAX_CONFIG-1];
+  integer     config_accesses;
 
   task open_vector(input [8*32-1:0] name);
     integer fd;
@@ -168,8 +183,92 @@ module tb_xcheck;
     max_skew = 0;
     for (i = 0; i < 32; i = i + 1)
       if (skew_mem[i] > max_skew) max_skew = skew_mem[i];
+    split_config;
     vectors_loaded = 1'b1;
   end
+
+  task split_config;
+    integer i, select, word;
+    reg [3:0] op;
+    reg [15:0] addr, data;
+    begin
+      manual_lane = 32'b0;
+      for (i = 0; i < 32; i = i + 1) manual_tap[i] = 7'd0;
+      for (i = 0; i < 18432; i = i + 1) table_word[i] = 10'd0;
+      for (i = 0; i < 1024; i = i + 1) shadow_word[i] = 16'd0;
+      select = 0;
+      word = 0;
+      config_accesses = 0;
+      for (i = 0; i < nconfig; i = i + 1) begin
+        {op, addr, data} = config_mem[i][51:16];
+        set_apart[i] = 1'b0;
+        if (op == 4'd1 && addr == MEM_SELECT) select = data;
+        if (op == 4'd1 && addr == MEM_ADDR) word = data;
+        if (op == 4'd1 && addr >= DELAY_TAP_0 && addr < DELAY_TAP_0 + 16'd32) begin
+          manual_lane[addr - DELAY_TAP_0] = 1'b1;
+          manual_tap[addr - DELAY_TAP_0] = data[6:0];
+          set_apart[i] = 1'b1;
+        end
+        if (addr == MEM_DATA) begin
+          // Root words 0 and 1 of a tree and the bank words from 1024 are
+          // registers, so they still go over the bus
+          if (op == 4'd1 && select == 0 && word < 18432) begin
+            table_word[word] = data[9:0];
+            set_apart[i] = 1'b1;
+          end else if (op == 4'd1 && select == 1 && word < 1024 && word % 64 >= 2) begin
+            shadow_word[word] = data;
+            set_apart[i] = 1'b1;
+          end else if (op == 4'd1 && select == 1 && word < 1024) begin
+            shadow_word[word] = data;
+          end
+          if (op != 4'd3 && op != 4'd4) word = word + 1;
+        end
+        if (!set_apart[i]) config_accesses = config_accesses + 1;
+      end
+    end
+  endtask
+
+  // Block RAM contents as the loads of the configuration leave them. The
+  // device reads 0 from a word never written, and so does the preload.
+
+  genvar column, depth, scorer, tree;
+  generate
+    for (column = 0; column < 6; column = column + 1) begin : table_column
+      for (depth = 0; depth < 4; depth = depth + 1) begin : table_depth
+        initial begin : preload
+          integer row, code;
+          wait (vectors_loaded);
+          for (row = 0; row < 12; row = row + 1)
+            for (code = 0; code < 64; code = code + 1)
+              dut.u_decode.g_column[column].g_depth[depth].u_table.table_mem[64 * row + code] =
+                table_word[64 * (4 * (6 * row + column) + depth) + code];
+        end
+      end
+    end
+
+    for (scorer = 0; scorer < 6; scorer = scorer + 1) begin : bank_scorer
+      for (tree = 0; tree < 16; tree = tree + 1) begin : bank_tree
+        initial begin : preload
+          integer w;
+          reg [15:0] value;
+          wait (vectors_loaded);
+          for (w = 0; w < 64; w = w + 1) begin
+            value = shadow_word[64 * tree + w];
+            if (w == 1) value = {8'd0, value[7:0]};
+            else if (w == 0 || w >= 32) value = {4'd0, value[11:0]};
+            dut.g_scorer[scorer].u_scorer.tree[tree].pipe.nodes[w] = 16'd0;
+            dut.g_scorer[scorer].u_scorer.tree[tree].pipe.nodes[64 + w] = value;
+          end
+          for (w = 0; w < 16; w = w + 1) begin
+            dut.g_scorer[scorer].u_scorer.tree[tree].pipe.even_bank0[w] = 12'd0;
+            dut.g_scorer[scorer].u_scorer.tree[tree].pipe.odd_bank0[w] = 12'd0;
+            dut.g_scorer[scorer].u_scorer.tree[tree].pipe.even_bank1[w] = shadow_word[64 * tree + 32 + 2 * w][11:0];
+            dut.g_scorer[scorer].u_scorer.tree[tree].pipe.odd_bank1[w] = shadow_word[64 * tree + 33 + 2 * w][11:0];
+          end
+        end
+      end
+    end
+  endgenerate
 
   // Control outputs, sampled off the clock grid from the release of rst_n
   wire [14:0] control = {bus_ack_n, bus_err_n, busy, tx_p, led, flash_cs_n, reload_n};
@@ -278,9 +377,11 @@ module tb_xcheck;
   endfunction
 
   initial begin : host
-    integer i, lane;
-    real released;
+    integer i, lane, word, card_word;
+    real released, taps_written;
     reg [31:0] lock;
+    reg [3:0] op;
+    reg [15:0] addr, data;
     wait (vectors_loaded);
     #200;
     rst_n = 1'b1;
@@ -298,37 +399,64 @@ module tb_xcheck;
     $fflush;
     bus_op(4'd2, CORE_CTRL, 16'h0000, 16'hFFFF);
     bus_op(4'd2, EYE_CTRL, 16'h0001, 16'hFFFF);
+
+    // The registers of both banks are 0 after configuration, read through
+    // the shadow (1) and active (2) selects. The bank memories are preloaded
+    // and read later.
+    for (i = 1; i <= 2; i = i + 1) begin
+      bus_op(4'd1, MEM_SELECT, i[15:0], 16'h0000);
+      bus_op(4'd1, MEM_ADDR, 16'd1024, 16'h0000);
+      for (word = 0; word < 4; word = word + 1)
+        bus_op(4'd2, MEM_DATA, 16'h0000, 16'hFFFF);
+    end
+    bus_op(4'd1, MEM_SELECT, 16'd0, 16'h0000);
+    bus_op(4'd1, MEM_ADDR, 16'd0, 16'h0000);
+
+    // The manual taps of the configuration go first. A dark lane hunts
+    // between the search taps, and the engine of each side moves one lane at
+    // a time, so the last lane can need 16 moves of 5.5 us to reach its tap.
+    taps_written = $realtime;
     for (lane = 0; lane < 32; lane = lane + 1) begin
       bus_op(4'd2, DELAY_TAP_0 + lane[15:0], 16'h0000, 16'hFFFF);
       bus_op(4'd2, EYE_STATUS_0 + lane[15:0], 16'h0000, 16'hFFFF);
+      if (manual_lane[lane]) begin
+        bus_op(4'd1, DELAY_TAP_0 + lane[15:0], {9'd0, manual_tap[lane]}, 16'h0000);
+        taps_written = $realtime;
+      end
     end
 
-    // Bring-up accesses of the vectors. The table and ensemble words on
-    // MEM_DATA are left out, because they would take hours in Icarus.
-    for (i = 0; i < nconfig; i = i + 1)
-      if (config_mem[i][47:32] != MEM_DATA)
-        bus_op(config_mem[i][51:48], config_mem[i][47:32], config_mem[i][31:16], config_mem[i][15:0]);
-    $display("configuration done at %0.1f us, %0d bus accesses failed", $realtime / 1000.0, bus_failed);
+    // The rest of the configuration. MEM_ADDR is written again where a
+    // preloaded word would have advanced it.
+    word = 0;
+    card_word = 0;
+    for (i = 0; i < nconfig; i = i + 1) begin
+      {op, addr, data} = config_mem[i][51:16];
+      if (op == 4'd1 && addr == MEM_ADDR) begin
+        word = data;
+        card_word = data;
+      end
+      if (!set_apart[i]) begin
+        if (addr == MEM_DATA && card_word != word)
+          bus_op(4'd1, MEM_ADDR, word[15:0], 16'h0000);
+        bus_op(op, addr, data, config_mem[i][15:0]);
+        if (addr == MEM_DATA && op != 4'd3 && op != 4'd4) card_word = word + 1;
+        else if (addr == MEM_DATA) card_word = word;
+      end
+      if (addr == MEM_DATA && op != 4'd3 && op != 4'd4) word = word + 1;
+    end
+    $display("manual taps written by %0.1f us, configuration done at %0.1f us, %0d bus accesses failed",
+             taps_written / 1000.0, $realtime / 1000.0, bus_failed);
     $fflush;
+    wait_until(taps_written + TAP_SETTLE);
 
     // t0 is a bunch clock rising edge far enough ahead for the earliest lane
     t0 = CLK40_START + CROSSING * $ceil(($realtime + (max_skew + 8) * BIT - CLK40_START) / CROSSING);
     timeline_started = 1'b1;
+    $display("traffic from %0.1f us", t0 / 1000.0);
 
-    // Without the loads the lanes lock later than the vectors expect, so the
-    // run accesses are only required to be acknowledged.
     for (i = 0; i < nbusrun; i = i + 1) begin
       wait_until(cycle_time(busrun_mem[i][75:52]));
-      if (busrun_mem[i][47:32] != MEM_DATA) begin
-        bus_cycle(busrun_mem[i][51:48] == 4'd2 || busrun_mem[i][51:48] >= 4'd4, busrun_mem[i][47:32],
-                  busrun_mem[i][31:16]);
-        if (bus_ack_seen) begin
-          bus_passed = bus_passed + 1;
-        end else begin
-          bus_failed = bus_failed + 1;
-          $display("ERROR: run access at 0x%04h not acknowledged at %0.1f ns", busrun_mem[i][47:32], $realtime);
-        end
-      end
+      bus_op(busrun_mem[i][51:48], busrun_mem[i][47:32], busrun_mem[i][31:16], busrun_mem[i][15:0]);
     end
 
     // Lock state near the end of the traffic, for the log
@@ -372,8 +500,12 @@ module tb_xcheck;
   endfunction
 
   initial begin : lanes
-    integer n, l, m, start;
+    integer n, l, m, start, c, q;
+    reg [3:0] nibble [0:5];
+    reg [5:0] frame_checked, frame_bad;
     wait (timeline_started);
+    frame_checked = 6'b0;
+    frame_bad = 6'b0;
 
     // Frames leave at the phase of the model's first checked nibble
     first_checked = -1;
@@ -392,6 +524,33 @@ module tb_xcheck;
       // Header line of output lane 0, checked once it is whole
       wait_until(t0 + n * BIT + BIT / 2.0);
       if (n >= 0) begin
+        // Every nibble the model checks, frame by frame on each lane
+        c = n / 4;
+        for (q = 0; q < 6; q = q + 1) nibble[q][n % 4] = tx_p[q];
+        if (n % 4 == 3 && c < ncyc) begin
+          if (c % 18 == frame_phase) begin
+            frame_checked = 6'b0;
+            frame_bad = 6'b0;
+          end
+          for (q = 0; q < 6; q = q + 1)
+            if (expect_mem[c][24 + q]) begin
+              frame_checked[q] = 1'b1;
+              if (nibble[q] !== expect_mem[c][4 * q +: 4]) begin
+                if (!frame_bad[q] && frames_differ < 10)
+                  $display("ERROR: lane %0d nibble %0d of the frame at cycle %0d is %h, the model has %h",
+                           q, (c + 18 - frame_phase) % 18, c - (c + 18 - frame_phase) % 18, nibble[q],
+                           expect_mem[c][4 * q +: 4]);
+                frame_bad[q] = 1'b1;
+              end
+            end
+          if (c % 18 == (frame_phase + 17) % 18 || c == ncyc - 1)
+            for (q = 0; q < 6; q = q + 1)
+              if (frame_checked[q]) begin
+                frames_compared = frames_compared + 1;
+                if (frame_bad[q]) frames_differ = frames_differ + 1;
+              end
+        end
+
         line = {tx_p[0], line[71:1]};
         start = n - 71;
         if (start >= 0 && start % 4 == 0 && (start / 4) % 18 == frame_phase) begin
@@ -429,12 +588,10 @@ module tb_xcheck;
 
   // Time-out in simulated time, five times the usual length of each access
   initial begin : watchdog
-    integer i, accesses;
+    integer accesses;
     wait (vectors_loaded);
-    accesses = 66 + nbusrun;
-    for (i = 0; i < nconfig; i = i + 1)
-      if (config_mem[i][47:32] != MEM_DATA) accesses = accesses + 1;
-    #(READY_LIMIT + accesses * 2000.0 + (ncyc + 36) * CYCLE + 1.0e5);
+    accesses = 98 + nbusrun + 2 * config_accesses;
+    #(READY_LIMIT + TAP_SETTLE + accesses * 2000.0 + (ncyc + 36) * CYCLE + 1.0e5);
     finish_run("time-out");
   end
 
