@@ -1682,45 +1682,49 @@ above. The receivers, payload path, decode, overlap removal, output
 framing, accept path and register bus changed after their figures there were
 measured, so their release 1.0 figures differ from it by 7 to 158 LUTs. The
 block RAM and multiplier counts are the same. The release 1.1 columns below
-were counted on commit eab9645, whose RTL is that of release 1.1, and both
-tables are printed by ``tools/resources.py --rst``. The summers shrink,
+were counted on commit 2485001, whose RTL is that of the release 1.1 image
+with the receiver, payload and bus mends, and both tables are printed by
+``tools/resources.py --rst``. The summers shrink,
 because the new energy and moment sums add each new row once (about 2,176
 LUTs less) while features 8 and 9 add about 890. The scorers grow by 9.2%,
 202 LUTs inside their limit, with the wide trees' pair path, the second
-score and the key. Overlap removal grows by 17.5% and 1,210 flip-flops,
+score and the key. Overlap removal grows by 17.4% and 1,210 flip-flops,
 because it ranks by the key and carries the first score and the second
-score's field for every window.
+score's field for every window. The receivers grow by 4.3%, mostly with the
+lanes' frame numbering, which holds its count through a failed frame (9
+LUT4 per lane), and the payload path takes 160 flip-flops more for the
+masked-lane clear and the spy's own copy of the line.
 
 ==========================================  =======  =======  ======  =======  ======
 Unit                                        Release  Release  Growth  Growth,   Limit
                                                 1.0      1.1                %
 ==========================================  =======  =======  ======  =======  ======
-receivers, 32 lanes (with PHY)                7,067    7,074      +7    +0.1%
-payload path, spy and playback                  930      933      +3    +0.3%
+receivers, 32 lanes (with PHY)                7,067    7,374    +307    +4.3%
+payload path, spy and playback                  930      965     +35    +3.8%
 tower decode                                  3,939    3,918     -21    -0.5%
 window summers                                9,116    7,827  -1,289   -14.1%  10,027
 tree-ensemble scorers, 6                     24,048   26,250  +2,202    +9.2%  26,452
-overlap removal and ranking                   5,730    6,733  +1,003   +17.5%
-output framing, accept, readout               3,207    3,227     +20    +0.6%
-timing, register bus, monitor, flash          2,514    2,615    +101    +4.0%
+overlap removal and ranking                   5,730    6,728    +998   +17.4%
+output framing, accept, readout               3,207    3,225     +18    +0.6%
+timing, register bus, monitor, flash          2,514    2,605     +91    +3.6%
 the rest (clocks, resets, bank, top level)      154      156      +2    +1.3%
-card                                         56,705   58,733  +2,028    +3.6%
+card                                         56,705   59,048  +2,343    +4.1%
 ==========================================  =======  =======  ======  =======  ======
 
 ==========================================  ======  ======  ========  ========  ====  ====  =====  =====
 Unit                                           FF,     FF,  DPR16X4,  DPR16X4,  EBR,  EBR,  MULT,  MULT,
                                                1.0     1.1       1.0       1.1   1.0   1.1    1.0    1.1
 ==========================================  ======  ======  ========  ========  ====  ====  =====  =====
-receivers, 32 lanes (with PHY)               3,994   4,050       116       116     0     0      0      0
-payload path, spy and playback               1,295   1,303         0         0     8     8      0      0
+receivers, 32 lanes (with PHY)               3,994   4,184       116       116     0     0      0      0
+payload path, spy and playback               1,295   1,463         0         0     8     8      0      0
 tower decode                                 3,909   3,909         0         0    30    30     78     78
 window summers                               4,111   4,797         0         0     0     0      0      0
 tree-ensemble scorers, 6                    26,346  28,260     1,152     1,152    96    96      0      0
 overlap removal and ranking                  2,459   3,669         0         0     0     0      0      0
-output framing, accept, readout              4,225   4,225        63        63    10    10      0      0
-timing, register bus, monitor, flash         1,630   1,664         0         0     1     1      0      0
+output framing, accept, readout              4,225   4,227        63        63    10    10      0      0
+timing, register bus, monitor, flash         1,630   1,667         0         0     1     1      0      0
 the rest (clocks, resets, bank, top level)     849     854         0         0     0     0      0      0
-card                                        48,818  52,731     1,331     1,331   145   145     78     78
+card                                        48,818  53,030     1,331     1,331   145   145     78     78
 ==========================================  ======  ======  ========  ========  ====  ====  =====  =====
 resources: PASS: summers 7827 of 10027, scorers 26250 of 26452 LUTs allowed
 

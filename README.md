@@ -39,18 +39,20 @@ make -j4 ci
 fallback image, runs the model's self-test, lane-map and lock-sweep checks
 and its pytest unit tests (with the field-update script), the pin check and
 the pin plan check, seventeen unit testbenches, the card testbench against
-the bit-exact model on twenty cases (smoke, played from a relative vector
-folder, and swap, eight, lanes, clocks, bus, spy, resets, eye, flash,
-reload, update, rxmove, rxlimit, rxbelow, upgrade, compat, swap2, bus2 and
-resets2), a four-state run of the smoke case in Icarus from reset through
-bring-up and traffic, the smoke case with line coverage and random initial
-values, and the planted-fault table. It proves every primitive form of the
-RTL equal to its behavioural form and plays the smoke case with the
-primitive forms, synthesizes and packs the card and the fallback image for
-the device, and prints the resources per unit against release 1.0 with the
-upgrade's limit. The CI netlist keeps the unit
-hierarchy so that it synthesizes in about 6 minutes; the release netlist for
-place and route is flattened.
+the bit-exact model on twenty-five cases (smoke, played from a relative
+vector folder, and swap, eight, lanes, clocks, bus, spy, resets, eye, flash,
+reload, update, rxmove, rxlimit, rxbelow, upgrade, compat, swap2, bus2,
+resets2, rxlower, rxraise, rxnudge, marker and darklane), a four-state run
+of the smoke case in Icarus from reset through bring-up and traffic, the
+smoke case with line coverage and random initial values, and the
+planted-fault table. It proves every primitive form of the RTL equal to its
+behavioural form and plays the smoke case with the primitive forms,
+synthesizes and packs the card and the fallback image for the device, and
+prints the resources per unit against release 1.0 with the upgrade's limit.
+The CI netlist keeps the unit hierarchy so that it synthesizes in about 6
+minutes; the release netlist for place and route is flattened. CI fails
+when make fails or when its closing count finds a failure or misses one of
+its counts.
 
 The full-size checks of a release run outside CI with one target, `make
 release`, from a clean checkout: synthesis, place and route of the card on
@@ -320,3 +322,39 @@ Also met:
     cycle 8 (design review U3). The scorer unit testbench fails when they
     are taken at cycle 12, but neither it nor the swap2 case fails when
     they are taken at cycle 11.
+24. The four-state run places the block-RAM words of the configuration in
+    the memories before the release of `rst_n` instead of writing them over
+    MEM_DATA (19,465 accesses, more than two hours in Icarus), so the loads
+    are not simulated in four states. It plays the smoke case's accesses
+    only, with no flash traffic, no reload pulse and only the power-up
+    reset. Icarus takes an x in an `if` or `case` condition as false, so an
+    unknown can reach the pins as a wrong but known value, which only the
+    comparison of its 472 frames with the model would see.
+25. A masked lane's payload is taken as 0, but an unmasked lane without a
+    valid frame still feeds its line into the towers, because the frame's
+    check is known only after nibble 17, too late for the decode without
+    about 17 cycles of latency. Its events carry the data error and are sent
+    with every candidate empty, while their readout records carry the line
+    data with the data error in the header. No case tells a zeroed readout
+    frame of a masked lane from its line, because the generated regions
+    already put zeros on masked lanes.
+26. A lane now keeps its frame numbering through a false or lost marker,
+    which costs one orbit when a source moves its orbit: the first marker at
+    the new place is taken as a possible bit error, and the lane relocks on
+    the next one. While a lane is not yet counting, a false marker in a
+    frame that fails its check still restarts the numbering (the lane is
+    unlocked then). A lane that aligns on the marker frame itself can lock
+    with its count unconfirmed for that orbit, as before.
+27. The register bus takes a core answer only while `core_ready` is high.
+    That this is enough rests on the monitor dropping `core_ready` in the
+    same `clk50` cycle in which it raises the core hold, and on the core
+    reset reaching `core_regs`' answer through several register stages,
+    which the hold check does not model. A `clk120` that misbehaves in the
+    2 to 3 `clk50` cycles before the monitor sees its loss could corrupt a
+    core register while the core still reads as ready.
+28. The register-bus budget does not bound the skew between `bus_err_n` and
+    `bus_ack_n`, which fall at the same edge; `tools/bus_timing.py` prints it
+    without a limit. The fallback image's bus outputs are not checked.
+29. The image with the mends after commit a3f3e99 still reads VERSION
+    0x0101, so a host cannot tell it from release 1.1's first image by the
+    register.
