@@ -5,10 +5,10 @@ The card is placed by nextpnr's static placer without placement regions.
 Each unit finds its own place from its connections to the pins, the block
 RAM and multiplier columns and the units it talks to, so the picture
 changes from seed to seed, while the pins, the clock sites and the DSP and
-block RAM rows stay fixed. This document describes the committed seed 2 of
-release 1.1 in run 14 (``runs/2026-12-21-full-14``, commit eab9645, whose
-RTL the release commit keeps), whose placement picture is
-``runs/2026-12-21-full-14/placement_seed2.png``. Coordinates are nextpnr
+block RAM rows stay fixed. This document describes the committed seed 1 of
+release 1.1 in its release run (``runs/2026-12-23-release-1.1``, commit
+265cc60), whose placement picture is
+``runs/2026-12-23-release-1.1/placement_seed1.png``. Coordinates are nextpnr
 tiles, X from 0 at the left edge to 126 and Y from 0 at the top edge to 95.
 
 Fixed sites
@@ -24,7 +24,8 @@ register bus, timing line,    top edge (banks 0 and 1)
 lights, reload
 configuration flash           bottom edge (bank 8)
 PLLs                          EHXPLL_LL (left PLL) and EHXPLL_LR (right PLL)
-multipliers (MULT18X18D)      two DSP rows, Y 34 and Y 58
+multipliers (MULT18X18D)      DSP rows; the committed seed uses those at
+                              Y 10, 34 and 58
 block RAM (DP16KD)            rows Y 22, 46, 70 and 82
 ============================  ===============================================
 
@@ -37,53 +38,53 @@ Units
 The data flows once across the die. The 32 lanes enter at the left and
 right edges, where each side's delays and gearing sit in the I/O cells of
 its edge and its phase buffers beside them (the right side's cells lie
-within X 101 to 124; the eye-scan engines of both sides run in ``clk50`` and
+within X 114 to 124; the eye-scan engines of both sides run in ``clk50`` and
 are spread by the placer, which widens the left side's span in the table).
 Both sides' nibbles meet in the link receivers, which the placer lays in a
 band along the bottom of the die (Y 61 to 93), with the payload path
-(centre 82,64) just above them. The tower decode (88,53) and the window
-summer (95,58) take the right half of the middle, beside the decode's 78
-multipliers in the DSP rows at Y 34 and 58.
+(centre 87,69) above their right half. The tower decode (88,54) and the
+window summer (93,58) take the right half of the middle, and the decode's
+78 multipliers sit in the DSP rows at Y 10, 34 and 58.
 
 The six scorers fill the rest of the die, each beside the block RAM rows
-that hold its 16 trees: scorers 0, 1 and 2 in the lower half (rows 70 and
-82), scorers 3 and 4 on the left and in the middle of the upper half (rows
-22 and 46), and scorer 5 in the top right corner (row 22). Their six result
-streams meet overlap removal and ranking in the top band (``u_rank``, X 13
-to 90, Y 2 to 18), which hands the eight ranked candidates to the output
-framing (12,16) beside the output lanes on the left edge. The accept buffer
-and readout (25,33) sit between the ranking and the framing, the register
-bus (108,33) and the timing line (88,43) below the top banks, and the core
-registers (90,49) in the middle right, where every unit's memory port can
-reach them. Overlap removal grew by a quarter in release 1.1 and now spans
-most of the top band, where release 1.0 kept it in the left half.
+that hold its 16 trees: scorers 0, 3 and 2 side by side in the lower half
+from the middle to the left (rows 70 and 82), scorers 1 and 4 on the left
+of the upper half (rows 22 and 46), and scorer 5 in the top right corner
+(row 22). Their six result streams meet overlap removal and ranking in the
+top band (``u_rank``, X 31 to 91, Y 3 to 24), which hands the eight ranked
+candidates to the output framing (30,9) in the top left corner, beside the
+output lanes on the left edge. The accept buffer and readout (52,26) sit
+below the ranking, the register bus (112,36) and the monitor (110,36) below
+the top right banks, the timing line (76,45) and the frame counter (72,58)
+in the middle, and the core registers (88,59) in the middle right, where
+every unit's memory port can reach them.
 
 The table gives each unit's cell count, the span that holds 90% of its
 cells, its centre, and the block RAM and multiplier rows that it uses. It is
-written by ``tools/floorplan_table.py`` from the routed design of seed 2::
+written by ``tools/floorplan_table.py`` from the routed design of seed 1::
 
     unit               cells   x (90%)   y (90%)    centre  EBR rows (count)       multiplier rows (count)
-    u_summer           12089    73-120     26-90     95,58  -                      -
-    u_rank             10402     13-90      2-18      52,9  -                      -
-    g_scorer[0]        10388     26-57     52-92     44,74  82 (16)                -
-    g_scorer[1]        10253     58-81     41-92     69,69  70,82 (16)             -
-    g_scorer[4]        10250      5-36     18-56     20,37  22,46 (16)             -
-    g_scorer[3]        10248     40-70     14-47     54,29  22,46 (16)             -
-    g_scorer[2]        10247      8-40     35-77     27,60  70 (16)                -
-    g_scorer[5]        10245    93-123      3-30    108,16  22 (16)                -
-    u_link              9637     3-123     61-93     62,81  -                      -
-    u_decode            7235    54-112     33-73     88,53  46,70,82 (30)          34,58 (78)
-    (top)               5232     7-120      5-90     75,48  -                      -
-    u_accept            4464      2-75      7-67     25,33  22,46,70 (10)          -
-    u_tx_frame          3360      3-25      2-36     12,16  -                      -
-    u_payload           1880     55-99     21-76     82,64  70 (8)                 -
-    u_rx_left           1699     2-107     32-83     55,48  -                      -
-    u_rx_right          1634   101-124     40-88    115,55  -                      -
-    u_core_regs         1365    33-104     39-64     90,49  -                      -
-    u_regbus             789    94-124     28-42    108,33  22 (1)                 -
-    u_frame              442     76-92     37-53     85,47  -                      -
-    u_ttc                385     81-96     23-78     88,43  -                      -
-    u_monitor            318    15-124      3-61    106,39  -                      -
+    u_summer           12076    67-119     30-90     93,58  -                      -
+    u_rank             10398     31-91      3-24     62,11  -                      -
+    g_scorer[0]        10383     55-80     40-92     66,68  70,82 (16)             -
+    g_scorer[5]        10253    91-123      3-30    108,16  22 (16)                -
+    g_scorer[3]        10250     38-60     25-92     50,62  70,82 (16)             -
+    g_scorer[1]        10250      7-47     21-55     31,41  22,46 (16)             -
+    g_scorer[2]        10249     14-46     54-90     27,70  70,82 (16)             -
+    g_scorer[4]        10248      3-35     13-42     17,26  22,46 (16)             -
+    u_link              9658     3-121     61-93     60,80  -                      -
+    u_decode            7232    38-113     33-68     88,54  46,70 (30)             10,34,58 (78)
+    (top)               5207     6-120      6-90     73,48  -                      -
+    u_accept            4485      4-79      3-50     52,26  22,46 (10)             -
+    u_tx_frame          3374      7-68      2-31      30,9  -                      -
+    u_payload           2313    75-100     38-78     87,69  70 (8)                 -
+    u_rx_left           2276     2-124     32-88     78,50  -                      -
+    u_core_regs         1402    75-110     38-76     88,59  -                      -
+    u_rx_right          1248   114-124     47-87    120,63  -                      -
+    u_regbus             699    87-123     28-51    112,36  22 (1)                 -
+    u_frame              422     69-76     40-66     72,58  -                      -
+    u_monitor            289     7-124      4-44    110,36  -                      -
+    u_ttc                274     69-88     36-62     76,45  -                      -
     smaller units: $gbuf$u_rx_left, $gbuf$u_rx_right, u_bank, u_clocking, u_config_rst, u_reset_tree, u_tx_phy
 
 Placement regions

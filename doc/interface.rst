@@ -235,6 +235,10 @@ when a bus ball or one of its routes is missing, and when nextpnr's own
 worst ``clk50`` to pin path does not match the extract. ``make pnr-check``
 runs it on the committed seed, and the release summary gives it for every
 seed.
+On the committed seed 1 of the release run of release 1.1 (commit
+265cc60) the read data spread and the release spread are both 3.817 ns
+(``bus_ad[1]`` latest at 9.202 ns, ``bus_ack_n`` earliest at 5.486 ns), so
+the read data leads the acknowledge by about 16 ns at the card's balls.
 
 A local register (below 0x0100) answers within 5 ``clk50`` cycles of the
 synchronized strobe. A core register or memory word answers within the
@@ -455,10 +459,10 @@ starts. ``make pad-delays`` runs ``tools/pad_delays.py`` on every routed
 seed. It adds the pad buffer of the speed data to the routed delay from each
 pad to its first register, and finds the clock at that register from the
 bunch clock's ball through the PLL, whose feedback route is compensated.
-The figures below are those of the committed seed 2 of release 1.1 in
-run 14 (``runs/2026-12-21-full-14``, commit eab9645), taken over both lines.
-Over its routed seeds 1, 2 and 4 the pad-to-register delays lie between
-2.703 and 4.338 ns.
+The figures below are those of the committed seed 1 of release 1.1 in its
+release run (``runs/2026-12-23-release-1.1``, commit 265cc60), taken over
+both lines. Over its routed seeds 1 and 6 the pad-to-register delays lie
+between 2.947 and 4.921 ns.
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +474,7 @@ Over its routed seeds 1, 2 and 4 the pad-to-register delays lie between
      - 25 ns, one bit per crossing
      - timing line
    * - pad to first register, least and largest (d_min, d_max)
-     - 2.721 ns (``ttc_cmd``) and 3.952 ns (``ttc_l1a``)
+     - 2.947 ns (``ttc_l1a``) and 3.878 ns (``ttc_cmd``)
      - routed design and speed grade 8 pad buffer
    * - register setup and hold
      - 0 and 0.232 ns
@@ -483,11 +487,11 @@ Over its routed seeds 1, 2 and 4 the pad-to-register delays lie between
      - at most 0.5 ns either way
      - assumed. The database gives the spines no delay
    * - aperture A at the balls
-     - d_max - d_min + c_max - c_min + setup + hold + 1.0 ns, 2.64 ns
+     - d_max - d_min + c_max - c_min + setup + hold + 1.0 ns, 2.34 ns
      - sum of the above
    * - transitions of the line at the card's ball
      - within u either side of a fixed time against the bunch clock, with u
-       at most (25 - 8.33 - A) / 2, 7.0 ns
+       at most (25 - 8.33 - A) / 2, 7.1 ns
      - assumed (timing system and backplane). The three sampling points are
        8.33 ns apart, so one of them has its aperture inside any free span
        of 8.33 ns + A

@@ -1195,8 +1195,8 @@ The bands are limited as follows.
 * At +2,100 ppm, ``clk120`` and the divided edge clocks run at 120.25 MHz
   and ``clk240`` at 240.50 MHz. The constraints ask for the bunch clock at
   40.084 MHz, the top of the band, so every place and route run is timed
-  there. Release 1.1 closes ``clk120`` at 121.4 MHz on its committed seed 2
-  (run 14), and the other clocks with more room.
+  there. Release 1.1 closes ``clk120`` at 125.1 MHz on its committed seed 1
+  (its release run, commit 265cc60), and the other clocks with more room.
 * The lanes and the timing line come from cards that run from the same
   bunch clock, so their bit rate follows it and the receivers need no
   frequency margin of their own. At the top of the band a lane bit lasts
@@ -1758,9 +1758,9 @@ on its committed seed. At the new figures the
 upgrade's tenth would be 3,316 LUTs, but the limit above keeps the larger
 one. The decode, 430 LUTs over its estimate, is the next saving in view.
 
-The upgraded image fills more than 80.8%. Run 14 (release 1.1 RTL
-with its timing fixes) packs 69,209 logic cells (82.7%) and 51,921
-flip-flops, 1,649 cells above the 80.8% and 1,891 below the 85% that the
-router can be asked to close. In the CI netlist the card grows by 2,028
-LUTs, the scorers by 2,202 and overlap removal by 1,003, while the summers
-shrink by 1,289.
+The upgraded image fills more than 80.8%. The release run of release 1.1
+(commit 265cc60) packs 69,399 logic cells (83.0%) and 52,220 flip-flops,
+1,839 cells above the 80.8% and 1,695 below the 85% that the router can be
+asked to close. In the CI netlist the card grows by 2,343 LUTs, the
+scorers by 2,202 and overlap removal by 998, while the summers shrink by
+1,289.

@@ -56,10 +56,13 @@ its counts.
 
 The full-size checks of a release run outside CI with one target, `make
 release`, from a clean checkout: synthesis, place and route of the card on
-seeds 1 to 4 with every clock, hold and crossing checked, the fallback image
-on its two seeds, both bitstreams and the flash image, the full-length rate
-runs, line coverage, the netlist smoke case and the four-state run, in about
-100 to 120 minutes on 15 cores. It ends in one summary (`tools/release_summary.py`),
+seeds 1 to 4 (`SEEDS` sets others) with every clock, hold, crossing and the
+register-bus output spread checked, the fallback image on its two seeds,
+both bitstreams and the flash image, the full-length rate runs, line
+coverage, the netlist smoke case and the four-state run. Synthesis took
+about an hour in the last release run, and routing a seed at 83% fill
+takes about three hours with eight seeds side by side; the flow stops a
+seed after 3 hours (`PNR_TIMEOUT`). It ends in one summary (`tools/release_summary.py`),
 where a step that could not run is a failure. Make `build` a link to a folder
 under `/var/cache` first. Every stage reruns only when the content of its
 inputs changes.
@@ -98,46 +101,48 @@ inputs changes.
 
 ## Status
 
-Release 1.1 (VERSION 0x0101) is commit a3f3e99, with seed 2 as the
-committed seed, chosen from run 14. Its release run
-(`runs/2026-12-22-release-1.1`) ran `make release` on that commit from a
-fresh clone and a fresh build folder and ended in "RELEASE CHECKS FAILED:
-hold, pnr-check, setup-paths, coverage, card timing". The committed seed
-meets every clock at the top of the bunch-clock band, but no other seed
-does, so the release requirement of a second meeting seed is not met
-(known issue 1), and the coverage step failed on a simulator fault (known
-issue 22). The upgrade is therefore built, tested and run through its
-release run, but not released as closed. The figures below come from that
-run unless another is named.
+Release 1.1 (VERSION 0x0101) is commit 265cc60, with seed 1 as the
+committed seed. Its release run (`runs/2026-12-23-release-1.1`) ran `make
+release` on that commit from a fresh clone and a fresh build folder, on
+eight card seeds side by side, and ended in "RELEASE CHECKS FAILED: hold,
+pnr-check, setup-paths". The committed seed 1 and seed 6 meet every clock,
+hold and crossing bound. Eight seeds side by side routed so slowly that no
+seed had finished at the flow's 3-hour time-out, so the time-out was lifted
+by hand on seeds 1, 4 and 6 and the other seeds, seed 4 last, were stopped
+unrouted (the run record gives the times). The steps that need every seed routed (hold,
+`pnr-check`, `setup-paths`) therefore fail in the summary; run by hand on
+the routed seeds, they pass. The required second meeting seed is seed 6,
+one of seven others, where the requirement asks for one of three (known
+issue 1). The figures below come from that run unless another is named.
 
-Commits after a3f3e99 change the RTL in two places that are not in the
-release: the register bus predecodes the lane-reset address (4cfec94, the
-cause of seed 1's miss) and the summer lanes take their bus columns from a
-constant table (3decf98, proved equal). The rest are documents and run
-records. CI (`.ci/run` in a fresh clone with an empty HOME) passed on
-commit c5ab823 in 1,807 seconds, with 637,839 checks passed and none
-failed, while the release run used most of the machine's cores. On commit
-eab9645, whose RTL the release commit keeps, it took 1,343 seconds and
-failed in one step, the coverage smoke case (75 failed checks, known issue
-22).
+CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit aae8c96,
+whose RTL, constraints and flow are those of the release commit, in 4,104
+seconds, with 750,527 checks passed and none failed, while the release
+run's eight place-and-route seeds held eight of the 15 cores. That is above
+the twenty minutes that CI aims at; on commit eab9645, with the machine
+less loaded, it took 1,343 seconds.
 
 | Release requirement | Figure | Run |
 |---|---|---|
-| Every clock met at 40.084 MHz on the committed seed and at least one other, all four reported, no allow-fail option | committed seed 2 meets, clk120 at 121.4 MHz (0.076 ns of slack); seeds 1 and 4 miss at 114.0 and 117.7 MHz; seed 3 stopped unrouted (**not met**, known issue 1) | release run |
-| Hold met | no endpoint below zero slack on seeds 1, 2 and 4 (119,279 endpoints each), none below 0.3 ns on seed 2; seed 3 unrouted | release run, run 14 |
-| Every crossing bounded in the routed delays | all 14 domain pairs inside their bounds on seeds 1, 2 and 4 | release run |
+| Every clock met at 40.084 MHz on the committed seed and at least one of three others, all four reported, no allow-fail option | committed seed 1 meets, clk120 at 125.1 MHz, and seed 6 at 127.5 MHz; seeds 2, 3, 4, 5, 7 and 8 stopped unrouted (**not met as asked**, known issue 1) | release run |
+| Hold met | no endpoint below 0.3 ns on seeds 1 and 6 (119,782 endpoints each) | release run |
+| Every crossing bounded in the routed delays | all 14 domain pairs inside their bounds on seeds 1 and 6 | release run |
+| Register-bus output spread within the budget's 12 ns | read data and release spread 3.817 ns on seed 1, 4.037 ns on seed 6 | release run |
 | Summers and scorers each within a tenth of release 1.0 | summers 7,827 LUTs against 9,116 (-14.1%), scorers 26,250 against 24,048 (+9.2%, limit 26,452) | CI (`make resources`) |
-| Fill at or below 85% of the logic cells | 69,209 of 83,640 (82.7%), 51,921 flip-flops | release run |
-| Scorer, summer and overlap removal at 160 MHz out of context | scorer 175.1 and 175.3 MHz, summer 186.5 and 182.0, overlap removal 171.4 and 170.2, link receivers 185.9 and 186.7 | run 14, `runs/2026-12-21-ooc-1.1` (summer) |
+| Fill at or below 85% of the logic cells | 69,399 of 83,640 (83.0%), 52,220 flip-flops | release run |
+| Scorer, summer and overlap removal at 160 MHz out of context | scorer 175.1 and 175.3 MHz, summer 186.5 and 182.0, overlap removal 171.4 and 170.2, link receivers 185.9 and 186.7 | run 14, `runs/2026-12-21-ooc-1.1` (summer), on the RTL before the mends of commit 2485001 |
 | Full-length runs show the stated rates | one orbit on all 32 lanes (726 events, 4,061 frames, all at 36 cycles); 1,008 accepts at 150.02 kHz, every readout record whole, busy never raised | release run |
-| Testbench covers 90% of the RTL's lines | 94.6% (3,007 of 3,177 lines), every case with random initial values, on commit c5ab823; the release run's coverage step failed (known issue 22) | `runs/2026-12-22-coverage` |
+| Testbench covers 90% of the RTL's lines | 94.7% (3,055 of 3,225 lines), every case with random initial values | release run |
 | Smoke test passes on the synthesized netlist | 20,117 checks passed, none failed | release run |
-| Four-state run: no unknown control output after reset | 3,530 samples, none unknown | release run |
+| Four-state run: no unknown control output after reset | from the release of `rst_n` through bring-up and traffic, 204,549 samples of every control output, none unknown, 472 frames equal to the model's (limits in known issue 24) | release run |
 | Flash image with both images | both packed, boot jump, fallback at 0x010000, primary at 0x400000, golden jump, layout checked | release run |
-| Fallback image rebuilt and meeting its clocks | seeds 1 and 2 meet every clock, clk120 at 147.4 and 141.5 MHz | release run |
+| Fallback image rebuilt and meeting its clocks | seeds 1 and 2 meet every clock, clk120 at 145.0 and 134.3 MHz | release run |
 | Pins, clocks and PLL settings unchanged | constraints equal to release 1.0's but for the bunch clock's frequency; `doc/pins.rst` and `clock_gen` unchanged; 78 port bits checked | CI (`make pincheck`) |
 | Latency of 36 cycles | every checked frame of every case and of the full-length runs, 1 cycle of reserve | CI and release run |
 | Bit-exact with the upgrade | cases upgrade, compat, swap2, bus2, resets2 and update, and every release 1.0 case unchanged | CI |
+
+The first release run of release 1.1, on commit a3f3e99 before the mends
+(`runs/2026-12-22-release-1.1`), met on its committed seed 2 only.
 
 ### Release 1.0
 
@@ -195,31 +200,33 @@ Also met:
 ## Known issues
 
 1. **Timing closure of release 1.1.** With the bunch clock at 40.084 MHz,
-   the release run (the same netlist and placements as run 14) meets every
-   clock on the committed seed 2 only, at 121.4 MHz with 0.076 ns of clk120
-   slack, which does not cover the 0.30 ns of clock uncertainty that
-   `doc/clocks.rst` assumes. The required second seed is missing. Seed 1
-   misses at 114.0 MHz on the register bus's address compare in front of
-   the lane-reset pulse registers, which are placed beside the lanes; seed
-   4 at 117.7 MHz on tower decode's frame-cycle decode (six LUT levels from
-   its copy of `pl_fc`); the committed seed's worst path is the summer's
-   hand-over of feature 9 (ten LUT levels into the scorer lanes). Seed 3
-   does not finish routing: it swings between 46 and 400 overused wires
-   until the 3-hour time-out (run 14), and the release run stopped it after
-   84 minutes in the same state. Run 13, on the RTL without this release's
-   timing fixes, met on no routed seed (118.0 and 113.6 MHz, the link's
-   group read control). The lane-reset predecode is fixed after the
-   release commit (commit 4cfec94) and has not been placed and routed; the
-   other two paths are not fixed. Routing takes 50 to 70 minutes per seed
-   at 82.7% fill.
+   the release run of commit 265cc60 meets every clock on the committed
+   seed 1 (clk120 at 125.1 MHz, 0.32 ns of slack) and on seed 6 (127.5 MHz,
+   0.47 ns), both above the 0.30 ns of clock uncertainty that
+   `doc/clocks.rst` assumes. The requirement asks for one of three other
+   seeds. Of seeds 2 to 4, seeds 2 and 3 were stopped unrouted in this run
+   and missed in the preceding release run of the same RTL, whose build was
+   lost with its machine (119.6 MHz on output framing's next-frame decode,
+   116.3 MHz on the summer's hand-over of feature 9; seed 1 gave the same
+   figures there as here), and seed 4 was stopped with 515 overused wires after 4 h 15 min. Seed 6 was run as one of seven
+   other seeds, so the requirement is met on a wider draw than it names.
+   At 83.0% fill a seed takes about three hours to route with eight seeds
+   side by side, beyond the flow's time-out, which was lifted by hand on
+   the seeds kept; seeds 5, 7 and 8 were stopped with 83,000 to 105,000
+   overused wires. The committed seed's worst clk120 path is scorer 4's
+   decode of a memory request from the register bus into its refusal flag
+   (eight LUT levels, 6.16 of its 7.99 ns routing). The
+   three attempts on the release 1.1 RTL are run 13 (no routed seed met,
+   118.0 and 113.6 MHz), run 14 with its release run (committed seed 2
+   only, 121.4 MHz), and this release run, with the lane-reset predecode
+   and the summer lanes' column table (seeds 1 and 6).
 2. The scorers take more LUTs than the requirements' estimate (26,250
    against 19,200 in the CI netlist of release 1.1: the leaves in
    distributed RAM, the node record muxes and the second score), and the
-   receivers 7,074 against 6,400 with the eye centring. The estimate is not
+   receivers 7,374 against 6,400 with the eye centring. The estimate is not
    a target.
-3. Line coverage is 94.6% on commit c5ab823 (`runs/2026-12-22-coverage`),
-   not on the release commit, whose coverage build fails (known issue 22).
-   Overlap removal reaches only 75.4%, because Verilator counts the lines
+3. Line coverage is 94.7% (3,055 of 3,225 lines) on the release commit,
+   in its release run. Overlap removal reaches only 75.4%, because Verilator counts the lines
    of its constant functions, and the summer lane 84.0%, whose missed
    lines were not looked into. The flash master's time-out and failed
    write enable are reached only by its unit testbench.
@@ -227,9 +234,9 @@ Also met:
    40 minutes). The flash case cannot run there, because the netlist renames
    the USRMCLK instance whose clock the flash model follows, and the eye
    case needs hierarchical probes that the netlist does not have.
-5. Overlap removal grows by 17.5% (1,003 LUTs and 1,210 flip-flops) in the
+5. Overlap removal grows by 17.4% (998 LUTs and 1,210 flip-flops) in the
    upgrade, which the requirements do not limit, and the upgraded card
-   fills 82.7% of the logic cells, above the 80.8% that the specification
+   fills 83.0% of the logic cells, above the 80.8% that the specification
    derived for release 1.0 and below its 85%.
 6. Booting through the flash jumps, falling back on a blank, corrupt or
    partly written primary, the configuration clock through USRMCLK and the
@@ -249,7 +256,7 @@ Also met:
 8. The hold check does not model the spine skew of the global clocks, PLL
    phase error or jitter. `doc/clocks.rst` assumes 0.15 ns of spine skew,
    so a hold slack below 0.15 ns leaves it to chance. The routed seeds of
-   release 1.1 have no endpoint below 0.3 ns (run 14).
+   the release run of release 1.1 have no endpoint below 0.3 ns.
 9. Placement regions (`flow/floorplan.py`, `make pnr FLOORPLAN=1`) are not
    used by `make pnr`. Run 5 stalled because one packed cluster had cells in
    both receiver regions; the script now keeps every cluster whole in one
@@ -309,15 +316,14 @@ Also met:
     `tb_ttc_frame` over 4,000,000 random cycles; a Yosys induction proof of
     the final form did not close, because it needs facts of the reachable
     states (the crossing phase never 3, the target below one orbit).
-22. At the release commit, every coverage build of the card fails
-    (`make coverage-smoke` in CI: 75 of 20,117 checks), because Verilator
-    5.046 miscompiles the summer lanes' slot selects when it is given
-    `--coverage-line`: lanes 4 and 5 load each window with the column of the
-    previous load. Plain builds, the netlist and the device are not
-    affected. Commit 3decf98, after the release commit, takes the columns
+22. Verilator 5.046 miscompiles the summer lanes' slot selects of the form
+    before commit 3decf98 when it is given `--coverage-line`: lanes 4 and 5
+    load each window with the column of the previous load (`make
+    coverage-smoke`: 75 of 20,117 checks failed). Plain builds, the netlist
+    and the device were not affected. The release commit takes the columns
     from a constant table, proved equal to the earlier form with Yosys, and
-    the coverage smoke case passes with it on seeds 1 to 3. The release
-    run's line-coverage step runs on the release commit and therefore fails.
+    every coverage build passes with it. The miscompile itself was not
+    reduced to a small case.
 23. The scorer's bank registers are taken into the window pipeline at
     cycle 8 (design review U3). The scorer unit testbench fails when they
     are taken at cycle 12, but neither it nor the swap2 case fails when
@@ -358,3 +364,7 @@ Also met:
 29. The image with the mends after commit a3f3e99 still reads VERSION
     0x0101, so a host cannot tell it from release 1.1's first image by the
     register.
+30. CI took 4,104 seconds on commit aae8c96 beside the release run's eight
+    place-and-route seeds and 1,343 seconds on commit eab9645, above the
+    twenty minutes that it aims at. It has not been timed on an idle machine
+    since the five receiver, payload and bus cases were added.
