@@ -142,15 +142,18 @@ data has no line of ``avocado_top``, or when the total is below 90%.
 ``make coverage-smoke`` takes about 5 minutes, and ``make coverage`` about
 40 minutes with one run at a time (``COV_JOBS=1``).
 
-The figures come from the release run (``runs/2026-12-21-release``, commit
-13f3bde) with seed 1 and all fourteen runs of ``make coverage``: bus, clocks,
-eight, errors, eye, flash, lanes, orbit, overflow, resets, smoke, spy, swap
-and the reset mode of full. All passed, and the total of 94.1% meets the 90%
-that the specification asks for. ``fallback_top`` is not part of the card
-and has no figure, and ``leaf_add`` and ``row_extract`` have no line that
-Verilator counts. The groups of unreached lines below were counted on
-commit 5450007 (275 lines, 90.4%), before the flash, eye and clocks cases;
-the release run leaves 176 lines unreached.
+The figures come from the release run of release 1.1
+(``runs/2026-12-23-release-1.1``, commit 265cc60) with seed 1 and all 28
+runs of ``make coverage``: bus, bus2, clocks, compat, darklane, eight,
+errors, eye, flash, lanes, marker, orbit, overflow, resets, resets2,
+rxbelow, rxlimit, rxlower, rxmove, rxnudge, rxraise, smoke, spy, swap,
+swap2, update, upgrade and the reset mode of full. All passed, and the
+total of 94.7% meets the 90% that the specification asks for.
+``fallback_top`` is not part of the card and has no figure, and
+``leaf_add`` and ``row_extract`` have no line that Verilator counts. The
+groups of unreached lines below were counted on commit 5450007 (275 lines,
+90.4%), before the flash, eye and clocks cases; the release run leaves 170
+lines unreached.
 
 =================  =====  =======  =======
 Module             Lines  Reached  Percent
@@ -159,34 +162,35 @@ Module             Lines  Reached  Percent
 ``accept_path``      317      315     99.4
 ``avocado_top``       47       47    100.0
 ``bank_ctrl``         29       29    100.0
-``bx_frame``         123      112     91.1
+``bx_frame``         142      131     92.3
 ``clock_gen``         12       12    100.0
 ``clock_monitor``    111       98     88.3
-``core_regs``        231      225     97.4
-``eye_scan``         207      193     93.2
+``core_regs``        234      228     97.4
+``eye_scan``         212      198     93.4
 ``feature_mux``        1        1    100.0
+``feature_pair``       1        1    100.0
 ``flash_spi``        207      199     96.1
-``lane_rx``          153      153    100.0
-``link_rx``           19       19    100.0
-``overlap_rank``     217      160     73.7
-``payload_path``     195      191     97.9
-``regbus``           169      153     90.5
+``lane_rx``          164      164    100.0
+``link_rx``           22       22    100.0
+``overlap_rank``     236      178     75.4
+``payload_path``     218      214     98.2
+``regbus``           169      161     95.3
 ``reset_tree``         9        9    100.0
 ``rx_phy``            76       73     96.1
-``scorer``           114      101     88.6
-``summer_lane``       74       67     90.5
+``scorer``           201      193     96.0
+``summer_lane``       81       68     84.0
 ``summer_mult``        7        7    100.0
 ``sync_bit``           7        7    100.0
 ``sync_reset``         4        4    100.0
 ``tower_decode``     176      162     92.0
 ``tower_recip``       14       14    100.0
 ``tower_table``       10       10    100.0
-``tree_pipe``         70       70    100.0
+``tree_pipe``         77       77    100.0
 ``ttc_rx``            63       60     95.2
-``tx_frame``         131      128     97.7
+``tx_frame``         139      136     97.8
 ``tx_phy``            38       38    100.0
-``window_summer``    159      157     98.7
-total              2,997    2,821     94.1
+``window_summer``    194      192     99.0
+total              3,225    3,055     94.7
 =================  =====  =======  =======
 
 The 275 lines unreached on commit 5450007 fell into six groups.
