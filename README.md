@@ -113,7 +113,8 @@ unrouted (the run record gives the times). The steps that need every seed routed
 `pnr-check`, `setup-paths`) therefore fail in the summary; run by hand on
 the routed seeds, they pass. The required second meeting seed is seed 6,
 one of seven others, where the requirement asks for one of three (known
-issue 1). The figures below come from that run unless another is named.
+issue 1), so the upgrade is built, tested and run through its release run,
+but its release is not signed off as closed. The figures below come from that run unless another is named.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit aae8c96,
 whose RTL, constraints and flow are those of the release commit, in 4,104
@@ -208,15 +209,14 @@ Also met:
    and missed in the preceding release run of the same RTL, whose build was
    lost with its machine (119.6 MHz on output framing's next-frame decode,
    116.3 MHz on the summer's hand-over of feature 9; seed 1 gave the same
-   figures there as here), and seed 4 was stopped with 515 overused wires after 4 h 15 min. Seed 6 was run as one of seven
-   other seeds, so the requirement is met on a wider draw than it names.
-   At 83.0% fill a seed takes about three hours to route with eight seeds
+   figures there as here), and seed 4 was stopped with 515 overused wires
+   after 4 h 15 min. Seed 6 was run as one of seven other seeds, so a
+   second meeting seed among three others is not shown. At 83.0% fill a seed takes about three hours to route with eight seeds
    side by side, beyond the flow's time-out, which was lifted by hand on
    the seeds kept; seeds 5, 7 and 8 were stopped with 83,000 to 105,000
    overused wires. The committed seed's worst clk120 path is scorer 4's
    decode of a memory request from the register bus into its refusal flag
-   (eight LUT levels, 6.16 of its 7.99 ns routing). The
-   three attempts on the release 1.1 RTL are run 13 (no routed seed met,
+   (eight LUT levels, 6.16 of its 7.99 ns routing). The three attempts on the release 1.1 RTL are run 13 (no routed seed met,
    118.0 and 113.6 MHz), run 14 with its release run (committed seed 2
    only, 121.4 MHz), and this release run, with the lane-reset predecode
    and the summer lanes' column table (seeds 1 and 6).
