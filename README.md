@@ -366,5 +366,6 @@ Also met:
     register.
 30. CI took 4,104 seconds on commit aae8c96 beside the release run's eight
     place-and-route seeds and 1,343 seconds on commit eab9645, above the
-    twenty minutes that it aims at. It has not been timed on an idle machine
-    since the five receiver, payload and bus cases were added.
+    twenty minutes that it aims at. A run on commit fb8b5ce, with nothing
+    else on the machine, was still in its CI synthesis after 35 minutes and
+    is not reported.
