@@ -1,6 +1,7 @@
 // Register bus slave in clk50.
 // The asynchronous bus pins are synchronized, the address is taken while ALE
-// is high and reused by every later strobe until the next ALE. Registers below
+// is high and reused by every later strobe until the next ALE. A strobe with
+// no address taken since the reset ended gets a bus error. Registers below
 // 0x0100 and the DELAY_TAP and eye-scan blocks are served here, everything
 // else goes to core_regs over a four-phase req/ack handshake with a 256-cycle
 // time-out. RELOAD pulls the PROGRAMN line low for 64 cycles after an arm
@@ -90,18 +91,25 @@ module regbus #(
     // address phase
     // The address is sampled in the second synchronized cycle of ALE, well
     // inside the 80 ns hold, so no hold time is needed after ALE falls.
+    // address_taken marks that an address phase was sampled since the reset
+    // ended. An address phase that began in the reset, or that falls before
+    // its second synchronized cycle, leaves it low.
     reg [1:0]  ale_count;
     reg [15:0] address;
+    reg        address_taken;
 
     always @(posedge clk50 or posedge rst50) begin
         if (rst50) begin
-            ale_count <= 2'd0;
-            address   <= 16'd0;
+            ale_count     <= 2'd0;
+            address       <= 16'd0;
+            address_taken <= 1'b0;
         end else if (ale_sync) begin
             if (ale_count != 2'd3)
                 ale_count <= ale_count + 2'd1;
-            if (ale_count == 2'd1)
-                address <= ad_sync;
+            if (ale_count == 2'd1) begin
+                address       <= ad_sync;
+                address_taken <= 1'b1;
+            end
         end else begin
             ale_count <= 2'd0;
         end
@@ -109,7 +117,8 @@ module regbus #(
 
     // strobe qualification
     // A strobe that is already low when the reset ends belongs to an access
-    // cut by the reset, so it is answered with a bus error and not served.
+    // cut by the reset, so it is answered with a bus error and not served,
+    // as is a strobe before the first address taken after the reset.
     reg       stb_seen;
     reg       stb_armed;
     reg [1:0] settle;
@@ -230,7 +239,7 @@ module regbus #(
                         core_wdata <= ad_sync;
                         core_rnw   <= rnw_sync;
                         timer      <= 9'd0;
-                        state      <= stb_armed ? S_DECODE : S_DRIVE;
+                        state      <= stb_armed && address_taken ? S_DECODE : S_DRIVE;
                         reply_data <= 16'd0;
                         reply_err  <= 1'b1;
                     end
