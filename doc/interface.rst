@@ -803,11 +803,12 @@ core is ready again. The active ensemble bank and an armed swap belong to
 the configuration and survive a core reset. RELOAD is a ``clk50`` register,
 so a core reset neither clears its arm nor ends its pulse.
 
-An access whose strobe falls while ``rst50`` is still asserted, or in the
-first ``clk50`` cycle after it ends, ends with a bus error and is not served.
-``rst50`` ends three ``clk50`` cycles after ``rst_n`` rises, so a strobe that
-falls up to four cycles after ``rst_n`` rises gets the bus error, and one that
-falls five or more cycles after is served.
+``rst50`` ends at the third ``clk50`` edge after ``rst_n`` rises. An access
+is served only when its address phase is taken after that, which needs
+``bus_ale`` high at two successive ``clk50`` edges, the fourth and fifth after
+``rst_n`` rises or later, and when its strobe falls five or more cycles after
+``rst_n`` rises. Any other access ends with a bus error and is not served,
+including one whose address phase began during the reset.
 
 The time from the release of each reset to core ready, to every lane
 locked and to the first output frame without an error flag is derived, as a

@@ -436,6 +436,20 @@ outcome taken from a plain ``clk120`` register, a core reset within 20 ns of
 a probe's acknowledge made the engine score 19 of 40 such probes wrongly.
 These sweeps are not part of CI.
 
+Register bus after a reset
+--------------------------
+
+``tb_regbus`` plays 5,602 accesses, reads of VERSION and writes of
+GLOBAL_CTRL, each after its own ``rst_n`` pulse. ``bus_ale`` rises 0.1 to
+158.8 ns after ``rst_n`` in 2.3 ns steps and stays high for 80.55 to
+110.05 ns, and the strobe falls 0 to 29.9 ns after ``bus_ale``. Every access
+must be acknowledged, a served read must return 0x0101, and every decode
+must be at the host's address. 5,440 are served and 162 end with a bus
+error, each of them with ``bus_ale`` low again by the fifth edge after
+``rst_n`` rises. On a copy of ``regbus`` without its ``address_taken`` flag the
+sweep fails: 55 reads return ID's 0xD17A and 110 accesses are decoded at
+address 0.
+
 Netlist simulation
 ------------------
 

@@ -401,6 +401,139 @@ module tb_regbus;
         end
     endtask
 
+    // Address phase as the clk50 reset ends
+    // Each access follows its own rst_n pulse, released 15.4 ns before a clk50
+    // edge. E1, E2, ... are the edges after the release and rst50 ends at E3.
+    // The swept ALE widths end in 0.05 ns, so no ALE or strobe edge lands on
+    // a clk50 edge and each access has exactly one edge pattern.
+    integer    early_edges = 0;
+    reg        early_sweeping = 1'b0;
+    reg [15:0] early_address = 16'd0;
+    integer    early_reads, early_writes, early_served, early_errors;
+    integer    early_hangs, early_wrong_data, early_decodes, early_wrong_decodes;
+    integer    served_first_high, served_last_high, errored_last_high;
+
+    always @(posedge clk50) begin
+        early_edges = early_edges + 1;
+        if (early_sweeping && u_regbus.state == 3'd1) begin
+            early_decodes = early_decodes + 1;
+            if (u_regbus.core_addr != early_address) begin
+                early_wrong_decodes = early_wrong_decodes + 1;
+                if (trace)
+                    $display("decode of 0x%04h for a host address 0x%04h at %0t",
+                             u_regbus.core_addr, early_address, $time);
+            end
+        end
+    end
+
+    task early_access(input read, input real rise, input real width, input real strobe_delay);
+        integer first_high, last_high, cycles;
+        reg     served;
+        begin
+            @(posedge clk50);
+            #4.6 rst_n = 1'b0;
+            @(posedge clk50);
+            #4.6 rst_n = 1'b1;
+            early_edges = 0;
+
+            #(rise);
+            early_address = read ? 16'h0001 : 16'h0002;
+            bus_rnw   = read;
+            bus_ad_in = early_address;
+            bus_ale   = 1'b1;
+            first_high = early_edges + 1;
+            #(width);
+            bus_ale   = 1'b0;
+            bus_ad_in = read ? 16'hZZZZ : 16'h0000;
+            last_high = early_edges;
+
+            #(strobe_delay);
+            bus_stb_n = 1'b0;
+            cycles = 0;
+            while (bus_ack_n && cycles < 100) begin
+                @(posedge clk50);
+                cycles = cycles + 1;
+            end
+            read_data = bus_ad_oe ? bus_ad_out : 16'hXXXX;
+            served = !bus_ack_n && bus_err_n;
+
+            if (read) early_reads = early_reads + 1;
+            else      early_writes = early_writes + 1;
+            if (bus_ack_n) begin
+                early_hangs = early_hangs + 1;
+                $display("%0s with ALE at %0.2f ns for %0.2f ns, strobe %0.2f ns later: no acknowledge",
+                         read ? "read" : "write", rise, width, strobe_delay);
+            end else if (served) begin
+                early_served = early_served + 1;
+                if (first_high < served_first_high) served_first_high = first_high;
+                if (last_high < served_last_high) served_last_high = last_high;
+            end else begin
+                early_errors = early_errors + 1;
+                if (last_high > errored_last_high) errored_last_high = last_high;
+            end
+            if (read && served && read_data !== 16'h0101) begin
+                early_wrong_data = early_wrong_data + 1;
+                if (early_wrong_data <= 4)
+                    $display("read with ALE at %0.2f ns for %0.2f ns, high at E%0d to E%0d, strobe %0.2f ns later: 0x%04h, no error",
+                             rise, width, first_high, last_high, strobe_delay, read_data);
+            end
+            if (trace)
+                $display("%0s with ALE at %0.2f ns for %0.2f ns, high at E%0d to E%0d: data 0x%04h, %0s",
+                         read ? "read" : "write", rise, width, first_high, last_high, read_data,
+                         bus_ack_n ? "hang" : served ? "served" : "error");
+
+            #10;
+            bus_stb_n = 1'b1;
+            cycles = 0;
+            while (!bus_ack_n && cycles < 100) begin
+                @(posedge clk50);
+                cycles = cycles + 1;
+            end
+        end
+    endtask
+
+    task early_sweep;
+        real    widths [0:7];
+        real    delays [0:4];
+        integer step, w, d;
+        begin
+            widths[0] = 80.55; widths[1] = 84.85; widths[2] = 88.75; widths[3] = 93.15;
+            widths[4] = 97.35; widths[5] = 101.95; widths[6] = 105.75; widths[7] = 110.05;
+            delays[0] = 0.0; delays[1] = 4.3; delays[2] = 12.8; delays[3] = 19.1; delays[4] = 29.9;
+            early_reads = 0;
+            early_writes = 0;
+            early_served = 0;
+            early_errors = 0;
+            early_hangs = 0;
+            early_wrong_data = 0;
+            early_decodes = 0;
+            early_wrong_decodes = 0;
+            served_first_high = 99;
+            served_last_high = 99;
+            errored_last_high = 0;
+            early_sweeping = 1'b1;
+
+            // ALE falling between E4 and E5
+            early_access(1'b1, 0.1, 84.9, 12.8);
+            early_access(1'b0, 0.1, 84.9, 12.8);
+
+            // rises in 2.3 ns steps, off the clk50 grid
+            for (step = 0; step < 70; step = step + 1)
+                for (w = 0; w < 8; w = w + 1)
+                    for (d = 0; d < 5; d = d + 1) begin
+                        early_access(1'b1, 0.1 + 2.3 * step, widths[w], delays[d]);
+                        early_access(1'b0, 0.1 + 2.3 * step, widths[w], delays[d]);
+                    end
+
+            early_sweeping = 1'b0;
+            $display("reset release sweep: %0d reads, %0d writes, %0d served, %0d bus errors, %0d without acknowledge, %0d wrong read data, %0d of %0d decodes at another address",
+                     early_reads, early_writes, early_served, early_errors, early_hangs,
+                     early_wrong_data, early_wrong_decodes, early_decodes);
+            $display("reset release sweep: served with ALE high from E%0d and to E%0d at the earliest, bus errors with ALE high to E%0d at the latest",
+                     served_first_high, served_last_high, errored_last_high);
+        end
+    endtask
+
     // CLOCK_COUNT windows
     // Count windows end every 4096 clk50 cycles from the release of rst50. The
     // phase is taken from a change of the count, and each window is read at
@@ -663,6 +796,14 @@ module tb_regbus;
         check(bus_error, "access cut by the clk50 reset ends in error");
         bus_read(16'h0000);
         check(!bus_error && read_data == 16'hD17A, "next access after the cut one");
+
+        // address phase across the clk50 reset release
+        early_sweep;
+        check(early_hangs == 0, "every access after a reset release acknowledged");
+        check(early_wrong_data == 0, "read after a reset release gives its own data or an error");
+        check(early_wrong_decodes == 0, "access after a reset release decoded at its own address");
+        check(early_served > 0 && early_errors > 0, "reset release sweep has served and refused accesses");
+        check(soft_reset == 1'b0, "soft reset clear after the sweep writes");
 
         // core loss in every cycle around the acknowledge of an RX_DELAY read
         wait_ready;
