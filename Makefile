@@ -87,7 +87,7 @@ $(BUILD)/full/$(TOP).json: $(RTL_FILES) flow/synth.tcl
 synth: $(BUILD)/full/$(TOP).json
 	@tail -25 $(BUILD)/full/synth_stat.txt
 
-# CI netlist, hierarchy kept to save time (about 6 instead of 16 minutes)
+# CI netlist, hierarchy kept to save time
 $(BUILD)/check/$(TOP).json: $(RTL_FILES) flow/synth.tcl
 	@mkdir -p $(BUILD)/check
 	tools/cached.sh $(BUILD)/check/synth.stamp $(RTL_FILES) flow/synth.tcl -- \

@@ -1081,6 +1081,7 @@ module tb_top;
       bus_op(4'd2, DELAY_TAP_31, 16'h0001, 16'h007F);
       @(negedge clk50);
       rst_n = 1'b0;
+      address_latched = 1'b0;
       bus_out = ID;
       bus_oe = 1'b1;
       #5 bus_ale = 1'b1;
@@ -1094,6 +1095,12 @@ module tb_top;
       @(negedge clk50);
       rst_n = 1'b1;
       @(posedge clk50);
+      bus_read(ID, ack, err, data);
+      expect_reset(ack && (err || data === 16'hD17A), "ID access in the first cycle after the reset pin did not end cleanly");
+
+      // An access refused this early may have missed its address phase, so
+      // the next one sends the address again.
+      address_latched = 1'b0;
       bus_op(4'd2, ID, 16'hD17A, 16'hFFFF);
       bus_op(4'd2, GLOBAL_CTRL, 16'h0000, 16'h0001);
       bus_poll(GLOBAL_STATUS, 0, 1'b1, 1.0e6, ok);
@@ -1247,6 +1254,7 @@ module tb_top;
       bus_op(4'd2, DELAY_TAP_31, 16'h0001, 16'h007F);
       @(negedge clk50);
       rst_n = 1'b0;
+      address_latched = 1'b0;
       bus_out = ID;
       bus_oe = 1'b1;
       #5 bus_ale = 1'b1;
@@ -1263,6 +1271,12 @@ module tb_top;
       rst_n = 1'b1;
       released = $realtime;
       @(posedge clk50);
+      bus_read(ID, ack, err, data);
+      expect_reset(ack && (err || data === 16'hD17A), "ID access in the first cycle after the reset pin did not end cleanly");
+
+      // An access refused this early may have missed its address phase, so
+      // the next one sends the address again.
+      address_latched = 1'b0;
       bus_op(4'd2, ID, 16'hD17A, 16'hFFFF);
       bus_op(4'd2, GLOBAL_CTRL, 16'h0000, 16'h0001);
       bus_poll(GLOBAL_STATUS, 0, 1'b1, limit - $realtime, ok);

@@ -49,8 +49,10 @@ planted-fault table. It proves every primitive form of the RTL equal to its
 behavioural form and plays the smoke case with the primitive forms,
 synthesizes and packs the card and the fallback image for the device, and
 prints the resources per unit against release 1.0 with the upgrade's limit.
-The CI netlist keeps the unit hierarchy so that it synthesizes in about 6
-minutes; the release netlist for place and route is flattened. CI fails
+The CI netlist keeps the unit hierarchy, and the release netlist for place
+and route is flattened. The CI netlist of commit 080a591 took 1,944 seconds
+to synthesize (`make synth-check`, beside the release netlist's synthesis
+and the card testbenches). CI fails
 when make fails or when its closing count finds a failure or misses one of
 its counts.
 
