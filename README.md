@@ -103,6 +103,14 @@ inputs changes.
 
 ## Status
 
+Commit 080a591 mends the register bus: an access whose address phase was
+not taken after the `clk50` reset ended is answered with a bus error
+instead of being served at address 0 (`doc/interface.rst`, "Resets";
+`tb_regbus` fails without the mend). Its layout is not yet signed off: the
+release run of commit 58a5c17 was still routing when this was written
+(known issue 31), so every place-and-route figure below is of commit
+265cc60, whose RTL is the one before the mend.
+
 Release 1.1 (VERSION 0x0101) is commit 265cc60, with seed 1 as the
 committed seed. Its release run (`runs/2026-12-23-release-1.1`) ran `make
 release` on that commit from a fresh clone and a fresh build folder, on
@@ -274,8 +282,8 @@ Also met:
 11. The tagging efficiencies come from simple generated shower shapes, the
     late-showering jets included. The second score's figures at 0.1% of
     the soft jets rest on about 20 jets above the cut (`doc/model.rst`).
-12. The CI netlist keeps the unit hierarchy to synthesize in 6 instead of
-    18 minutes, so CI packs a larger netlist than the one placed and routed.
+12. The CI netlist keeps the unit hierarchy to synthesize faster, so CI
+    packs a larger netlist than the one placed and routed.
 13. In the eye case every lane waits at search tap 32 when its signal
     arrives, so the card-level case exercises the turn-down and the scan
     from 96 but not a first scan from 64, and it drives no jitter. A lane
@@ -367,7 +375,10 @@ Also met:
     0x0101, so a host cannot tell it from release 1.1's first image by the
     register.
 30. CI took 4,104 seconds on commit aae8c96 beside the release run's eight
-    place-and-route seeds and 1,343 seconds on commit eab9645, above the
-    twenty minutes that it aims at. A run on commit fb8b5ce, with nothing
-    else on the machine, was still in its CI synthesis after 35 minutes and
-    is not reported.
+    place-and-route seeds, 4,353 seconds on commit b09115e and 1,343
+    seconds on commit eab9645, above the twenty minutes that it aims at.
+    The synthesis of the CI netlist alone took 1,944 seconds on commit
+    080a591.
+31. The layout of the register-bus mend (commit 080a591) is not signed
+    off: its release run, on commit 58a5c17, had not finished routing when
+    this was written.
