@@ -62,9 +62,10 @@ seeds 1 to 4 (`SEEDS` sets others) with every clock, hold, crossing and the
 register-bus output spread checked, the fallback image on its two seeds,
 both bitstreams and the flash image, the full-length rate runs, line
 coverage, the netlist smoke case and the four-state run. Synthesis took
-about an hour in the last release run, and routing a seed at 83% fill
-takes about three hours with eight seeds side by side; the flow stops a
-seed after 3 hours (`PNR_TIMEOUT`). It ends in one summary (`tools/release_summary.py`),
+about an hour in the last release run. Routing a seed at 83% fill took
+about three hours on commit 265cc60 with eight seeds side by side, and on
+commit 58a5c17 none of four seeds had converged after four and a half
+hours; the flow stops a seed after 3 hours (`PNR_TIMEOUT`). It ends in one summary (`tools/release_summary.py`),
 where a step that could not run is a failure. Make `build` a link to a folder
 under `/var/cache` first. Every stage reruns only when the content of its
 inputs changes.
@@ -103,13 +104,22 @@ inputs changes.
 
 ## Status
 
-Commit 080a591 mends the register bus: an access whose address phase was
-not taken after the `clk50` reset ended is answered with a bus error
-instead of being served at address 0 (`doc/interface.rst`, "Resets";
-`tb_regbus` fails without the mend). Its layout is not yet signed off: the
-release run of commit 58a5c17 was still routing when this was written
-(known issue 31), so every place-and-route figure below is of commit
-265cc60, whose RTL is the one before the mend.
+The current image is commit 58a5c17: release 1.1 with the register-bus
+mend of commit 080a591, which answers an access whose address phase was
+not taken after the `clk50` reset ended with a bus error instead of
+serving it at address 0 (`doc/interface.rst`, "Resets"; `tb_regbus` fails
+without the mend). Its layout is **not signed off**. Its release run
+(`runs/2026-12-23-release-1.1-regbus`) ran `make release` on that commit
+from a fresh clone and a fresh build folder on seeds 1 to 4. None of the
+four card seeds finished routing: each stalled at a few hundred overused
+wires and was stopped after about 16,000 s of router time, so the run
+ended in "RELEASE CHECKS FAILED: hold, pnr-check, setup-paths, bitstream,
+flash-image, card timing, register-bus output spread on the committed
+seed" (known issues 1 and 31). Its fallback seeds, full-length runs,
+coverage, netlist smoke case and four-state run passed, and the table
+below gives their figures from that run. The card's timing, hold,
+crossing and bus-spread figures are those of commit 265cc60, the RTL
+before the mend, and are marked so.
 
 Release 1.1 (VERSION 0x0101) is commit 265cc60, with seed 1 as the
 committed seed. Its release run (`runs/2026-12-23-release-1.1`) ran `make
@@ -124,10 +134,13 @@ unrouted (the run record gives the times). The steps that need every seed routed
 the routed seeds, they pass. The required second meeting seed is seed 6,
 one of seven others, where the requirement asks for one of three (known
 issue 1), so the upgrade is built, tested and run through its release run,
-but its release is not signed off as closed. The figures below come from that run unless another is named.
+but its release is not signed off as closed. Its card figures below are marked as of commit 265cc60.
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit aae8c96,
-whose RTL, constraints and flow are those of the release commit, in 4,104
+On commit 58a5c17 the 24 card cases of `make cardtests` passed, and the
+unit testbenches and the smoke case passed on commit 4e70371, which has the
+same RTL; a whole `.ci/run` was not run on it here. CI (`.ci/run` in a
+fresh clone with an empty HOME) passed on commit aae8c96, whose RTL,
+constraints and flow are those of commit 265cc60, in 4,104
 seconds, with 750,527 checks passed and none failed, while the release
 run's eight place-and-route seeds held eight of the 15 cores. That is above
 the twenty minutes that CI aims at; on commit eab9645, with the machine
@@ -135,19 +148,19 @@ less loaded, it took 1,343 seconds.
 
 | Release requirement | Figure | Run |
 |---|---|---|
-| Every clock met at 40.084 MHz on the committed seed and at least one of three others, all four reported, no allow-fail option | committed seed 1 meets, clk120 at 125.1 MHz, and seed 6 at 127.5 MHz; seeds 2, 3, 4, 5, 7 and 8 stopped unrouted (**not met as asked**, known issue 1) | release run |
-| Hold met | no endpoint below 0.3 ns on seeds 1 and 6 (119,782 endpoints each) | release run |
-| Every crossing bounded in the routed delays | all 14 domain pairs inside their bounds on seeds 1 and 6 | release run |
-| Register-bus output spread within the budget's 12 ns | read data and release spread 3.817 ns on seed 1, 4.037 ns on seed 6 | release run |
+| Every clock met at 40.084 MHz on the committed seed and at least one of three others, all four reported, no allow-fail option | **not met**: no seed of commit 58a5c17 routed (known issues 1 and 31); on commit 265cc60, committed seed 1 met at 125.1 MHz and seed 6 at 127.5 MHz, seeds 2 to 5, 7 and 8 stopped unrouted | release runs of 58a5c17 and 265cc60 |
+| Hold met | not checked on commit 58a5c17 (no routed seed); on commit 265cc60 no endpoint below 0.3 ns on seeds 1 and 6 (119,782 endpoints each) | release run of 265cc60 |
+| Every crossing bounded in the routed delays | not checked on commit 58a5c17; all 14 domain pairs inside their bounds on seeds 1 and 6 of commit 265cc60 | release run of 265cc60 |
+| Register-bus output spread within the budget's 12 ns | not checked on commit 58a5c17; 3.817 ns on seed 1 and 4.037 ns on seed 6 of commit 265cc60 | release run of 265cc60 |
 | Summers and scorers each within a tenth of release 1.0 | summers 7,827 LUTs against 9,116 (-14.1%), scorers 26,250 against 24,048 (+9.2%, limit 26,452) | CI (`make resources`) |
-| Fill at or below 85% of the logic cells | 69,399 of 83,640 (83.0%), 52,220 flip-flops | release run |
+| Fill at or below 85% of the logic cells | 69,430 of 83,640 (83.0%), 52,221 flip-flops | release run |
 | Scorer, summer and overlap removal at 160 MHz out of context | scorer 175.1 and 175.3 MHz, summer 186.5 and 182.0, overlap removal 171.4 and 170.2, link receivers 185.9 and 186.7 | run 14, `runs/2026-12-21-ooc-1.1` (summer), on the RTL before the mends of commit 2485001 |
 | Full-length runs show the stated rates | one orbit on all 32 lanes (726 events, 4,061 frames, all at 36 cycles); 1,008 accepts at 150.02 kHz, every readout record whole, busy never raised | release run |
-| Testbench covers 90% of the RTL's lines | 94.7% (3,055 of 3,225 lines), every case with random initial values | release run |
+| Testbench covers 90% of the RTL's lines | 94.7% (3,057 of 3,227 lines), every case with random initial values | release run |
 | Smoke test passes on the synthesized netlist | 20,117 checks passed, none failed | release run |
 | Four-state run: no unknown control output after reset | from the release of `rst_n` through bring-up and traffic, 204,549 samples of every control output, none unknown, 472 frames equal to the model's (limits in known issue 24) | release run |
-| Flash image with both images | both packed, boot jump, fallback at 0x010000, primary at 0x400000, golden jump, layout checked | release run |
-| Fallback image rebuilt and meeting its clocks | seeds 1 and 2 meet every clock, clk120 at 145.0 and 134.3 MHz | release run |
+| Flash image with both images | not built on commit 58a5c17 (no card bitstream); on commit 265cc60 both packed, boot jump, fallback at 0x010000, primary at 0x400000, golden jump, layout checked | release run of 265cc60 |
+| Fallback image rebuilt and meeting its clocks | seeds 1 and 2 meet every clock, clk120 at 149.9 and 139.2 MHz | release run |
 | Pins, clocks and PLL settings unchanged | constraints equal to release 1.0's but for the bunch clock's frequency; `doc/pins.rst` and `clock_gen` unchanged; 78 port bits checked | CI (`make pincheck`) |
 | Latency of 36 cycles | every checked frame of every case and of the full-length runs, 1 cycle of reserve | CI and release run |
 | Bit-exact with the upgrade | cases upgrade, compat, swap2, bus2, resets2 and update, and every release 1.0 case unchanged | CI |
@@ -210,8 +223,12 @@ Also met:
 
 ## Known issues
 
-1. **Timing closure of release 1.1.** With the bunch clock at 40.084 MHz,
-   the release run of commit 265cc60 meets every clock on the committed
+1. **Timing closure of release 1.1.** The image with the register-bus mend
+   (commit 58a5c17) has no routed seed: in its release run all four card
+   seeds stalled at 101 to 361 overused wires and were stopped after
+   15,800 to 16,200 s of router time (known issue 31). With the bunch
+   clock at 40.084 MHz, the release run of commit 265cc60, the RTL before
+   the mend, meets every clock on the committed
    seed 1 (clk120 at 125.1 MHz, 0.32 ns of slack) and on seed 6 (127.5 MHz,
    0.47 ns), both above the 0.30 ns of clock uncertainty that
    `doc/clocks.rst` assumes. The requirement asks for one of three other
@@ -235,8 +252,8 @@ Also met:
    distributed RAM, the node record muxes and the second score), and the
    receivers 7,374 against 6,400 with the eye centring. The estimate is not
    a target.
-3. Line coverage is 94.7% (3,055 of 3,225 lines) on the release commit,
-   in its release run. Overlap removal reaches only 75.4%, because Verilator counts the lines
+3. Line coverage is 94.7% (3,057 of 3,227 lines) on commit 58a5c17, in
+   its release run. Overlap removal reaches only 75.4%, because Verilator counts the lines
    of its constant functions, and the summer lane 84.0%, whose missed
    lines were not looked into. The flash master's time-out and failed
    write enable are reached only by its unit testbench.
@@ -380,5 +397,10 @@ Also met:
     The synthesis of the CI netlist alone took 1,944 seconds on commit
     080a591.
 31. The layout of the register-bus mend (commit 080a591) is not signed
-    off: its release run, on commit 58a5c17, had not finished routing when
-    this was written.
+    off. Its release run on commit 58a5c17 routed none of seeds 1 to 4
+    (`runs/2026-12-23-release-1.1-regbus`), so the card's hold, crossings,
+    bus output spread, bitstream and flash image were not checked on it,
+    and `doc/floorplan.rst`, the timing-line and bus-spread figures of
+    `doc/interface.rst` and the `clk120` figure of the specification remain
+    those of commit 265cc60. The next attempt needs other seeds or a time
+    longer than the four and a half hours of router time given here.
