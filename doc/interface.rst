@@ -807,8 +807,9 @@ so a core reset neither clears its arm nor ends its pulse.
 is served only when its address phase is taken after that, which needs
 ``bus_ale`` high at two successive ``clk50`` edges, the fourth and fifth after
 ``rst_n`` rises or later, and when its strobe falls five or more cycles after
-``rst_n`` rises. Any other access ends with a bus error and is not served,
-including one whose address phase began during the reset.
+``rst_n`` rises. Any other access ends with a bus error and is not served.
+An address phase that began during the reset is taken only if ``bus_ale`` is
+still high at the fourth and fifth edges.
 
 The time from the release of each reset to core ready, to every lane
 locked and to the first output frame without an error flag is derived, as a

@@ -92,8 +92,8 @@ module regbus #(
     // The address is sampled in the second synchronized cycle of ALE, well
     // inside the 80 ns hold, so no hold time is needed after ALE falls.
     // address_taken marks that an address phase was sampled since the reset
-    // ended. An address phase that began in the reset, or that falls before
-    // its second synchronized cycle, leaves it low.
+    // ended. An address phase that falls before its second synchronized
+    // cycle after the reset leaves it low.
     reg [1:0]  ale_count;
     reg [15:0] address;
     reg        address_taken;
