@@ -11,7 +11,8 @@ LPF        := constraints/avocado.lpf
 PYTHON     ?= python3
 SEEDS      ?= 1 2 3 4
 SEED       ?= 1
-PNR_TIMEOUT ?= 10800
+# Routing of the card took up to 12,352 s of router time on a routed seed
+PNR_TIMEOUT ?= 18000
 # FLOORPLAN=1 places with the regions of flow/floorplan.py
 FLOORPLAN  ?=
 PNR_REGIONS := $(if $(FLOORPLAN),flow/floorplan.py)
@@ -110,9 +111,9 @@ pack: $(BUILD)/full/$(TOP).json
 pnr: $(BUILD)/full/$(TOP).json
 	@mkdir -p $(BUILD)/pnr
 	for seed in $(SEEDS); do \
-	    tools/cached.sh $(BUILD)/pnr/seed$$seed.stamp $< $(LPF) $(PNR_REGIONS) -- \
+	    tools/cached.sh $(BUILD)/pnr/seed$$seed.stamp $< $(LPF) flow/local_constants.py $(PNR_REGIONS) -- \
 	        timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --router router1 \
-	        $(addprefix --pre-place ,$(PNR_REGIONS)) --seed $$seed --write $(BUILD)/pnr/routed_seed$$seed.json --textcfg $(BUILD)/pnr/seed$$seed.config \
+	        --pre-pack flow/local_constants.py $(addprefix --pre-place ,$(PNR_REGIONS)) --seed $$seed --write $(BUILD)/pnr/routed_seed$$seed.json --textcfg $(BUILD)/pnr/seed$$seed.config \
 	        --report $(BUILD)/pnr/report_seed$$seed.json --log $(BUILD)/pnr/seed$$seed.log & \
 	done; wait
 	for seed in $(SEEDS); do \

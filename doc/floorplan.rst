@@ -152,3 +152,33 @@ link and the payload path). Such a copy is a register declared with keep,
 and synthesis sets keep on its flip-flop as well, because a keep on the wire
 alone let equal copies merge. Seeds that still miss are recorded in
 ``runs/`` with the path that limits them.
+
+Constant drivers
+----------------
+
+nextpnr's packer sets most constant inputs in the cell's configuration: LUT
+inputs, flip-flop clock enables, the data and control pins of block RAM, the
+data pins of the multipliers and most carry inputs. The others, chiefly the
+multipliers' clock enables, resets, SIGNED and SOURCE pins, flip-flop data
+inputs and resets that cannot be folded, and carry inputs, it routes from one
+ground LUT and one supply LUT for the whole die. The placer puts these two
+anywhere, and in the congestion study of seed 3
+(``runs/2026-12-21-congestion``) they sat at the left edge, so that each of
+their sinks was an arc across the die, 29% of the arcs routed once the
+router had stalled.
+
+``make pnr`` therefore runs ``flow/local_constants.py`` before packing
+(``--pre-pack``). It moves each constant sink that the packer would route to
+a LUT of its own group, with an INIT of all zeros or all ones and no inputs:
+one ground and one supply LUT per multiplier, and otherwise runs of up to 12
+sinks in name order within one top-level instance (Yosys names a cell after
+the net it drives, so neighbouring names are mostly one register or
+counter). Each new LUT drives the value its sinks had, so the function is
+unchanged, and the placer puts it beside its sinks. On the release netlist
+of commit ef9f900 (``runs/2026-12-24-local-constants``),
+the packer routed 2,208 ground and 871 supply sinks from the two shared
+LUTs, 1,404 of them on the 78 multipliers (their resets, unused clocks and
+clock enables, SIGNED and SOURCE pins); with the script it moves 1,914
+ground and 871 supply inputs to 320 local LUTs, the shared nets keep no
+sink, and the card takes 69,750 logic cells instead of 69,430. The fallback
+image is placed without it.

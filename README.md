@@ -65,7 +65,7 @@ coverage, the netlist smoke case and the four-state run. Synthesis took
 about an hour in the last release run. Routing a seed at 83% fill took
 about three hours on commit 265cc60 with eight seeds side by side, and on
 commit 58a5c17 none of four seeds had converged after four and a half
-hours; the flow stops a seed after 3 hours (`PNR_TIMEOUT`). It ends in one summary (`tools/release_summary.py`),
+hours; the flow stops a seed after 5 hours (`PNR_TIMEOUT`). It ends in one summary (`tools/release_summary.py`),
 where a step that could not run is a failure. Make `build` a link to a folder
 under `/var/cache` first. Every stage reruns only when the content of its
 inputs changes.
