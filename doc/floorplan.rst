@@ -181,4 +181,8 @@ LUTs, 1,404 of them on the 78 multipliers (their resets, unused clocks and
 clock enables, SIGNED and SOURCE pins); with the script it moves 1,914
 ground and 871 supply inputs to 320 local LUTs, the shared nets keep no
 sink, and the card takes 69,750 logic cells instead of 69,430. The fallback
-image is placed without it.
+image is placed without it. With it, all four seeds of the release run of
+commit 4f06db8 routed in 4,770 to 5,892 s of router time
+(``runs/2026-12-24-release-1.1-regbus-2``), where the same netlist without
+it stalled on all four seeds for more than 15,800 s; that run was on
+another machine, so the two runs do not separate the script's share.

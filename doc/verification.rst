@@ -143,7 +143,7 @@ data has no line of ``avocado_top``, or when the total is below 90%.
 40 minutes with one run at a time (``COV_JOBS=1``).
 
 The figures come from the release run of release 1.1
-(``runs/2026-12-23-release-1.1-regbus``, commit 58a5c17) and all 28
+(``runs/2026-12-24-release-1.1-regbus-3``, commit bc5129a) and all 28
 runs of ``make coverage``: bus, bus2, clocks, compat, darklane, eight,
 errors, eye, flash, lanes, marker, orbit, overflow, resets, resets2,
 rxbelow, rxlimit, rxlower, rxmove, rxnudge, rxraise, smoke, spy, swap,
@@ -177,7 +177,7 @@ Module             Lines  Reached  Percent
 ``regbus``           171      163     95.3
 ``reset_tree``         9        9    100.0
 ``rx_phy``            76       73     96.1
-``scorer``           201      193     96.0
+``scorer``           213      205     96.2
 ``summer_lane``       81       68     84.0
 ``summer_mult``        7        7    100.0
 ``sync_bit``           7        7    100.0
@@ -190,7 +190,7 @@ Module             Lines  Reached  Percent
 ``tx_frame``         139      136     97.8
 ``tx_phy``            38       38    100.0
 ``window_summer``    194      192     99.0
-total              3,227    3,057     94.7
+total              3,239    3,069     94.8
 =================  =====  =======  =======
 
 The 275 lines unreached on commit 5450007 fell into six groups.

@@ -62,10 +62,13 @@ seeds 1 to 4 (`SEEDS` sets others) with every clock, hold, crossing and the
 register-bus output spread checked, the fallback image on its two seeds,
 both bitstreams and the flash image, the full-length rate runs, line
 coverage, the netlist smoke case and the four-state run. Synthesis took
-about an hour in the last release run. Routing a seed at 83% fill took
-about three hours on commit 265cc60 with eight seeds side by side, and on
-commit 58a5c17 none of four seeds had converged after four and a half
-hours; the flow stops a seed after 5 hours (`PNR_TIMEOUT`). It ends in one summary (`tools/release_summary.py`),
+21 minutes in the release run of commit bc5129a. Routing a seed at 83% fill
+took 4,770 to 6,867 s of router time on the six seeds of commits 4f06db8
+and bc5129a that routed, with local constant drivers and four seeds side by
+side, and two seeds of bc5129a were stopped unrouted after about 6,300 s,
+where on commit 58a5c17,
+without them and on another machine, none of four seeds had converged after
+four and a half hours; the flow stops a seed after 5 hours (`PNR_TIMEOUT`). It ends in one summary (`tools/release_summary.py`),
 where a step that could not run is a failure. Make `build` a link to a folder
 under `/var/cache` first. Every stage reruns only when the content of its
 inputs changes.
@@ -104,22 +107,37 @@ inputs changes.
 
 ## Status
 
-The current image is commit 58a5c17: release 1.1 with the register-bus
+The current image is commit bc5129a: release 1.1 with the register-bus
 mend of commit 080a591, which answers an access whose address phase was
 not taken after the `clk50` reset ended with a bus error instead of
 serving it at address 0 (`doc/interface.rst`, "Resets"; `tb_regbus` fails
-without the mend). Its layout is **not signed off**. Its release run
-(`runs/2026-12-23-release-1.1-regbus`) ran `make release` on that commit
-from a fresh clone and a fresh build folder on seeds 1 to 4. None of the
-four card seeds finished routing: each stalled at a few hundred overused
-wires and was stopped after about 16,000 s of router time, so the run
-ended in "RELEASE CHECKS FAILED: hold, pnr-check, setup-paths, bitstream,
-flash-image, card timing, register-bus output spread on the committed
-seed" (known issues 1 and 31). Its fallback seeds, full-length runs,
-coverage, netlist smoke case and four-state run passed, and the table
-below gives their figures from that run. The card's timing, hold,
-crossing and bus-spread figures are those of commit 265cc60, the RTL
-before the mend, and are marked so.
+without the mend), and with the scorer's host write check split over two
+cycles. Place and route gives the constant inputs that the packer routes
+local drivers (`flow/local_constants.py`, `doc/floorplan.rst`, "Constant
+drivers"). Its layout is **not signed off** (known issues 1 and 31). Three
+release runs, each with `make release` from a fresh clone and a fresh
+build folder on card seeds 1 to 4, were made on the mend:
+
+- commit 58a5c17 (`runs/2026-12-23-release-1.1-regbus`): no card seed
+  finished routing; each stalled at a few hundred overused wires and was
+  stopped after about 16,000 s of router time;
+- commit 4f06db8, with the local constant drivers
+  (`runs/2026-12-24-release-1.1-regbus-2`): all four seeds routed in 4,770
+  to 5,892 s; seed 4 met every clock (clk120 at 121.7 MHz), and seeds 1
+  (committed), 2 and 3 missed clk120 at 114.8, 113.2 and 119.6 MHz, each
+  on the scorer's host write check, which commit bc5129a splits;
+- commit bc5129a (`runs/2026-12-24-release-1.1-regbus-3`): seed 1 routed in
+  6,867 s and missed clk120 at 112.4 MHz (the core registers' write decode
+  into the clock enable of `lane_mask`, and the summer's hand-over of the
+  pass and late counts), seed 4 routed and missed at 118.3 MHz (the frame counter's event number into the link's
+  `rd_event0`, through LUTs named after output framing's delay line), and
+  seeds 2 and 3 were stopped unrouted after about 6,300 s with 62,712 and 54,510 overused wires, because they could not
+  have finished in the time left for the run.
+
+The scorer path is gone from the worst paths of bc5129a; what limits its
+seeds now are routes of about 7 ns across the die on paths of four to
+eight LUT levels. The table below gives the figures of the run of bc5129a
+where it has them, and otherwise of the run of 4f06db8, and says which.
 
 Release 1.1 (VERSION 0x0101) is commit 265cc60, with seed 1 as the
 committed seed. Its release run (`runs/2026-12-23-release-1.1`) ran `make
@@ -134,33 +152,30 @@ unrouted (the run record gives the times). The steps that need every seed routed
 the routed seeds, they pass. The required second meeting seed is seed 6,
 one of seven others, where the requirement asks for one of three (known
 issue 1), so the upgrade is built, tested and run through its release run,
-but its release is not signed off as closed. Its card figures below are marked as of commit 265cc60.
+but its release is not signed off as closed. Its figures are in its run
+record.
 
-On commit 58a5c17 the 24 card cases of `make cardtests` passed, and the
-unit testbenches and the smoke case passed on commit 4e70371, which has the
-same RTL; a whole `.ci/run` was not run on it here. CI (`.ci/run` in a
-fresh clone with an empty HOME) passed on commit aae8c96, whose RTL,
-constraints and flow are those of commit 265cc60, in 4,104
-seconds, with 750,527 checks passed and none failed, while the release
-run's eight place-and-route seeds held eight of the 15 cores. That is above
-the twenty minutes that CI aims at; on commit eab9645, with the machine
-less loaded, it took 1,343 seconds.
+CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
+bc5129a in 2,291 seconds, with 750,535 checks passed and none failed,
+while the release run of that commit synthesized and placed the card
+beside it. That is above the twenty minutes that CI aims at (known issue
+30).
 
 | Release requirement | Figure | Run |
 |---|---|---|
-| Every clock met at 40.084 MHz on the committed seed and at least one of three others, all four reported, no allow-fail option | **not met**: no seed of commit 58a5c17 routed (known issues 1 and 31); on commit 265cc60, committed seed 1 met at 125.1 MHz and seed 6 at 127.5 MHz, seeds 2 to 5, 7 and 8 stopped unrouted | release runs of 58a5c17 and 265cc60 |
-| Hold met | not checked on commit 58a5c17 (no routed seed); on commit 265cc60 no endpoint below 0.3 ns on seeds 1 and 6 (119,782 endpoints each) | release run of 265cc60 |
-| Every crossing bounded in the routed delays | not checked on commit 58a5c17; all 14 domain pairs inside their bounds on seeds 1 and 6 of commit 265cc60 | release run of 265cc60 |
-| Register-bus output spread within the budget's 12 ns | not checked on commit 58a5c17; 3.817 ns on seed 1 and 4.037 ns on seed 6 of commit 265cc60 | release run of 265cc60 |
+| Every clock met at 40.084 MHz on the committed seed and at least one of three others, all four reported, no allow-fail option | **not met** (known issues 1 and 31): on commit bc5129a seed 1 (committed) 112.4 MHz and seed 4 118.3 MHz, seeds 2 and 3 stopped unrouted; on commit 4f06db8 seed 4 met at 121.7 MHz and seeds 1 to 3 missed at 114.8, 113.2 and 119.6 MHz | release runs of bc5129a and 4f06db8 |
+| Hold met | no endpoint below zero slack on the routed seeds 1 and 4 of commit bc5129a (119,970 endpoints each) and on seeds 1 to 4 of commit 4f06db8 (119,784 each); not checked on seeds 2 and 3 of bc5129a | release runs of bc5129a and 4f06db8 |
+| Every crossing bounded in the routed delays | all 14 domain pairs inside their bounds on seeds 1 and 4 of commit bc5129a and on seeds 1 to 4 of commit 4f06db8 | release runs of bc5129a and 4f06db8 |
+| Register-bus output spread within the budget's 12 ns | 5.340 ns on seed 1 and 4.386 ns on seed 4 of commit bc5129a; 3.720 to 4.608 ns on seeds 1 to 4 of commit 4f06db8 | release runs of bc5129a and 4f06db8 |
 | Summers and scorers each within a tenth of release 1.0 | summers 7,827 LUTs against 9,116 (-14.1%), scorers 26,250 against 24,048 (+9.2%, limit 26,452) | CI (`make resources`) |
-| Fill at or below 85% of the logic cells | 69,430 of 83,640 (83.0%), 52,221 flip-flops | release run |
+| Fill at or below 85% of the logic cells | 69,797 of 83,640 (83.4%) with 320 local constant drivers, 52,317 flip-flops | release run of bc5129a |
 | Scorer, summer and overlap removal at 160 MHz out of context | scorer 175.1 and 175.3 MHz, summer 186.5 and 182.0, overlap removal 171.4 and 170.2, link receivers 185.9 and 186.7 | run 14, `runs/2026-12-21-ooc-1.1` (summer), on the RTL before the mends of commit 2485001 |
-| Full-length runs show the stated rates | one orbit on all 32 lanes (726 events, 4,061 frames, all at 36 cycles); 1,008 accepts at 150.02 kHz, every readout record whole, busy never raised | release run |
-| Testbench covers 90% of the RTL's lines | 94.7% (3,057 of 3,227 lines), every case with random initial values | release run |
-| Smoke test passes on the synthesized netlist | 20,117 checks passed, none failed | release run |
-| Four-state run: no unknown control output after reset | from the release of `rst_n` through bring-up and traffic, 204,549 samples of every control output, none unknown, 472 frames equal to the model's (limits in known issue 24) | release run |
-| Flash image with both images | not built on commit 58a5c17 (no card bitstream); on commit 265cc60 both packed, boot jump, fallback at 0x010000, primary at 0x400000, golden jump, layout checked | release run of 265cc60 |
-| Fallback image rebuilt and meeting its clocks | seeds 1 and 2 meet every clock, clk120 at 149.9 and 139.2 MHz | release run |
+| Full-length runs show the stated rates | one orbit on all 32 lanes (726 events, 4,061 frames, all at 36 cycles); 1,008 accepts at 150.02 kHz, every readout record whole, busy never raised | release run of bc5129a |
+| Testbench covers 90% of the RTL's lines | 94.8% (3,069 of 3,239 lines), every case with random initial values | release run of bc5129a |
+| Smoke test passes on the synthesized netlist | 20,117 checks passed, none failed | release run of bc5129a |
+| Four-state run: no unknown control output after reset | from the release of `rst_n` through bring-up and traffic, 204,549 samples of every control output, none unknown, 472 frames equal to the model's (limits in known issue 24) | release run of bc5129a |
+| Flash image with both images | built on commits bc5129a and 4f06db8 from the committed seed 1, which misses clk120 on both: boot jump, fallback at 0x010000, primary at 0x400000, golden jump, layout checked | release runs of bc5129a and 4f06db8 |
+| Fallback image rebuilt and meeting its clocks | seeds 1 and 2 meet every clock, clk120 at 149.9 and 139.2 MHz | release run of bc5129a |
 | Pins, clocks and PLL settings unchanged | constraints equal to release 1.0's but for the bunch clock's frequency; `doc/pins.rst` and `clock_gen` unchanged; 78 port bits checked | CI (`make pincheck`) |
 | Latency of 36 cycles | every checked frame of every case and of the full-length runs, 1 cycle of reserve | CI and release run |
 | Bit-exact with the upgrade | cases upgrade, compat, swap2, bus2, resets2 and update, and every release 1.0 case unchanged | CI |
@@ -224,35 +239,34 @@ Also met:
 ## Known issues
 
 1. **Timing closure of release 1.1.** The image with the register-bus mend
-   (commit 58a5c17) has no routed seed: in its release run all four card
-   seeds stalled at 101 to 361 overused wires and were stopped after
-   15,800 to 16,200 s of router time (known issue 31). With the bunch
-   clock at 40.084 MHz, the release run of commit 265cc60, the RTL before
-   the mend, meets every clock on the committed
-   seed 1 (clk120 at 125.1 MHz, 0.32 ns of slack) and on seed 6 (127.5 MHz,
-   0.47 ns), both above the 0.30 ns of clock uncertainty that
-   `doc/clocks.rst` assumes. The requirement asks for one of three other
-   seeds. Of seeds 2 to 4, seeds 2 and 3 were stopped unrouted in this run
-   and missed in the preceding release run of the same RTL, whose build was
-   lost with its machine (119.6 MHz on output framing's next-frame decode,
-   116.3 MHz on the summer's hand-over of feature 9; seed 1 gave the same
-   figures there as here), and seed 4 was stopped with 515 overused wires
-   after 4 h 15 min. Seed 6 was run as one of seven other seeds, so a
-   second meeting seed among three others is not shown. At 83.0% fill a seed takes about three hours to route with eight seeds
-   side by side, beyond the flow's time-out, which was lifted by hand on
-   the seeds kept; seeds 5, 7 and 8 were stopped with 83,000 to 105,000
-   overused wires. The committed seed's worst clk120 path is scorer 4's
-   decode of a memory request from the register bus into its refusal flag
-   (eight LUT levels, 6.16 of its 7.99 ns routing). The three attempts on the release 1.1 RTL are run 13 (no routed seed met,
-   118.0 and 113.6 MHz), run 14 with its release run (committed seed 2
-   only, 121.4 MHz), and this release run, with the lane-reset predecode
-   and the summer lanes' column table (seeds 1 and 6).
+   meets clk120 on no seed that the requirement accepts. Three release runs
+   were made on it (known issue 31): on commit 58a5c17 no seed routed; on
+   commit 4f06db8, with local constant drivers, all four seeds routed and
+   seed 4 met (121.7 MHz) while the committed seed 1 missed (114.8 MHz),
+   like seeds 2 and 3, on the scorer's host write check; on commit bc5129a,
+   which splits that check over two cycles, seed 1 missed at 112.4 MHz
+   and seed 4 at 118.3 MHz, and seeds 2 and 3 were stopped unrouted after
+   about 6,300 s. What limits the seeds of bc5129a is a different route of
+   about 7 ns across the die on each seed, on paths of four to eight LUT
+   levels: the core registers' write decode into the clock enable of
+   `lane_mask` (0.584 ns short on seed 1), the summer's hand-over of the
+   pass and late counts into the lanes' slot registers (0.128 ns on seed 1,
+   0.334 ns on seed 1 of 4f06db8), the frame counter's event number into
+   the link's `rd_event0` through LUTs named after output framing's delay
+   line (0.136 ns on seed 4) and the link's
+   `rd_number` into `rx_ok` (0.011 ns on seed 4). At 83.4% fill the placer
+   leaves such hops on some path of every seed. The best figures of the
+   image are seed 4 of commit 4f06db8 at 121.7 MHz and seed 3 at 119.6 MHz.
+   Before the mend, the release run of commit 265cc60 met on the committed
+   seed 1 (125.1 MHz) and on seed 6, one of seven others, where the
+   requirement asks for one of three; its seeds 2 to 4 did not route in
+   that run.
 2. The scorers take more LUTs than the requirements' estimate (26,250
    against 19,200 in the CI netlist of release 1.1: the leaves in
    distributed RAM, the node record muxes and the second score), and the
    receivers 7,374 against 6,400 with the eye centring. The estimate is not
    a target.
-3. Line coverage is 94.7% (3,057 of 3,227 lines) on commit 58a5c17, in
+3. Line coverage is 94.8% (3,069 of 3,239 lines) on commit bc5129a, in
    its release run. Overlap removal reaches only 75.4%, because Verilator counts the lines
    of its constant functions, and the summer lane 84.0%, whose missed
    lines were not looked into. The flash master's time-out and failed
@@ -263,7 +277,8 @@ Also met:
    case needs hierarchical probes that the netlist does not have.
 5. Overlap removal grows by 17.4% (998 LUTs and 1,210 flip-flops) in the
    upgrade, which the requirements do not limit, and the upgraded card
-   fills 83.0% of the logic cells, above the 80.8% that the specification
+   fills 83.4% of the logic cells on commit bc5129a (83.0% without the 320
+   local constant drivers), above the 80.8% that the specification
    derived for release 1.0 and below its 85%.
 6. Booting through the flash jumps, falling back on a blank, corrupt or
    partly written primary, the configuration clock through USRMCLK and the
@@ -320,7 +335,12 @@ Also met:
     crossing-count decode with the frame counter, the three flip-flops of
     two synchronizers of one reset, two LUTs between the frame counter and
     output framing, and the first stages of the two edge-clock lock
-    synchronizers with the monitor's (`runs/2026-12-21-full-14`).
+    synchronizers with the monitor's (`runs/2026-12-21-full-14`). On seed 4
+    of commit bc5129a clk120 is limited by the frame counter's event number
+    reaching the link's `rd_event0` through LUTs named after output
+    framing's delay line, which points to logic shared between the two
+    units (known issue 1); `make shared-logic` was not run on that netlist
+    to confirm it.
 17. Fixed in release 1.1: an RX_DELAY write while synchronized moves the
     frame only between events and drops synchronization until the next
     event 0 (cases rxmove, rxlimit with RX_DELAY + 3 slot = 83, rxbelow). An
@@ -391,16 +411,18 @@ Also met:
 29. The image with the mends after commit a3f3e99 still reads VERSION
     0x0101, so a host cannot tell it from release 1.1's first image by the
     register.
-30. CI took 4,104 seconds on commit aae8c96 beside the release run's eight
-    place-and-route seeds, 4,353 seconds on commit b09115e and 1,343
-    seconds on commit eab9645, above the twenty minutes that it aims at.
-    The synthesis of the CI netlist alone took 1,944 seconds on commit
-    080a591.
+30. CI took 2,291 seconds on commit bc5129a beside its release run's
+    synthesis and place and route, 4,104 seconds on commit aae8c96 beside
+    eight place-and-route seeds, and 1,343 seconds on commit eab9645, above
+    the twenty minutes that it aims at. The synthesis of the CI netlist
+    alone took 1,944 seconds on commit 080a591.
 31. The layout of the register-bus mend (commit 080a591) is not signed
-    off. Its release run on commit 58a5c17 routed none of seeds 1 to 4
-    (`runs/2026-12-23-release-1.1-regbus`), so the card's hold, crossings,
-    bus output spread, bitstream and flash image were not checked on it,
-    and `doc/floorplan.rst`, the timing-line and bus-spread figures of
-    `doc/interface.rst` and the `clk120` figure of the specification remain
-    those of commit 265cc60. The next attempt needs other seeds or a time
-    longer than the four and a half hours of router time given here.
+    off. Its release runs are `runs/2026-12-23-release-1.1-regbus` (commit
+    58a5c17, no seed routed), `runs/2026-12-24-release-1.1-regbus-2`
+    (commit 4f06db8, seed 4 met, the committed seed 1 missed) and
+    `runs/2026-12-24-release-1.1-regbus-3` (commit bc5129a, seeds 1 and 4
+    missed, seeds 2 and 3 stopped unrouted); known issue 1 gives the paths.
+    `doc/floorplan.rst` (but for its section "Constant drivers"), the
+    timing-line and bus-spread figures of `doc/interface.rst` and the
+    `clk120` and fill figures of the specification remain those of commit
+    265cc60.
