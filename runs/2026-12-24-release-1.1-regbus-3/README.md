@@ -54,6 +54,23 @@ LUT levels, 7.34 ns of routing, a hop of 3.59 ns from X 21 to X 105,
 misses by 0.011 ns. Each of these is a route of about 7 ns across the die
 on a path of four to eight LUT levels, and each seed has different ones.
 
+## Next fixes
+
+These were not tried:
+
+- `core_regs` takes the write decode of each register from a registered
+  address compare, as it already does for `is_bank_arm`, so that the
+  clock enables of `lane_mask` and the other registers written by the bus
+  are one LUT from a flip-flop instead of seven.
+- The frame counter gives the link a registered flag for the event number
+  that `rd_event0` compares against, and `make shared-logic` takes the
+  output framing and link pair, so that no compare is shared across the
+  die.
+- The summer's pass and late counts are summed over three rows before the
+  row register at the decode boundary, so that the hand-over to the lanes
+  starts from a sum and not from the single row flags; a register in the
+  hand-over itself would take the one cycle of latency reserve.
+
 Files: `release_summary.txt`, `router_progress.txt`,
 `setup_families.txt`, `placement_seed1.png` with `placement_legend.txt`
 (`tools/placement_png.py` on the routed seed 1).
