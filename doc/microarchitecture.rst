@@ -137,6 +137,16 @@ nets only with each other. The row flag and step are copied per column as
 well, and ``row_extract`` cuts the rows out with two logic levels instead of
 four, in the way ``feature_mux`` uses the slice multiplexers.
 
+Every register that the host writes in ``core_regs`` takes its clock enable
+straight from a strobe flip-flop for its address (``write_strobe``,
+``weight_strobe`` and ``shift_strobe``), because LANE_MASK, the weights and
+the shifts are placed beside their units across the die. The address is
+compared against each register's address in the cycle after the access is
+latched, and the checks of a write other than the run lock are registered in
+H_PRE2. The strobe is then formed in H_DECODE through one LUT and is high
+exactly in H_EXEC, the cycle of the write. In the third release run of
+release 1.1 the full decode in front of LANE_MASK took seven LUT levels.
+
 Masked lanes
 ------------
 

@@ -98,9 +98,6 @@ module core_regs (
     reg        in_shifts;
     reg [3:0]  weight_index;
     reg [3:0]  shift_index;
-    reg        is_lane_low;
-    reg        is_lane_high;
-    reg        is_bank_arm;
 
     always @(posedge clk120) begin
         in_page      <= (access_addr[15:7] == 9'h002);
@@ -109,9 +106,53 @@ module core_regs (
         in_shifts    <= (access_addr >= 16'h0124) && (access_addr <= 16'h012F);
         weight_index <= access_addr[5] ? {2'b10, access_addr[1:0]} : {1'b0, access_addr[2:0]};
         shift_index  <= access_addr[3:0] - 4'd4;
-        is_lane_low  <= access_addr == 16'h010A;
-        is_lane_high <= access_addr == 16'h010B;
-        is_bank_arm  <= access_addr == 16'h0130;
+    end
+
+    // write targets, one flag per register address
+    localparam TARGETS = 19;
+    localparam T_CTRL = 0, T_TTC_PHASE = 1, T_RX_DELAY = 2, T_L1_LATENCY = 3,
+               T_MASK_LOW = 4, T_MASK_HIGH = 5, T_RESET_LOW = 6, T_RESET_HIGH = 7,
+               T_DEEP_START = 8, T_RATIO_CUT = 9, T_TCLASS_LOW = 10, T_TCLASS_HIGH = 11,
+               T_CAND_CUT = 12, T_BANK_ARM = 13, T_MEM_SELECT = 14, T_INDEX_LOW = 15,
+               T_INDEX_HIGH = 16, T_MEM_COPY = 17, T_SPY_CTRL = 18;
+
+    function [15:0] target_address(input integer target);
+        case (target)
+            T_CTRL:        target_address = 16'h0100;
+            T_TTC_PHASE:   target_address = 16'h0103;
+            T_RX_DELAY:    target_address = 16'h0104;
+            T_L1_LATENCY:  target_address = 16'h0105;
+            T_MASK_LOW:    target_address = 16'h0106;
+            T_MASK_HIGH:   target_address = 16'h0107;
+            T_RESET_LOW:   target_address = 16'h010A;
+            T_RESET_HIGH:  target_address = 16'h010B;
+            T_DEEP_START:  target_address = 16'h0110;
+            T_RATIO_CUT:   target_address = 16'h0111;
+            T_TCLASS_LOW:  target_address = 16'h0112;
+            T_TCLASS_HIGH: target_address = 16'h0113;
+            T_CAND_CUT:    target_address = 16'h0114;
+            T_BANK_ARM:    target_address = 16'h0130;
+            T_MEM_SELECT:  target_address = 16'h0140;
+            T_INDEX_LOW:   target_address = 16'h0141;
+            T_INDEX_HIGH:  target_address = 16'h0142;
+            T_MEM_COPY:    target_address = 16'h0144;
+            T_SPY_CTRL:    target_address = 16'h0150;
+            default:       target_address = 16'hFFFF;
+        endcase
+    endfunction
+
+    reg [TARGETS-1:0] target_hit;
+    reg [11:0]        weight_hit;
+    reg [11:0]        shift_hit;
+    integer           t;
+
+    always @(posedge clk120) begin
+        for (t = 0; t < TARGETS; t = t + 1)
+            target_hit[t] <= access_addr == target_address(t);
+        for (t = 0; t < 12; t = t + 1) begin
+            weight_hit[t] <= access_addr == 16'h0118 + t[15:0];
+            shift_hit[t]  <= access_addr == 16'h0124 + t[15:0];
+        end
     end
 
     reg [7:0] weight_value;
@@ -273,6 +314,17 @@ module core_regs (
     reg       abandoned;
     reg [5:0] mem_timer;
 
+    // write strobes
+    // Each register takes its clock enable straight from a strobe flip-flop,
+    // because the registers are placed beside their units across the die.
+    // The checks of a write other than the run lock are registered in H_PRE2,
+    // so write_ready is high only in H_DECODE and a strobe only in H_EXEC.
+    reg                write_ready;
+    reg                write_locked;
+    reg [TARGETS-1:0]  write_strobe;
+    reg [11:0]         weight_strobe;
+    reg [11:0]         shift_strobe;
+
     wire mem_write_refused = !access_read &&
                              ((mem_select == 2'd0 && run) ||
                               (mem_select == 2'd1 && shadow_blocked) ||
@@ -299,8 +351,26 @@ module core_regs (
             mem_addr      <= 16'd0;
             mem_wdata     <= 16'd0;
             mem_timer     <= 6'd0;
+            write_ready   <= 1'b0;
+            write_locked  <= 1'b0;
+            write_strobe  <= {TARGETS{1'b0}};
+            weight_strobe <= 12'd0;
+            shift_strobe  <= 12'd0;
         end else begin
             mem_req <= 4'd0;
+
+            write_ready  <= (state == H_PRE2) && !access_read && mapped && writable;
+            write_locked <= run_locked;
+            if (write_ready && !(write_locked && run)) begin
+                write_strobe  <= target_hit;
+                weight_strobe <= weight_hit;
+                shift_strobe  <= shift_hit;
+            end else begin
+                write_strobe  <= {TARGETS{1'b0}};
+                weight_strobe <= 12'd0;
+                shift_strobe  <= 12'd0;
+            end
+
             if (state != H_IDLE && state != H_ACK && !req_sync)
                 abandoned <= 1'b1;
 
@@ -379,8 +449,7 @@ module core_regs (
     end
 
     // register writes
-    wire write_cycle = (state == H_EXEC) && !access_read && !decoded_error && !decoded_mem;
-    wire mem_done    = (state == H_MEM) && mem_ack[mem_select] && !mem_err[mem_select];
+    wire mem_done = (state == H_MEM) && mem_ack[mem_select] && !mem_err[mem_select];
 
     integer k;
 
@@ -406,41 +475,35 @@ module core_regs (
         end else begin
             if (mem_done)
                 mem_index <= mem_index + 32'd1;
-            if (write_cycle) begin
-                for (k = 0; k < 12; k = k + 1) begin
-                    if (in_weights && weight_index == k[3:0])
-                        weights[8*k +: 8] <= access_data[7:0];
-                    if (in_shifts && shift_index == k[3:0])
-                        shift_value[k] <= access_data[3:0];
-                end
-                case (access_addr)
-                    16'h0100: begin run <= access_data[0]; accept_enable <= access_data[1]; end
-                    16'h0103: ttc_phase  <= access_data[1:0];
-                    16'h0104: rx_delay   <= access_data;
-                    16'h0105: l1_latency <= access_data[11:0];
-                    16'h0106: lane_mask[15:0]  <= access_data;
-                    16'h0107: lane_mask[31:16] <= access_data;
-                    16'h0110: deep_start <= access_data[1:0];
-                    16'h0111: ratio_cut  <= access_data[7:0];
-                    16'h0112: tclass[15:0]  <= access_data;
-                    16'h0113: tclass[31:16] <= access_data;
-                    16'h0114: cand_cut   <= access_data;
-                    16'h0140: mem_select <= access_data[1:0];
-                    16'h0141: mem_index[15:0]  <= access_data;
-                    16'h0142: mem_index[31:16] <= access_data;
-                    16'h0144: mem_copy <= access_data[2:0];
-                    16'h0150: spy_ctrl <= {access_data[8], 1'b0, access_data[6:0]};
-                    default: ;
-                endcase
+            for (k = 0; k < 12; k = k + 1) begin
+                if (weight_strobe[k])
+                    weights[8*k +: 8] <= access_data[7:0];
+                if (shift_strobe[k])
+                    shift_value[k] <= access_data[3:0];
             end
+            if (write_strobe[T_CTRL]) begin
+                run           <= access_data[0];
+                accept_enable <= access_data[1];
+            end
+            if (write_strobe[T_TTC_PHASE])   ttc_phase         <= access_data[1:0];
+            if (write_strobe[T_RX_DELAY])    rx_delay          <= access_data;
+            if (write_strobe[T_L1_LATENCY])  l1_latency        <= access_data[11:0];
+            if (write_strobe[T_MASK_LOW])    lane_mask[15:0]   <= access_data;
+            if (write_strobe[T_MASK_HIGH])   lane_mask[31:16]  <= access_data;
+            if (write_strobe[T_DEEP_START])  deep_start        <= access_data[1:0];
+            if (write_strobe[T_RATIO_CUT])   ratio_cut         <= access_data[7:0];
+            if (write_strobe[T_TCLASS_LOW])  tclass[15:0]      <= access_data;
+            if (write_strobe[T_TCLASS_HIGH]) tclass[31:16]     <= access_data;
+            if (write_strobe[T_CAND_CUT])    cand_cut          <= access_data;
+            if (write_strobe[T_MEM_SELECT])  mem_select        <= access_data[1:0];
+            if (write_strobe[T_INDEX_LOW])   mem_index[15:0]   <= access_data;
+            if (write_strobe[T_INDEX_HIGH])  mem_index[31:16]  <= access_data;
+            if (write_strobe[T_MEM_COPY])    mem_copy          <= access_data[2:0];
+            if (write_strobe[T_SPY_CTRL])    spy_ctrl          <= {access_data[8], 1'b0, access_data[6:0]};
         end
     end
 
     // command pulses
-    // The addresses are predecoded, because the pulse registers are placed
-    // beside the lanes on both sides of the die and the full compare in front
-    // of them missed clk120 (run 14). The address is stable from H_PRE on, so
-    // the flags are valid two cycles before H_EXEC.
     always @(posedge clk120 or posedge rst) begin
         if (rst) begin
             lane_reset <= 32'd0;
@@ -448,11 +511,9 @@ module core_regs (
         end else begin
             lane_reset <= 32'd0;
             bank_arm   <= 1'b0;
-            if (write_cycle) begin
-                if (is_lane_low)  lane_reset[15:0]  <= access_data;
-                if (is_lane_high) lane_reset[31:16] <= access_data;
-                if (is_bank_arm)  bank_arm <= access_data[0];
-            end
+            if (write_strobe[T_RESET_LOW])  lane_reset[15:0]  <= access_data;
+            if (write_strobe[T_RESET_HIGH]) lane_reset[31:16] <= access_data;
+            if (write_strobe[T_BANK_ARM])   bank_arm <= access_data[0];
         end
     end
 
