@@ -88,7 +88,12 @@ lane takes its candidates from ``r_cands`` in the next cycle. It compares the
 ranking's ``r_valid_ahead`` and ``r_fn_ahead``, which are ``r_valid`` and
 ``r_fn`` one cycle early, so the cycle before nibble 0 only selects between
 ``r_cands`` and the stored result. The latest result that a frame can take is
-unchanged. The moments are formed
+unchanged. ``r_valid_ahead`` is not gated by the ranking's reset, and the
+framing clears its take flags through the synchronous reset of their
+flip-flops instead. Both reset copies assert and release together, so the
+flags are cleared in exactly the cycles in which the ranking is in reset, and
+no reset copy reaches the compare (in the third release run of release 1.1 the ranking's copy reached
+``take_lane`` through five LUT levels). The moments are formed
 per tower in the decode, where M_k of a window is the sum over its nine
 towers of the per-tower sums of W[k][d] times E_d. This is the same integer
 as the specification's sum of W[k][d] times S_d, and it takes the

@@ -595,7 +595,10 @@ module overlap_rank (
     end
 
     // r_valid and r_fn of the next cycle, for the output framing's compare
-    assign r_valid_ahead = stage4_valid && !rst;
+    // The valid is not gated by reset. The framing clears its take flags
+    // with its own reset copy, which asserts and releases with ours, so the
+    // reset copy stays off the compare that crosses the die.
+    assign r_valid_ahead = stage4_valid;
     assign r_fn_ahead = stage4_fn;
 
     always @(posedge clk) begin

@@ -239,18 +239,26 @@ module tx_frame #(
         if (load_next)
             load_fn_lane <= {5{next_fn}};
 
+    // The take flags are cleared in reset through the synchronous reset of
+    // their flip-flops, since r_valid_ahead is not gated by the ranking's reset.
     reg  [4:0]  take_lane;
     reg         take_now;
 
     always @(posedge clk)
-        take_now <= r_valid_ahead && r_fn_ahead == load_fn;
+        if (rst)
+            take_now <= 1'b0;
+        else
+            take_now <= r_valid_ahead && r_fn_ahead == load_fn;
 
     genvar t;
     generate
         for (t = 0; t < 5; t = t + 1) begin : lane_take
             always @(posedge clk)
-                take_lane[t] <= r_valid_ahead && r_fn_ahead == load_fn_lane[10*t +: 10] &&
-                                !data_err && !timing_base;
+                if (rst)
+                    take_lane[t] <= 1'b0;
+                else
+                    take_lane[t] <= r_valid_ahead && r_fn_ahead == load_fn_lane[10*t +: 10] &&
+                                    !data_err && !timing_base;
         end
     endgenerate
 
