@@ -131,6 +131,13 @@ made the worst clk120 path. The output framing takes nibbles 1 to 15 of each
 lane from a shift register loaded with the payload, so the CRC sees no 16:1
 mux on the nibble count.
 
+The link's event 0 flags take ``fn_zero``, which ``bx_frame`` registers as
+``fn == 0``, and every lane registers its event number compares against the
+group's ``rd_number`` in the cycle before the read of the last nibble, when
+the number no longer changes. In release 1.1 both compares lay on paths of
+four to eight LUT levels that crossed the die, and these missed clk120 on
+seed 4.
+
 The tower decode keeps each tower column together. The four energies of a
 tower come from four tables in the block RAM row, and their sum must reach
 the address of the tower's reciprocal table in the next cycle. While the

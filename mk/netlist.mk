@@ -29,7 +29,7 @@ smoke-primitives:
 
 # Flattening lets synthesis share logic between units that are placed far
 # apart, so the pairs listed here must share none.
-SHARED_PAIRS ?= u_link:u_payload
+SHARED_PAIRS ?= u_link:u_payload u_link:u_frame u_link:u_tx_frame
 
 shared-logic: $(BUILD)/full/$(TOP).json
 	$(PYTHON) tools/shared_logic.py $< --check $(SHARED_PAIRS)

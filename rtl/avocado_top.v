@@ -188,6 +188,7 @@ module avocado_top #(
     wire        bc0, ec0, spy_start, playback_start, bank_swap, resync, acc_valid;
     wire [4:0]  fc, fc_link, fc_payload;
     wire [9:0]  fn;
+    wire        fn_zero;
     wire        frame_zero;
     wire        timing_err;
 
@@ -206,7 +207,7 @@ module avocado_top #(
         .clk120(clk120), .rst(unit_rst[RST_FRAME]), .bx_sync(bx_sync), .ga_pins(ga), .rx_delay(rx_delay),
         .bc0(bc0), .cmd_bx(cmd_bx), .resync(resync),
         .bx_phase(bx_phase), .bx(bx), .slot(slot), .fc(fc), .fc_link(fc_link), .fc_payload(fc_payload), .fn(fn), .frame_zero(frame_zero),
-        .frame_last(frame_last), .fvalid(fvalid), .synced(synced), .timing_err(timing_err), .bc0_mismatch(bc0_mismatch), .bc0_errors(bc0_errors)
+        .fn_zero(fn_zero), .frame_last(frame_last), .fvalid(fvalid), .synced(synced), .timing_err(timing_err), .bc0_mismatch(bc0_mismatch), .bc0_errors(bc0_errors)
     );
 
     // Lanes
@@ -215,7 +216,7 @@ module avocado_top #(
 
     link_rx u_link (
         .clk120(clk120), .rst(unit_rst[RST_LINK +: 4]), .rx_nib_l(rx_nib_left), .rx_nib_r(rx_nib_right),
-        .fc(fc_link), .fn(fn), .fvalid(fvalid), .lane_reset(lane_reset), .lane_scan(lane_scan),
+        .fc(fc_link), .fn(fn), .fn_zero(fn_zero), .fvalid(fvalid), .lane_reset(lane_reset), .lane_scan(lane_scan),
         .rx_nib(rx_nib), .rx_ok(rx_ok), .lane_locked(lane_locked), .lane_aligned(lane_aligned),
         .lane_check(lane_check), .lane_check_ok(lane_check_ok)
     );

@@ -27,6 +27,7 @@ module bx_frame #(
     output wire [4:0]   fc_link,
     output wire [4:0]   fc_payload,
     output reg  [9:0]   fn,
+    output reg          fn_zero,
     output reg          frame_zero,
     output reg          frame_last,
     output reg          fvalid,
@@ -247,6 +248,7 @@ module bx_frame #(
             link_fc  <= 5'd0;
             payload_fc <= 5'd0;
             fn       <= 10'd0;
+            fn_zero  <= 1'b1;
             frame_zero <= 1'b1;
             frame_last <= 1'b0;
             fvalid   <= 1'b0;
@@ -281,6 +283,13 @@ module bx_frame #(
             end else begin
                 fc <= fc + 5'd1;
             end
+
+            // fn_zero is fn == 0 from a register, because the link's event 0
+            // flags sit across the die from fn.
+            if (frame_force)
+                fn_zero <= 1'b0;
+            else if (fc == 5'd17)
+                fn_zero <= fn == 10'd593;
 
             // The link and the payload path decode fc + 2 alike, and
             // synthesis shared that decode across the die unless each unit

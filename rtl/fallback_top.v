@@ -179,6 +179,7 @@ module fallback_top #(
     wire        bc0, spy_start, playback_start, resync;
     wire [4:0]  fc;
     wire [9:0]  fn;
+    wire        fn_zero;
     wire        frame_zero;
 
     ttc_rx u_ttc (
@@ -196,7 +197,7 @@ module fallback_top #(
         .clk120(clk120), .rst(unit_rst[RST_FRAME]), .bx_sync(bx_sync), .ga_pins(ga), .rx_delay(rx_delay),
         .bc0(bc0), .cmd_bx(cmd_bx), .resync(resync),
         .bx_phase(bx_phase), .bx(bx), .slot(slot), .fc(fc), .fc_link(), .fc_payload(), .fn(fn), .frame_zero(frame_zero),
-        .frame_last(frame_last), .fvalid(fvalid), .synced(synced), .timing_err(), .bc0_mismatch(bc0_mismatch), .bc0_errors(bc0_errors)
+        .fn_zero(fn_zero), .frame_last(frame_last), .fvalid(fvalid), .synced(synced), .timing_err(), .bc0_mismatch(bc0_mismatch), .bc0_errors(bc0_errors)
     );
 
     // Lanes and spy memory
@@ -205,7 +206,7 @@ module fallback_top #(
 
     link_rx u_link (
         .clk120(clk120), .rst(unit_rst[RST_LINK +: 4]), .rx_nib_l(rx_nib_left), .rx_nib_r(rx_nib_right),
-        .fc(fc), .fn(fn), .fvalid(fvalid), .lane_reset(lane_reset), .lane_scan(lane_scan),
+        .fc(fc), .fn(fn), .fn_zero(fn_zero), .fvalid(fvalid), .lane_reset(lane_reset), .lane_scan(lane_scan),
         .rx_nib(rx_nib), .rx_ok(rx_ok), .lane_locked(lane_locked), .lane_aligned(lane_aligned),
         .lane_check(lane_check), .lane_check_ok(lane_check_ok)
     );

@@ -275,27 +275,36 @@ module lane_rx #(
                         : ram_slot0[rd_index[3:0]];
     wire [3:0] rd_data = forward ? a_nib : ram_data;
 
-    // Event number compare. It counts only on the read of the last nibble,
-    // where rd_number has not changed for two cycles and its bit 0 is rd_slot.
+    // Event number compare, registered in the cycle before the read of the
+    // last nibble, so that the group's rd_number reaches no read result. It
+    // counts only on that read, where rd_number and rd_slot have not changed
+    // since the cycle before and rd_number[0] is rd_slot. A frame that is
+    // forwarded in that read has its number written into the slot in the
+    // cycle before, so its compare is made on frame_count instead.
     wire [9:1] rd_event = rd_slot ? slot_event1 : slot_event0;
+    reg        stored_in_step;
+    reg        forward_in_step;
+
+    always @(posedge clk) begin
+        stored_in_step <= rd_event == rd_number[9:1];
+        forward_in_step <= frame_count[9:1] == rd_number[9:1];
+    end
 
     // A forwarded frame is read in the cycle of its CRC check, so each read
     // result is prepared for a passing check from registers alone and the
     // check joins it in the last LUT level (run 10 seed 2 missed clk120 from
     // the lane's input nibble through the check into rx_ok). A failing check
     // makes the frame invalid, and then every result below is 0.
-    wire rd_in_step_event = rd_event == rd_number[9:1];
-
     (* keep *)
     wire fwd_frame_ok = frame_marker == rd_event0;
     (* keep *)
-    wire fwd_good = fwd_frame_ok && (!(counted || frame_marker) || rd_in_step_event);
+    wire fwd_good = fwd_frame_ok && (!(counted || frame_marker) || forward_in_step);
     (* keep *)
     wire fwd_rx_ok = aligned && rd_fvalid && fwd_good && (locked || rd_event0) && !scan;
 
     wire st_valid = tag[rd_slot] && slot_crc_ok[rd_slot];
     wire st_frame_ok = st_valid && slot_marker[rd_slot] == rd_event0;
-    wire st_good = st_frame_ok && (!slot_counted[rd_slot] || rd_in_step_event);
+    wire st_good = st_frame_ok && (!slot_counted[rd_slot] || stored_in_step);
     (* keep *)
     wire st_rx_ok = aligned && rd_fvalid && st_good && (locked || rd_event0) && !scan;
     (* keep *)

@@ -13,6 +13,7 @@ module link_rx #(
     input  wire [63:0]  rx_nib_r,
     input  wire [4:0]   fc,
     input  wire [9:0]   fn,
+    input  wire         fn_zero,
     input  wire         fvalid,
     input  wire [31:0]  lane_reset,
     input  wire [31:0]  lane_scan,
@@ -32,7 +33,6 @@ module link_rx #(
     wire [4:0] index_ahead = wrap ? fc - 5'd16 : fc + 5'd2;
     wire       slot_ahead = wrap ? !fn[0] : fn[0];
     wire       last_ahead = fc == 5'd15;
-    wire       event0_ahead = fn == 10'd0;
 
     genvar g, l;
     generate
@@ -64,10 +64,10 @@ module link_rx #(
                 wire [3:0] nib_in = l < 16 ? rx_nib_l[4 * (l % 16) +: 4]
                                            : rx_nib_r[4 * (l % 16) +: 4];
 
-                // The slot and event 0 flag start the forwarded-frame terms,
-                // seven LUT levels deep, so every lane takes its own copy next
-                // to it. From a group register the route along the edge cost
-                // up to 2.9 ns.
+                // The slot and event 0 flag start the read result terms,
+                // several LUT levels deep, so every lane takes its own copy
+                // next to it. From a group register the route along the edge
+                // cost up to 2.9 ns.
                 (* keep *) reg rd_slot;
                 (* keep *) reg rd_event0;
 
@@ -77,7 +77,7 @@ module link_rx #(
                         rd_event0 <= 1'b0;
                     end else begin
                         rd_slot <= slot_ahead;
-                        rd_event0 <= event0_ahead;
+                        rd_event0 <= fn_zero;
                     end
                 end
 

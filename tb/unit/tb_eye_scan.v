@@ -320,7 +320,7 @@ module tb_eye_scan;
 
     link_rx #(.LAST_EVENT(ORBIT - 1)) links (
         .clk120(clk120), .rst({4{core_rst}}), .rx_nib_l(nib_left), .rx_nib_r(64'd0),
-        .fc(fc), .fn(fn), .fvalid(fvalid), .lane_reset(32'd0), .lane_scan({16'd0, lane_scan}),
+        .fc(fc), .fn(fn), .fn_zero(fn == 10'd0), .fvalid(fvalid), .lane_reset(32'd0), .lane_scan({16'd0, lane_scan}),
         .rx_nib(rx_nib), .rx_ok(rx_ok), .lane_locked(locked), .lane_aligned(aligned),
         .lane_check(check_strobe), .lane_check_ok(check_ok)
     );

@@ -126,6 +126,7 @@ module tb_link_rx;
     integer    free_from = -1;
     integer    sync_at = -1;
     integer    free_shift = 0;
+    integer    number_shift = 0;
     integer    frame_position, frame_shifted;
     reg        frame_free = 1'b0;
 
@@ -135,7 +136,7 @@ module tb_link_rx;
             frame_shifted = frame_position >= free_from && frame_position < sync_at
                           ? frame_position + free_shift : frame_position;
             fc <= frame_shifted % 18;
-            fn <= (frame_shifted / 18) % ORBIT;
+            fn <= (frame_shifted / 18 + number_shift) % ORBIT;
             read_event <= frame_shifted / 18;
             frame_free <= frame_position >= free_from && frame_position <= sync_at;
         end
@@ -156,6 +157,7 @@ module tb_link_rx;
         .rx_nib_r(nib_lanes[127:64]),
         .fc(fc),
         .fn(fn),
+        .fn_zero(fn == 10'd0),
         .fvalid(fvalid && !frame_free),
         .lane_reset(lane_reset),
         .rx_nib(rx_nib),
@@ -442,6 +444,25 @@ module tb_link_rx;
         clear_counts;
         wait_events(20);
         check(ok_count[31] == 20 && ok_count[0] == 20, "rx_ok after the frame restarts");
+
+        // Event number two ahead of every lane's count. Lane 0 is read as it
+        // arrives and the others from their slots, and both must drop the lock
+        // long before event 0 shows the markers out of place.
+        while (fn != 10'd10)
+            @(posedge clk);
+        number_shift = 2;
+        clear_counts;
+        wait_events(3);
+        check(lane_locked == 32'd0, "event number out of step drops every lock");
+        good = 1'b1;
+        for (i = 0; i < 32; i = i + 1)
+            if (ok_count[i] != 0)
+                good = 1'b0;
+        check(good, "no rx_ok while the event number is out of step");
+        wait_event_start;
+        number_shift = 0;
+        wait_all_locked(32'hFFFF_FFFF, 40000);
+        check(lane_locked == 32'hFFFF_FFFF, "lanes lock again with the event number in step");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0 || passed == 0)

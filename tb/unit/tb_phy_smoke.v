@@ -278,7 +278,7 @@ module tb_phy_smoke;
 
     link_rx #(.LAST_EVENT(ORBIT - 1)) links (
         .clk120(clk120), .rst(core_rst), .rx_nib_l(nib_left), .rx_nib_r(nib_right),
-        .fc(fc), .fn(fn), .fvalid(fvalid), .lane_reset(32'd0), .lane_scan(32'd0), .rx_nib(rx_nib),
+        .fc(fc), .fn(fn), .fn_zero(fn == 10'd0), .fvalid(fvalid), .lane_reset(32'd0), .lane_scan(32'd0), .rx_nib(rx_nib),
         .rx_ok(rx_ok), .lane_locked(locked), .lane_aligned(aligned), .lane_check(), .lane_check_ok()
     );
 

@@ -90,7 +90,7 @@ module tb_ttc_frame;
     wire [2:0]  slot;
     wire [4:0]  fc;
     wire [9:0]  fn;
-    wire        fvalid, synced, timing_err, bc0_mismatch;
+    wire        fn_zero, fvalid, synced, timing_err, bc0_mismatch;
     wire [15:0] bc0_errors, cmd_errors;
     wire        bc0, ec0, spy_start, playback_start, bank_swap, resync, acc_valid;
     wire [11:0] cmd_arg, cmd_bx, acc_bx;
@@ -98,7 +98,7 @@ module tb_ttc_frame;
     bx_frame #(.P_RX(P_RX)) dut_frame (
         .clk120(clk), .rst(rst), .bx_sync(bx_sync), .ga_pins(ga_pins), .rx_delay(rx_delay),
         .bc0(bc0), .cmd_bx(cmd_bx), .resync(resync),
-        .bx_phase(bx_phase), .bx(bx), .slot(slot), .fc(fc), .fn(fn), .fvalid(fvalid),
+        .bx_phase(bx_phase), .bx(bx), .slot(slot), .fc(fc), .fn(fn), .fn_zero(fn_zero), .fvalid(fvalid),
         .synced(synced), .timing_err(timing_err), .bc0_mismatch(bc0_mismatch),
         .bc0_errors(bc0_errors));
 
@@ -147,7 +147,7 @@ module tb_ttc_frame;
                 expect_fc = x % 18;
                 expect_fn = x / 18;
                 frame_cycles = frame_cycles + 1;
-                if (fc != expect_fc || fn != expect_fn)
+                if (fc != expect_fc || fn != expect_fn || fn_zero != (expect_fn == 0))
                     frame_errors = frame_errors + 1;
             end
         end
@@ -173,6 +173,7 @@ module tb_ttc_frame;
     wire [4:0]  new_fc, old_fc;
     wire [9:0]  new_fn, old_fn;
     wire        new_zero, old_zero, new_last, old_last, new_valid, old_valid;
+    wire        new_fn_zero;
     wire        new_synced, old_synced, new_err, old_err, new_mismatch, old_mismatch;
     wire [15:0] new_errors, old_errors;
 
@@ -180,7 +181,7 @@ module tb_ttc_frame;
         .clk120(clk), .rst(random_rst), .bx_sync(random_sync), .ga_pins(random_ga),
         .rx_delay(random_delay), .bc0(random_bc0), .cmd_bx(random_cmd_bx), .resync(random_resync),
         .bx_phase(new_phase), .bx(new_bx), .slot(new_slot), .fc(new_fc), .fn(new_fn),
-        .frame_zero(new_zero), .frame_last(new_last), .fvalid(new_valid), .synced(new_synced),
+        .fn_zero(new_fn_zero), .frame_zero(new_zero), .frame_last(new_last), .fvalid(new_valid), .synced(new_synced),
         .timing_err(new_err), .bc0_mismatch(new_mismatch), .bc0_errors(new_errors));
 
     bx_frame_reference #(.P_RX(P_RX)) frame_old (
@@ -190,9 +191,10 @@ module tb_ttc_frame;
         .frame_zero(old_zero), .frame_last(old_last), .fvalid(old_valid), .synced(old_synced),
         .timing_err(old_err), .bc0_mismatch(old_mismatch), .bc0_errors(old_errors));
 
-    wire [63:0] new_outputs = {new_phase, new_bx, new_slot, new_fc, new_fn, new_zero, new_last,
+    // The reference has no fn_zero, so it is checked against the reference's fn.
+    wire [63:0] new_outputs = {new_phase, new_bx, new_slot, new_fc, new_fn, new_fn_zero, new_zero, new_last,
                                new_valid, new_synced, new_err, new_mismatch, new_errors};
-    wire [63:0] old_outputs = {old_phase, old_bx, old_slot, old_fc, old_fn, old_zero, old_last,
+    wire [63:0] old_outputs = {old_phase, old_bx, old_slot, old_fc, old_fn, old_fn == 10'd0, old_zero, old_last,
                                old_valid, old_synced, old_err, old_mismatch, old_errors};
 
     integer random_cycles = 0;
