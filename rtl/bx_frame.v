@@ -63,11 +63,21 @@ module bx_frame #(
         end
     endfunction
 
+    // The start values of the target reduction are registered beside the
+    // slot, so that the load of reduce is one carry chain from flip-flops.
+    reg [16:0] base_reduce;
+    reg [16:0] base_before;
+
     always @(posedge clk120 or posedge rst) begin
-        if (rst)
+        if (rst) begin
             slot <= 3'd0;
-        else
+            base_reduce <= REDUCE_BASE;
+            base_before <= BEFORE_BASE;
+        end else begin
             slot <= slot_of(ga);
+            base_reduce <= {13'd0, slot_of(ga), 1'b0} + {14'd0, slot_of(ga)} + REDUCE_BASE;
+            base_before <= {13'd0, slot_of(ga), 1'b0} + {14'd0, slot_of(ga)} + BEFORE_BASE;
+        end
     end
 
     // crossing phase
@@ -201,8 +211,8 @@ module bx_frame #(
             target_ready <= 1'b0;
             reduce_busy  <= 1'b0;
         end else if (!reduce_busy) begin
-            reduce      <= {13'd0, slot, 1'b0} + {14'd0, slot} + {1'b0, rx_delay} + REDUCE_BASE;
-            reduce_before <= {13'd0, slot, 1'b0} + {14'd0, slot} + {1'b0, rx_delay} + BEFORE_BASE;
+            reduce      <= base_reduce + {1'b0, rx_delay};
+            reduce_before <= base_before + {1'b0, rx_delay};
             reduce_busy <= 1'b1;
         end else if (!reduced) begin
             reduce <= reduce - {3'd0, ORBIT_CYCLES};
