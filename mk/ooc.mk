@@ -6,7 +6,7 @@ OOC_FREQ  ?= 160
 OOC_DIR   := $(BUILD)/ooc
 
 # Sources of each unit, so that edits elsewhere do not resynthesize it
-OOC_SOURCES_window_summer := rtl/window_summer.v rtl/summer_lane.v rtl/summer_mult.v
+OOC_SOURCES_window_summer := rtl/window_summer.v rtl/summer_lane.v rtl/window_count.v rtl/summer_mult.v
 OOC_SOURCES_tower_decode  := rtl/tower_decode.v rtl/row_extract.v rtl/tower_table.v rtl/tower_recip.v rtl/summer_mult.v
 OOC_SOURCES_overlap_rank  := rtl/overlap_rank.v
 OOC_SOURCES_scorer        := rtl/scorer.v rtl/tree_pipe.v rtl/feature_mux.v rtl/feature_pair.v rtl/leaf_add.v

@@ -267,7 +267,10 @@ module avocado_top #(
     // The decode and the summer are placed far apart, so every row field
     // crosses in a register of its own, which takes one cycle of the latency
     // budget's reserve (run 9 missed clk120 on seed 6 and kept 0.05 and
-    // 0.13 ns on seeds 1 and 4 across this boundary).
+    // 0.13 ns on seeds 1 and 4 across this boundary). The cut flags are the
+    // exception. The summer takes them a cycle early and crosses in its
+    // registered window counts instead, so the counts reach the summer lanes
+    // from flip-flops.
     reg             row_valid_q;
     reg [3:0]       row_index_q;
     reg [9:0]       row_fn_q;
@@ -275,7 +278,7 @@ module avocado_top #(
     reg [6*12-1:0]  row_total_q;
     reg [6*60-1:0]  row_moment_q;
     reg [6*8-1:0]   row_ratio_q;
-    reg [5:0]       row_delayed_q, row_pass_q;
+    reg [5:0]       row_delayed_q;
 
     always @(posedge clk120) begin
         if (unit_rst[RST_SUMMER])
@@ -289,7 +292,6 @@ module avocado_top #(
         row_moment_q  <= row_moment;
         row_ratio_q   <= row_ratio;
         row_delayed_q <= row_delayed;
-        row_pass_q    <= row_pass;
     end
 
     // Window summers
@@ -302,7 +304,7 @@ module avocado_top #(
     window_summer #(.NFEAT(10)) u_summer (
         .clk(clk120), .rst(unit_rst[RST_SUMMER]), .row_valid(row_valid_q), .row_index(row_index_q),
         .row_fn(row_fn_q), .row_energy(row_energy_q), .row_delayed(row_delayed_q), .row_total(row_total_q),
-        .row_moment(row_moment_q), .row_ratio(row_ratio_q), .row_pass(row_pass_q),
+        .row_moment(row_moment_q), .row_ratio(row_ratio_q), .row_pass(row_pass),
         .shifts(shifts), .cand_cut(cand_cut),
         .f_valid(f_valid), .f_vec(f_vec), .f_win(f_win), .f_cand(f_cand), .f_fn(f_fn),
         .f_first(f_first), .f_last(f_last)

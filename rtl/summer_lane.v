@@ -10,9 +10,8 @@ module summer_lane #(
     input  wire               clk,
     input  wire               rst,
 
-    input  wire [4:0]         frame_cycle,
-    input  wire               bus_valid,
-    input  wire [3:0]         bus_row,
+    input  wire [17:0]        frame_cycle,
+    input  wire [9:0]         bus_rows,
     input  wire [9:0]         bus_fn,
     input  wire [4*80-1:0]    bus_vec,
     input  wire [3:0]         bus_cand,
@@ -72,19 +71,20 @@ module summer_lane #(
         end
     endfunction
 
-    // Column of the window that goes straight from the bus, if any
-    function integer direct_column;
+    // Window that goes straight from the bus, if any
+    function integer direct_window;
         input integer count;
         integer n;
         begin
-            direct_column = 0;
+            direct_window = 0;
             for (n = 0; n < count; n = n + 1)
                 if (lane_entry(n) == window_complete(n))
-                    direct_column = lane_window(n) % 4;
+                    direct_window = lane_window(n);
         end
     endfunction
 
-    localparam DIRECT = direct_column(COUNT);
+    localparam DIRECT     = direct_window(COUNT) % 4;
+    localparam DIRECT_ROW = direct_window(COUNT) / 4;
 
     // Bus column of each window, two bits per entry
     function [13:0] window_columns;
@@ -104,29 +104,33 @@ module summer_lane #(
     localparam [13:0] COLUMNS = window_columns(COUNT);
 
     // Entry decode
-    // Decoded a cycle ahead, so the selects below come straight from flops.
-    // The frame cycle is compared with the one before the entry, which needs
-    // no incrementer.
+    // Decoded a cycle ahead from the one-hot frame cycle, so the selects
+    // below come straight from flops. At most one entry matches in a cycle,
+    // so the matches are ORed, not taken in order.
+    reg             direct_next;
+    reg [SLOTS-1:0] slot_next;
+    reg [2:0]       order_next;
 
-    reg             take, take_direct;
+    always @* begin
+        direct_next = 1'b0;
+        slot_next   = {SLOTS{1'b0}};
+        order_next  = 3'd0;
+        for (n2 = 0; n2 < COUNT; n2 = n2 + 1)
+            if (frame_cycle[(lane_entry(n2) + 17) % 18]) begin
+                direct_next = direct_next | (lane_entry(n2) == window_complete(n2));
+                slot_next   = slot_next | (1 << (n2 % SLOTS));
+                order_next  = order_next | n2[2:0];
+            end
+    end
+
+    reg             take_direct;
     reg [SLOTS-1:0] take_slot;
-    reg [3:0]       take_row;
     reg [2:0]       take_order;
 
     always @(posedge clk) begin
-        take        <= 1'b0;
-        take_direct <= 1'b0;
-        take_slot   <= {SLOTS{1'b0}};
-        take_row    <= 4'd0;
-        take_order  <= 3'd0;
-        for (n2 = 0; n2 < COUNT; n2 = n2 + 1)
-            if (frame_cycle == (lane_entry(n2) + 17) % 18) begin
-                take        <= 1'b1;
-                take_direct <= lane_entry(n2) == window_complete(n2);
-                take_slot   <= 1 << (n2 % SLOTS);
-                take_row    <= lane_window(n2) / 4;
-                take_order  <= n2;
-            end
+        take_direct <= direct_next;
+        take_slot   <= slot_next;
+        take_order  <= order_next;
     end
 
     // Window slots
@@ -137,10 +141,10 @@ module summer_lane #(
 
     always @(posedge clk) begin
         for (s3 = 0; s3 < SLOTS; s3 = s3 + 1)
-            if (take && take_slot[s3])
+            if (take_slot[s3])
                 slot_full[s3] <= 1'b0;
         for (n3 = 0; n3 < COUNT; n3 = n3 + 1)
-            if (bus_valid && bus_row == lane_window(n3) / 4 && lane_entry(n3) != window_complete(n3)) begin
+            if (bus_rows[lane_window(n3) / 4] && lane_entry(n3) != window_complete(n3)) begin
                 slot_vec[n3 % SLOTS]  <= bus_vec[80 * COLUMNS[2 * n3 +: 2] +: 80];
                 slot_cand[n3 % SLOTS] <= bus_cand[COLUMNS[2 * n3 +: 2]];
                 slot_fn[n3 % SLOTS]   <= bus_fn;
@@ -169,7 +173,8 @@ module summer_lane #(
             end
     end
 
-    wire        take_ok = take && (take_direct ? bus_valid && bus_row == take_row : slot_full_pick);
+    // take_slot is zero outside the entry cycles, and so is the pick
+    wire        take_ok = take_direct ? bus_rows[DIRECT_ROW] : slot_full_pick;
     wire [79:0] vec_next = take_direct ? bus_vec[80 * DIRECT +: 80] : slot_vec_pick;
 
     always @(posedge clk) begin

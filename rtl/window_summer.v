@@ -34,7 +34,7 @@ module window_summer #(
     output wire                   f_last
 );
 
-    integer j1, d1, c2, j3, j4, c5, j5, k5, c6, j6, j7, j8, f8, c9, j9;
+    integer j1, d1, c2, j3, j4, c5, j5, k5, j6, j7, j8, f8, c9, j9;
 
     function [4:0] last_nibble;
         input [3:0] row;
@@ -117,28 +117,34 @@ module window_summer #(
         end
     endfunction
 
-    // Counts of 0 to 9 never reach the clamp
+    // Counts of 0 to 9 never reach the clamp. The shift comes as a one-hot
+    // pick of 0 to 3, and a larger shift picks nothing and bins to 0.
     function [7:0] count_bin;
         input [3:0] count;
-        input [3:0] shift;
+        input [3:0] pick;
+        integer b, t;
         begin
-            count_bin = {4'd0, count >> shift};
+            count_bin = 8'd0;
+            for (b = 0; b < 4; b = b + 1)
+                for (t = 0; t < 4; t = t + 1)
+                    if (b + t < 4)
+                        count_bin[b] = count_bin[b] | (pick[t] & count[b + t]);
         end
     endfunction
 
     // Configuration copies
-    reg [15:0] shift_pick [0:7];
+    reg [15:0] shift_pick [0:9];
     reg [23:0] shift_limit [0:7];
     reg [3:0]  shift_q [0:9];
     reg [15:0] cand_cut_q;
 
     always @(posedge clk) begin
-        for (f8 = 0; f8 < 8; f8 = f8 + 1) begin
-            shift_pick[f8]  <= 16'd1 << shifts[4 * f8 +: 4];
+        for (f8 = 0; f8 < 8; f8 = f8 + 1)
             shift_limit[f8] <= 24'd256 << shifts[4 * f8 +: 4];
+        for (f8 = 0; f8 < 10; f8 = f8 + 1) begin
+            shift_pick[f8] <= 16'd1 << shifts[4 * f8 +: 4];
+            shift_q[f8]    <= shifts[4 * f8 +: 4];
         end
-        for (f8 = 0; f8 < 10; f8 = f8 + 1)
-            shift_q[f8] <= shifts[4 * f8 +: 4];
         cand_cut_q <= cand_cut;
     end
 
@@ -163,7 +169,8 @@ module window_summer #(
     endgenerate
 
     // Field strobes
-    // Totals arrive 1 cycle after row_valid, moments 3 and ratios 4.
+    // Totals arrive 1 cycle after row_valid, moments and cut flags 3 and
+    // ratios 4.
     reg total_strobe, total_strobe_2, moment_strobe, ratio_strobe;
 
     always @(posedge clk)
@@ -181,53 +188,81 @@ module window_summer #(
 
     // Frame cycle
     // Equal to the completion nibble of a tower row in the cycle that bins
-    // the window row it completes, 4 cycles after its row_valid.
-    reg [4:0] frame_cycle;
+    // the window row it completes, 4 cycles after its row_valid. It is kept
+    // one-hot, so that a lane decodes its entry cycles in one or two LUT
+    // levels.
+    reg [17:0] frame_cycle;
 
     always @(posedge clk)
         if (rst)
-            frame_cycle <= 5'd0;
+            frame_cycle <= 18'd1;
         else if (row_valid)
-            frame_cycle <= (last_nibble(row_index) < 5'd3) ? last_nibble(row_index) + 5'd15 :
-                                                            last_nibble(row_index) - 5'd3;
+            frame_cycle <= 18'd1 << ((last_nibble(row_index) < 5'd3) ? last_nibble(row_index) + 5'd15 :
+                                                                       last_nibble(row_index) - 5'd3);
         else
-            frame_cycle <= (frame_cycle == 5'd17) ? 5'd0 : frame_cycle + 5'd1;
+            frame_cycle <= {frame_cycle[16:0], frame_cycle[17]};
 
     // Row history
-    reg       prev1_ok, prev2_ok;
-    reg [3:0] prev1_row, prev2_row;
-    reg [9:0] prev1_fn, prev2_fn;
+    // A row takes part in a window when it follows the last row, and the last
+    // row followed the one before it. The second test is kept from the last
+    // row in link_low and link_high, so a new row is compared with the last
+    // row alone. The compare is kept as bit pairs and groups of disjoint
+    // inputs, which holds it to three LUT levels. Left to itself, the mapper
+    // chained the bit compares five levels deep.
+    reg       prev_ok, link_low, link_high;
+    reg [3:0] prev_next_row;
+    reg [9:0] prev_fn;
 
-    wire window_ok = row_valid && row_index >= 4'd2 &&
-                     prev1_ok && prev1_row == row_index - 4'd1 && prev1_fn == row_fn &&
-                     prev2_ok && prev2_row == row_index - 4'd2 && prev2_fn == row_fn;
+    wire [13:0] row_key  = {row_fn, row_index};
+    wire [13:0] prev_key = {prev_fn, prev_next_row};
+
+    (* keep *)
+    wire [6:0] key_same;
+
+    genvar kb;
+    generate
+        for (kb = 0; kb < 7; kb = kb + 1) begin : g_key
+            assign key_same[kb] = row_key[2 * kb +: 2] == prev_key[2 * kb +: 2];
+        end
+    endgenerate
+
+    (* keep *)
+    wire row_start = row_valid && row_index >= 4'd2;
+    (* keep *)
+    wire key_low = &key_same[3:0];
+    (* keep *)
+    wire key_high = &key_same[6:4] && prev_ok;
+    (* keep *)
+    wire start_link = row_start && link_low && link_high && !rst;
 
     always @(posedge clk)
         if (rst) begin
-            prev1_ok <= 1'b0;
-            prev2_ok <= 1'b0;
+            prev_ok   <= 1'b0;
+            link_low  <= 1'b0;
+            link_high <= 1'b0;
         end else if (row_valid) begin
-            prev1_ok  <= 1'b1;
-            prev1_row <= row_index;
-            prev1_fn  <= row_fn;
-            prev2_ok  <= prev1_ok;
-            prev2_row <= prev1_row;
-            prev2_fn  <= prev1_fn;
+            prev_ok       <= 1'b1;
+            link_low      <= key_low;
+            link_high     <= key_high;
+            prev_next_row <= row_index + 4'd1;
+            prev_fn       <= row_fn;
         end
 
-    reg       ok_1, ok_2, ok_3, ok_4;
-    reg [3:0] window_row_1, window_row_2, window_row_3, window_row_4;
+    // The window bus carries a flag for each window row rather than the row
+    // number, so the lanes take their slot enables straight from flip-flops.
+    reg       ok_1, ok_2, ok_3;
+    reg [3:0] window_row_1, window_row_2, window_row_3;
+    reg [9:0] bus_rows;
     reg [9:0] fn_1, fn_2, fn_3, fn_4;
 
     always @(posedge clk) begin
-        ok_1         <= !rst && window_ok;
+        ok_1         <= key_low && key_high && start_link;
         ok_2         <= !rst && ok_1;
         ok_3         <= !rst && ok_2;
-        ok_4         <= !rst && ok_3;
         window_row_1 <= row_index - 4'd2;
         window_row_2 <= window_row_1;
         window_row_3 <= window_row_2;
-        window_row_4 <= window_row_3;
+        bus_rows     <= (!rst && ok_3) ? 10'd1 << window_row_3 : 10'd0;
         fn_1         <= row_fn;
         fn_2         <= fn_1;
         fn_3         <= fn_2;
@@ -289,7 +324,7 @@ module window_summer #(
             energy_bin_3[j4]  <= bin_value({8'd0, window_energy[j4]}, shift_pick[0], shift_limit[0]);
             energy_bin[j4]    <= energy_bin_3[j4];
             window_cand_3[j4] <= window_energy[j4] >= cand_cut_q;
-            delayed_bin_2[j4] <= count_bin(delayed_count[j4], shift_q[6]);
+            delayed_bin_2[j4] <= count_bin(delayed_count[j4], shift_pick[6][3:0]);
             delayed_bin_3[j4] <= delayed_bin_2[j4];
             delayed_bin[j4]   <= delayed_bin_3[j4];
         end
@@ -370,35 +405,34 @@ module window_summer #(
                     window_moment[j6][k5]  <= pair_moment[j6][k5] + new_row_moment[j6][k5];
                 end
 
-    // Ratio counts and centre ratio
-    // The delayed flags wait four cycles for the ratio fields of their row.
-    reg       prev_pass [0:5];
-    reg [2:0] pair_pass [0:3];
+    // Centre ratio
     reg [7:0] centre_bin [0:3];
-    reg [5:0] delayed_wait [0:3];
-    reg [5:0] prev_late;
-    reg [2:0] pair_late [0:3];
 
-    wire [5:0] row_late = row_pass & delayed_wait[3];
+    always @(posedge clk)
+        if (ratio_strobe)
+            for (j7 = 0; j7 < 4; j7 = j7 + 1)
+                centre_bin[j7] <= ratio[j7 + 1] >> shift_q[4];
+
+    // Ratio counts
+    // The cut flags come a cycle ahead of the ratios, and the window counts
+    // are registered here, so the lanes take them from flip-flops. The
+    // delayed flags wait three cycles for the cut flags of their row.
+    reg [5:0] delayed_wait [0:2];
 
     always @(posedge clk) begin
         delayed_wait[0] <= row_delayed;
         delayed_wait[1] <= delayed_wait[0];
         delayed_wait[2] <= delayed_wait[1];
-        delayed_wait[3] <= delayed_wait[2];
-        if (ratio_strobe) begin
-            for (c6 = 0; c6 < 6; c6 = c6 + 1)
-                prev_pass[c6] <= row_pass[c6];
-            prev_late <= row_late;
-            for (j7 = 0; j7 < 4; j7 = j7 + 1) begin
-                pair_pass[j7]  <= (prev_pass[j7] + prev_pass[j7 + 1] + prev_pass[j7 + 2]) +
-                                  (row_pass[j7] + row_pass[j7 + 1] + row_pass[j7 + 2]);
-                pair_late[j7]  <= (prev_late[j7] + prev_late[j7 + 1] + prev_late[j7 + 2]) +
-                                  (row_late[j7] + row_late[j7 + 1] + row_late[j7 + 2]);
-                centre_bin[j7] <= ratio[j7 + 1] >> shift_q[4];
-            end
-        end
     end
+
+    // ratio_strobe of the next cycle
+    wire pass_strobe = moment_strobe && !rst;
+
+    wire [5:0]  row_late = row_pass & delayed_wait[2];
+    wire [15:0] pass_counts, late_counts;
+
+    window_count u_pass_count (.clk(clk), .strobe(pass_strobe), .flags(row_pass), .count(pass_counts));
+    window_count u_late_count (.clk(clk), .strobe(pass_strobe), .flags(row_late), .count(late_counts));
 
     // Moment bins
     // The shifted bits of every pair of shifts, their ORs over the low and
@@ -445,20 +479,16 @@ module window_summer #(
     // The last features are binned here and reach the lanes in the same
     // cycle, because at 120 MHz the hand-over needs no register of its own.
     reg [4*80-1:0] bus_vec;
-    reg [3:0]      pass_count [0:3];
-    reg [3:0]      late_count [0:3];
 
     always @* begin
         bus_vec = {4*80{1'b0}};
         for (j8 = 0; j8 < 4; j8 = j8 + 1) begin
-            pass_count[j8] = pair_pass[j8] + (row_pass[j8] + row_pass[j8 + 1] + row_pass[j8 + 2]);
-            late_count[j8] = pair_late[j8] + (row_late[j8] + row_late[j8 + 1] + row_late[j8 + 2]);
             bus_vec[80 * j8 +: 80] = {
-                count_bin(late_count[j8], shift_q[9]),
+                count_bin(late_counts[4 * j8 +: 4], shift_pick[9][3:0]),
                 delayed_energy_bin[j8],
                 max_bin[j8],
                 delayed_bin[j8],
-                count_bin(pass_count[j8], shift_q[5]),
+                count_bin(pass_counts[4 * j8 +: 4], shift_pick[5][3:0]),
                 centre_bin[j8],
                 moment_bin[j8][2],
                 moment_bin[j8][1],
@@ -478,8 +508,7 @@ module window_summer #(
                 .clk(clk),
                 .rst(rst),
                 .frame_cycle(frame_cycle),
-                .bus_valid(ok_4),
-                .bus_row(window_row_4),
+                .bus_rows(bus_rows),
                 .bus_fn(fn_4),
                 .bus_vec(bus_vec),
                 .bus_cand(window_cand),

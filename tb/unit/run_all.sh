@@ -10,7 +10,7 @@ shift || true
 # testbench, generator, RTL modules it covers
 table="
 tb_tower_decode   gen_decode   tower_decode row_extract tower_table tower_recip
-tb_window_summer  gen_summer   window_summer summer_lane summer_mult
+tb_window_summer  gen_summer   window_summer summer_lane window_count summer_mult
 tb_scorer         gen_scorer   scorer tree_pipe bank_ctrl leaf_add
 tb_overlap_rank   gen_rank     overlap_rank
 tb_tx_frame       gen_txframe  tx_frame

@@ -61,8 +61,10 @@ module tb_window_summer;
 
     // Stimulus
     // Each row drives its energies and timing flags with row_valid, its
-    // totals a cycle later, its moments three cycles later and its ratio
-    // fields four, as tower_decode does. The weights only shape the moments.
+    // totals a cycle later, its moments and cut flags three cycles later and
+    // its ratios four. That is the decode's timing behind the card's register
+    // from decode to summer, which the cut flags skip. The weights only shape
+    // the moments.
     integer cycle = 0;
     integer phase, offset, event_number, row_number, group;
     reg [747:0] line_in;
@@ -90,8 +92,8 @@ module tb_window_summer;
                                 {row_fn, row_index, row_energy, row_delayed} = line_in[745:486];
                             end
                             1: row_total = line_in[485:414];
-                            3: row_moment = line_in[413:54];
-                            4: {row_ratio, row_pass} = line_in[53:0];
+                            3: {row_moment, row_pass} = {line_in[413:54], line_in[5:0]};
+                            4: row_ratio = line_in[53:6];
                             default: ;
                         endcase
                     end
