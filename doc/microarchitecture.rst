@@ -80,8 +80,10 @@ Module             Function                                                 Late
 
 The decode and summer latency runs from the cycle in which the payload path
 presents nibble 15 to the entry of windows 36 to 39. It includes one register
-between the two units, on every row field, because the placer puts them far
-apart and the summer's adders follow the decode's output registers directly.
+between the two units, on every row field but the ratio-cut flags, because
+the placer puts them far apart and the summer's adders follow the decode's
+output registers directly. The cut flags cross in the summer's own count
+registers instead (see "Summer hand-over").
 
 The output framing decides in the load cycle of a frame whether each result
 lane takes its candidates from ``r_cands`` in the next cycle. It compares the
@@ -92,8 +94,7 @@ unchanged. ``r_valid_ahead`` is not gated by the ranking's reset, and the
 framing clears its take flags through the synchronous reset of their
 flip-flops instead. Both reset copies assert and release together, so the
 flags are cleared in exactly the cycles in which the ranking is in reset, and
-no reset copy reaches the compare (in the third release run of release 1.1 the ranking's copy reached
-``take_lane`` through five LUT levels). The moments are formed
+no reset copy reaches the compare. The moments are formed
 per tower in the decode, where M_k of a window is the sum over its nine
 towers of the per-tower sums of W[k][d] times E_d. This is the same integer
 as the specification's sum of W[k][d] times S_d, and it takes the
@@ -134,9 +135,8 @@ mux on the nibble count.
 The link's event 0 flags take ``fn_zero``, which ``bx_frame`` registers as
 ``fn == 0``, and every lane registers its event number compares against the
 group's ``rd_number`` in the cycle before the read of the last nibble, when
-the number no longer changes. In release 1.1 both compares lay on paths of
-four to eight LUT levels that crossed the die, and these missed clk120 on
-seed 4.
+the number no longer changes. Both compares would otherwise cross the die
+on paths of four to eight LUT levels.
 
 The tower decode keeps each tower column together. The four energies of a
 tower come from four tables in the block RAM row, and their sum must reach
@@ -156,8 +156,7 @@ the shifts are placed beside their units across the die. The address is
 compared against each register's address in the cycle after the access is
 latched, and the checks of a write other than the run lock are registered in
 H_PRE2. The strobe is then formed in H_DECODE through one LUT and is high
-exactly in H_EXEC, the cycle of the write. In the third release run of
-release 1.1 the full decode in front of LANE_MASK took seven LUT levels.
+exactly in H_EXEC, the cycle of the write.
 
 Masked lanes
 ------------
@@ -175,7 +174,7 @@ Delayed features in the summer
 
 Slots 8 and 9 are formed from fields that the summer already receives with
 each tower row: the delayed flag comes with ``row_valid``, the total ``T`` a
-cycle later and the ratio-cut flag four cycles later. Each total is
+cycle later and the ratio-cut flag three cycles later. Each total is
 registered in ``delayed_total``, and the synchronous reset of that register
 clears it when the tower is not delayed, so the mask takes no LUT. The row,
 pair and window sums of the delayed energy then run one cycle behind those
@@ -183,7 +182,7 @@ of the totals. The window sum is binned by a plain shifter (``x>>SHIFT[8]``,
 with the clamp taken from the bits above bit 7) and registered, so the bin
 reaches the window bus with the other features 4 cycles after ``row_valid``
 and the summer's latency is unchanged. Slot 9 counts the towers that are
-delayed and pass the ratio cut. The delayed flags wait four cycles in a
+delayed and pass the ratio cut. The delayed flags wait three cycles in a
 shift register for the ratio-cut flags of their row, and the AND of the two
 is counted like slot 5.
 
@@ -210,6 +209,66 @@ release 1.0                     6,848    1,134   9,116   4,111  191.2   164.7
 release 1.0, sums rewritten     4,672    1,134   6,940   4,111
 release 1.1                     5,379    1,226   7,831   4,797  186.5   182.0
 ==============================  =======  ======  ======  =====  ======  ======
+
+Summer hand-over
+----------------
+
+The six summer lanes sit beside their scorers on both sides of the die, so
+every path from the summer's central registers into a lane is a long route.
+Four measures keep every path into the lanes, except those of the moment
+bins, at three LUT levels or fewer, with no cycle added:
+
+- The summer takes the ratio-cut flags from the decode a cycle ahead of the
+  ratios, three cycles after ``row_valid``, with no register of the card in
+  between. Two ``window_count`` instances register the window counts of the
+  cut flags and of the late flags (cut and delayed) in that cycle. These
+  registers take the place of the flags' register from decode to summer, and
+  the lanes see only the count's bin, two LUT levels from a flip-flop. The
+  bin takes its shift as a one-hot pick (``shift_pick``), so the shift is two
+  levels from the lanes as well.
+- ``window_count`` adds the three flags of the new row to a stored count
+  from their parity, their majority and the carry out of bit 0, which puts
+  each count two LUT levels after the decode's flag register, and three for
+  the late flags, whose mask takes the first. It carries ``keep_hierarchy``.
+  Written inside the summer, the mapper shared the parity of the flags
+  between the sums and took up to five levels, because the paths were short
+  against the summer's adders.
+- The window bus carries one flag per window row (``bus_rows``) in place of a
+  valid bit and a row number. A lane's slot enables are these flip-flops, or
+  one LUT for a slot that takes windows of two rows, and the one window of
+  lanes 0 to 3 that goes straight from the bus tests the flag of row 3.
+- The frame cycle is kept one-hot. Each lane ORs the bits of its entry cycles
+  into its take selects, one or two LUT levels from the frame counter.
+  ``take`` itself is gone, since the slot select is zero outside the entry
+  cycles.
+
+The window test of the row history (``ok_1``) keeps the test that the last
+row followed the one before it from the last row, in ``link_low`` and
+``link_high``. The compare of the new row with the last is kept as bit pairs
+and groups of four with disjoint inputs, which gives three levels, because a
+shared group lets the mapper chain the compare again.
+
+The levels below count from flip-flop to flip-flop on the summer synthesized
+with ``synth_ecp5 -nowidelut`` behind a copy of the card's register from
+decode to summer. An entry into a carry chain counts as one level and the
+chain itself as none.
+
+=======================================  ==========================  ============
+Start                                    End                         LUT levels
+=======================================  ==========================  ============
+decode's ``row_pass``                    cut-flag counts             2
+decode's ``row_pass``, ``delayed_wait``  late-flag counts            3
+counts, ``shift_pick``                   lanes' ``slot_vec``         2 (lane 4 3)
+counts, ``shift_pick``                   ``f_vec``                   3
+window row flags (``bus_rows``)          slot enables                1
+window row flags (``bus_rows``)          ``slot_full``, ``f_valid``  2
+frame cycle                              take selects                2
+row registers                            ``ok_1``                    3
+=======================================  ==========================  ============
+
+Lane 4 needs a level more into its slots, which take windows of two bus
+columns. The moment bins keep three levels to the window bus and four to
+``f_vec``.
 
 Feature selects
 ---------------

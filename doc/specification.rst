@@ -1649,7 +1649,7 @@ Unit                                  Top-level instances
 receivers, 32 lanes (with PHY)        ``u_rx_left``, ``u_rx_right``, ``u_link``
 payload path, spy and playback        ``u_payload``
 tower decode                          ``u_decode``
-window summers                        ``u_summer`` (six ``summer_lane``)
+window summers                        ``u_summer`` (six ``summer_lane``, two ``window_count``)
 tree-ensemble scorers, 6              ``g_scorer[0].u_scorer`` to ``g_scorer[5].u_scorer``
 overlap removal and ranking           ``u_rank``
 output framing, accept, readout       ``u_tx_frame``, ``u_tx_phy``, ``u_accept``
