@@ -107,7 +107,17 @@ inputs changes.
 
 ## Status
 
-The current image is commit bc5129a: release 1.1 with the register-bus
+Commit ba8a840 changes the RTL on the paths that limit the seeds of
+commit bc5129a (the core registers' write strobes, the link's event
+compares, the take flags' reset and the summer's hand-over,
+`doc/microarchitecture.rst`). CI passed on it (750,538 checks passed, none
+failed, 2,737 s), and no release run of it is recorded yet, so the figures
+below are those of bc5129a and 4f06db8. A rerun of seed 4 of commit
+4f06db8's RTL from committed files on another machine
+(`runs/2026-12-26-release-1.1-seed4`) gave that layout's figures to the last
+digit.
+
+The last image with a release run is commit bc5129a: release 1.1 with the register-bus
 mend of commit 080a591, which answers an access whose address phase was
 not taken after the `clk50` reset ended with a bus error instead of
 serving it at address 0 (`doc/interface.rst`, "Resets"; `tb_regbus` fails
