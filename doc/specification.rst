@@ -1682,51 +1682,51 @@ above. The receivers, payload path, decode, overlap removal, output
 framing, accept path and register bus changed after their figures there were
 measured, so their release 1.0 figures differ from it by 7 to 158 LUTs. The
 block RAM and multiplier counts are the same. The release 1.1 columns below
-were counted on commit 2485001, whose RTL is that of the release 1.1 image
-with the receiver, payload and bus mends, and both tables are printed by
+were counted on commit ba8a840, the release 1.1 image with every mend since,
+and both tables are printed by
 ``tools/resources.py --rst``. The summers shrink,
 because the new energy and moment sums add each new row once (about 2,176
-LUTs less) while features 8 and 9 add about 890. The scorers grow by 9.2%,
-202 LUTs inside their limit, with the wide trees' pair path, the second
-score and the key. Overlap removal grows by 17.4% and 1,210 flip-flops,
+LUTs less) while features 8 and 9 add about 890. The scorers grow by 9.4%,
+154 LUTs inside their limit, with the wide trees' pair path, the second
+score and the key. Overlap removal grows by 17.5% and 1,210 flip-flops,
 because it ranks by the key and carries the first score and the second
-score's field for every window. The receivers grow by 4.3%, mostly with the
-lanes' frame numbering, which holds its count through a failed frame (9
-LUT4 per lane), and the payload path takes 160 flip-flops more for the
+score's field for every window. The receivers grow by 8.8%, with the lanes'
+frame numbering, which holds its count through a failed frame (9 LUT4 per
+lane), and with the lanes' registered event number compares, and the payload path takes 160 flip-flops more for the
 masked-lane clear and the spy's own copy of the line.
 
 ==========================================  =======  =======  ======  =======  ======
 Unit                                        Release  Release  Growth  Growth,   Limit
                                                 1.0      1.1                %
 ==========================================  =======  =======  ======  =======  ======
-receivers, 32 lanes (with PHY)                7,067    7,374    +307    +4.3%
+receivers, 32 lanes (with PHY)                7,067    7,692    +625    +8.8%
 payload path, spy and playback                  930      965     +35    +3.8%
 tower decode                                  3,939    3,918     -21    -0.5%
-window summers                                9,116    7,827  -1,289   -14.1%  10,027
-tree-ensemble scorers, 6                     24,048   26,250  +2,202    +9.2%  26,452
-overlap removal and ranking                   5,730    6,728    +998   +17.4%
-output framing, accept, readout               3,207    3,225     +18    +0.6%
-timing, register bus, monitor, flash          2,514    2,605     +91    +3.6%
+window summers                                9,116    7,730  -1,386   -15.2%  10,027
+tree-ensemble scorers, 6                     24,048   26,298  +2,250    +9.4%  26,452
+overlap removal and ranking                   5,730    6,734  +1,004   +17.5%
+output framing, accept, readout               3,207    3,236     +29    +0.9%
+timing, register bus, monitor, flash          2,514    2,614    +100    +4.0%
 the rest (clocks, resets, bank, top level)      154      156      +2    +1.3%
-card                                         56,705   59,048  +2,343    +4.1%
+card                                         56,705   59,343  +2,638    +4.7%
 ==========================================  =======  =======  ======  =======  ======
 
 ==========================================  ======  ======  ========  ========  ====  ====  =====  =====
 Unit                                           FF,     FF,  DPR16X4,  DPR16X4,  EBR,  EBR,  MULT,  MULT,
                                                1.0     1.1       1.0       1.1   1.0   1.1    1.0    1.1
 ==========================================  ======  ======  ========  ========  ====  ====  =====  =====
-receivers, 32 lanes (with PHY)               3,994   4,184       116       116     0     0      0      0
+receivers, 32 lanes (with PHY)               3,994   4,248       116       116     0     0      0      0
 payload path, spy and playback               1,295   1,463         0         0     8     8      0      0
 tower decode                                 3,909   3,909         0         0    30    30     78     78
-window summers                               4,111   4,797         0         0     0     0      0      0
-tree-ensemble scorers, 6                    26,346  28,260     1,152     1,152    96    96      0      0
+window summers                               4,111   4,812         0         0     0     0      0      0
+tree-ensemble scorers, 6                    26,346  28,356     1,152     1,152    96    96      0      0
 overlap removal and ranking                  2,459   3,669         0         0     0     0      0      0
 output framing, accept, readout              4,225   4,227        63        63    10    10      0      0
-timing, register bus, monitor, flash         1,630   1,667         0         0     1     1      0      0
-the rest (clocks, resets, bank, top level)     849     854         0         0     0     0      0      0
-card                                        48,818  53,030     1,331     1,331   145   145     78     78
+timing, register bus, monitor, flash         1,630   1,767         0         0     1     1      0      0
+the rest (clocks, resets, bank, top level)     849     848         0         0     0     0      0      0
+card                                        48,818  53,299     1,331     1,331   145   145     78     78
 ==========================================  ======  ======  ========  ========  ====  ====  =====  =====
-resources: PASS: summers 7827 of 10027, scorers 26250 of 26452 LUTs allowed
+resources: PASS: summers 7730 of 10027, scorers 26298 of 26452 LUTs allowed
 
 Fill
 ~~~~
@@ -1761,6 +1761,6 @@ one. The decode, 430 LUTs over its estimate, is the next saving in view.
 The upgraded image fills more than 80.8%. The release run of release 1.1
 (commit 265cc60) packs 69,399 logic cells (83.0%) and 52,220 flip-flops,
 1,839 cells above the 80.8% and 1,695 below the 85% that the router can be
-asked to close. In the CI netlist the card grows by 2,343 LUTs, the
-scorers by 2,202 and overlap removal by 998, while the summers shrink by
-1,289.
+asked to close. In the CI netlist of commit ba8a840 the card grows by 2,638 LUTs, the
+scorers by 2,250 and overlap removal by 1,004, while the summers shrink by
+1,386.

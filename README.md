@@ -177,7 +177,7 @@ beside it. That is above the twenty minutes that CI aims at (known issue
 | Hold met | no endpoint below zero slack on the routed seeds 1 and 4 of commit bc5129a (119,970 endpoints each) and on seeds 1 to 4 of commit 4f06db8 (119,784 each); not checked on seeds 2 and 3 of bc5129a | release runs of bc5129a and 4f06db8 |
 | Every crossing bounded in the routed delays | all 14 domain pairs inside their bounds on seeds 1 and 4 of commit bc5129a and on seeds 1 to 4 of commit 4f06db8 | release runs of bc5129a and 4f06db8 |
 | Register-bus output spread within the budget's 12 ns | 5.340 ns on seed 1 and 4.386 ns on seed 4 of commit bc5129a; 3.720 to 4.608 ns on seeds 1 to 4 of commit 4f06db8 | release runs of bc5129a and 4f06db8 |
-| Summers and scorers each within a tenth of release 1.0 | summers 7,827 LUTs against 9,116 (-14.1%), scorers 26,250 against 24,048 (+9.2%, limit 26,452) | CI (`make resources`) |
+| Summers and scorers each within a tenth of release 1.0 | summers 7,730 LUTs against 9,116 (-15.2%), scorers 26,298 against 24,048 (+9.4%, limit 26,452) | CI on commit ba8a840 (`make resources`) |
 | Fill at or below 85% of the logic cells | 69,797 of 83,640 (83.4%) with 320 local constant drivers, 52,317 flip-flops | release run of bc5129a |
 | Scorer, summer and overlap removal at 160 MHz out of context | scorer 175.1 and 175.3 MHz, summer 186.5 and 182.0, overlap removal 171.4 and 170.2, link receivers 185.9 and 186.7 | run 14, `runs/2026-12-21-ooc-1.1` (summer), on the RTL before the mends of commit 2485001 |
 | Full-length runs show the stated rates | one orbit on all 32 lanes (726 events, 4,061 frames, all at 36 cycles); 1,008 accepts at 150.02 kHz, every readout record whole, busy never raised | release run of bc5129a |
@@ -271,10 +271,10 @@ Also met:
    seed 1 (125.1 MHz) and on seed 6, one of seven others, where the
    requirement asks for one of three; its seeds 2 to 4 did not route in
    that run.
-2. The scorers take more LUTs than the requirements' estimate (26,250
-   against 19,200 in the CI netlist of release 1.1: the leaves in
+2. The scorers take more LUTs than the requirements' estimate (26,298
+   against 19,200 in the CI netlist of commit ba8a840: the leaves in
    distributed RAM, the node record muxes and the second score), and the
-   receivers 7,374 against 6,400 with the eye centring. The estimate is not
+   receivers 7,692 against 6,400 with the eye centring. The estimate is not
    a target.
 3. Line coverage is 94.8% (3,069 of 3,239 lines) on commit bc5129a, in
    its release run. Overlap removal reaches only 75.4%, because Verilator counts the lines
@@ -285,7 +285,7 @@ Also met:
    40 minutes). The flash case cannot run there, because the netlist renames
    the USRMCLK instance whose clock the flash model follows, and the eye
    case needs hierarchical probes that the netlist does not have.
-5. Overlap removal grows by 17.4% (998 LUTs and 1,210 flip-flops) in the
+5. Overlap removal grows by 17.5% (1,004 LUTs and 1,210 flip-flops) in the
    upgrade, which the requirements do not limit, and the upgraded card
    fills 83.4% of the logic cells on commit bc5129a (83.0% without the 320
    local constant drivers), above the 80.8% that the specification
@@ -421,7 +421,8 @@ Also met:
 29. The image with the mends after commit a3f3e99 still reads VERSION
     0x0101, so a host cannot tell it from release 1.1's first image by the
     register.
-30. CI took 2,291 seconds on commit bc5129a beside its release run's
+30. CI took 2,737 seconds on commit ba8a840 beside its release run's
+    synthesis, 2,291 seconds on commit bc5129a beside its release run's
     synthesis and place and route, 4,104 seconds on commit aae8c96 beside
     eight place-and-route seeds, and 1,343 seconds on commit eab9645, above
     the twenty minutes that it aims at. The synthesis of the CI netlist
