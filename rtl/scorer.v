@@ -114,7 +114,6 @@ module scorer #(
     localparam S_HOLD   = 3'd4;
     localparam S_GATHER = 3'd5;
     localparam S_SELECT = 3'd6;
-    localparam S_CHECK  = 3'd7;
 
     // The request is taken into kept registers of this scorer, and every
     // decode of it reads them. Decoded at the bus registers, the six scorers
@@ -174,46 +173,29 @@ module scorer #(
     wire [1:0] bank_trees = h_bank ? trees1 : trees0;
     wire [1:0] bank_key   = h_bank ? key1 : key0;
 
-    // The write check takes two cycles: S_DECODE registers the addressed
-    // bank's registers and the checks of the written value alone, and
-    // S_CHECK combines them into d_refuse. In one cycle, from h_shadow and
-    // h_active through the bank select, it took ten LUT levels and missed
-    // 120 MHz on three of four seeds. The bank registers change only in
-    // S_EXEC, so the registered copies are those of the access.
-    reg  [4:0] q_count;
-    reg  [1:0] q_trees;
-    reg  [1:0] q_key;
-    reg        q_count_ok, q_trees_hi, q_key_hi, q_shift_ok;
-    reg        q_bad, q_register_we;
-
-    wire above_14  = q_count[4] | (q_count[3:0] == 4'b1111);
-    wire above_12  = q_count[4] | ((q_count[3:2] == 2'b11) & (q_count[1:0] != 2'b00));
-    wire trees_ok  = q_trees_hi &
+    wire count_ok  = (h_wdata[15:5] == 11'd0) &
+                     (h_wdata[4] ? (h_wdata[3:0] == 4'd0) : (h_wdata[3:0] != 4'd0));
+    wire above_14  = bank_count[4] | (bank_count[3:0] == 4'b1111);
+    wire above_12  = bank_count[4] | ((bank_count[3:2] == 2'b11) & (bank_count[1:0] != 2'b00));
+    wire trees_ok  = (h_wdata[15:3] == 13'd0) & ~h_wdata[0] &
                      (h_wdata[2] ? ~h_wdata[1] & ~above_12 :
-                      h_wdata[1] ? ~above_14 : (q_key == 2'd0));
-    wire key_ok    = q_key_hi & ((h_wdata[1:0] == 2'd0) | (q_trees != 2'd0));
+                      h_wdata[1] ? ~above_14 : (bank_key == 2'd0));
+    wire key_ok    = (h_wdata[15:2] == 14'd0) & ~(h_wdata[1] & h_wdata[0]) &
+                     ((h_wdata[1:0] == 2'd0) | (bank_trees != 2'd0));
+    wire shift_ok  = h_wdata[15:4] == 12'd0;
     reg  write_ok;
 
     always @(*)
         case (h_addr[1:0])
-            2'd0:    write_ok = q_count_ok;
+            2'd0:    write_ok = count_ok;
             2'd1:    write_ok = trees_ok;
             2'd2:    write_ok = key_ok;
-            default: write_ok = q_shift_ok;
+            default: write_ok = shift_ok;
         endcase
 
     always @(posedge clk) begin
         if (state == S_DECODE) begin
-            q_count       <= bank_count;
-            q_trees       <= bank_trees;
-            q_key         <= bank_key;
-            q_count_ok    <= (h_wdata[15:5] == 11'd0) &
-                             (h_wdata[4] ? (h_wdata[3:0] == 4'd0) : (h_wdata[3:0] != 4'd0));
-            q_trees_hi    <= (h_wdata[15:3] == 13'd0) & ~h_wdata[0];
-            q_key_hi      <= (h_wdata[15:2] == 14'd0) & ~(h_wdata[1] & h_wdata[0]);
-            q_shift_ok    <= h_wdata[15:4] == 12'd0;
-            q_bad         <= h_bad | (h_we & ~h_shadow);
-            q_register_we <= h_addr[10] & h_we;
+            d_refuse   <= h_bad | (h_we & ~h_shadow) | (h_addr[10] & h_we & ~write_ok);
             d_register <= h_addr[10];
             d_root     <= h_word[5:1] == 5'd0;
             d_leaf     <= h_word[5];
@@ -226,8 +208,6 @@ module scorer #(
                 d_wdata <= h_wdata;
             mask_new <= h_wdata[4] ? 16'hffff : ~(16'hffff << h_wdata[3:0]);
         end
-        if (state == S_CHECK)
-            d_refuse <= q_bad | (q_register_we & ~write_ok);
         port_b_host  <= slot_next;
         port_b_we    <= {16{slot_next & h_we}} & d_tree;
         node_capture <= port_b_host & ~h_we;
@@ -252,9 +232,6 @@ module scorer #(
                     end
 
                 S_DECODE:
-                    state <= S_CHECK;
-
-                S_CHECK:
                     state <= S_EXEC;
 
                 S_EXEC:
