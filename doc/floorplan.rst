@@ -5,10 +5,10 @@ The card is placed by nextpnr's static placer without placement regions.
 Each unit finds its own place from its connections to the pins, the block
 RAM and multiplier columns and the units it talks to, so the picture
 changes from seed to seed, while the pins, the clock sites and the DSP and
-block RAM rows stay fixed. This document describes the committed seed 1 of
-release 1.1 in its release run (``runs/2026-12-23-release-1.1``, commit
-265cc60), whose placement picture is
-``runs/2026-12-23-release-1.1/placement_seed1.png``. Coordinates are nextpnr
+block RAM rows stay fixed. This document describes the committed seed 4 of
+the release 1.1 image, commit 07fcd34, in its release run
+(``runs/2026-12-26-release-1.1-seed4``), whose placement picture is
+``runs/2026-12-26-release-1.1-seed4/placement_seed4.png``. Coordinates are nextpnr
 tiles, X from 0 at the left edge to 126 and Y from 0 at the top edge to 95.
 
 Fixed sites
@@ -38,53 +38,53 @@ Units
 The data flows once across the die. The 32 lanes enter at the left and
 right edges, where each side's delays and gearing sit in the I/O cells of
 its edge and its phase buffers beside them (the right side's cells lie
-within X 114 to 124; the eye-scan engines of both sides run in ``clk50`` and
+within X 113 to 124; the eye-scan engines of both sides run in ``clk50`` and
 are spread by the placer, which widens the left side's span in the table).
 Both sides' nibbles meet in the link receivers, which the placer lays in a
-band along the bottom of the die (Y 61 to 93), with the payload path
-(centre 87,69) above their right half. The tower decode (88,54) and the
-window summer (93,58) take the right half of the middle, and the decode's
-78 multipliers sit in the DSP rows at Y 10, 34 and 58.
+band along the bottom of the die (Y 64 to 93), with the payload path
+(centre 78,66) above its middle. The tower decode (82,49) and the window
+summer (99,54) take the right half of the middle, and the decode's 78
+multipliers sit in the DSP rows at Y 10, 34 and 58.
 
 The six scorers fill the rest of the die, each beside the block RAM rows
-that hold its 16 trees: scorers 0, 3 and 2 side by side in the lower half
-from the middle to the left (rows 70 and 82), scorers 1 and 4 on the left
-of the upper half (rows 22 and 46), and scorer 5 in the top right corner
-(row 22). Their six result streams meet overlap removal and ranking in the
-top band (``u_rank``, X 31 to 91, Y 3 to 24), which hands the eight ranked
-candidates to the output framing (30,9) in the top left corner, beside the
-output lanes on the left edge. The accept buffer and readout (52,26) sit
-below the ranking, the register bus (112,36) and the monitor (110,36) below
-the top right banks, the timing line (76,45) and the frame counter (72,58)
-in the middle, and the core registers (88,59) in the middle right, where
-every unit's memory port can reach them.
+that hold its 16 trees: scorers 4, 5 and 2 side by side in the lower half
+from the left to the middle (rows 70 and 82), scorer 0 on the left of the
+upper half and scorers 1 and 3 along the top from the middle to the right
+(rows 22 and 46). Their six result streams meet overlap removal and
+ranking in the top left (``u_rank``, X 9 to 56, Y 4 to 36), which hands the
+eight ranked candidates to the output framing (14,16) in the top left
+corner, beside the output lanes on the left edge. The accept buffer and
+readout (37,37) sit below the ranking, the register bus (113,39) and the
+monitor (110,33) below the top right banks, and the timing line (91,41),
+the frame counter (77,43) and the core registers (90,52) in the middle
+right, where every unit's memory port can reach them.
 
 The table gives each unit's cell count, the span that holds 90% of its
 cells, its centre, and the block RAM and multiplier rows that it uses. It is
-written by ``tools/floorplan_table.py`` from the routed design of seed 1::
+written by ``tools/floorplan_table.py`` from the routed design of seed 4::
 
     unit               cells   x (90%)   y (90%)    centre  EBR rows (count)       multiplier rows (count)
-    u_summer           12076    67-119     30-90     93,58  -                      -
-    u_rank             10398     31-91      3-24     62,11  -                      -
-    g_scorer[0]        10383     55-80     40-92     66,68  70,82 (16)             -
-    g_scorer[5]        10253    91-123      3-30    108,16  22 (16)                -
-    g_scorer[3]        10250     38-60     25-92     50,62  70,82 (16)             -
-    g_scorer[1]        10250      7-47     21-55     31,41  22,46 (16)             -
-    g_scorer[2]        10249     14-46     54-90     27,70  70,82 (16)             -
-    g_scorer[4]        10248      3-35     13-42     17,26  22,46 (16)             -
-    u_link              9658     3-121     61-93     60,80  -                      -
-    u_decode            7232    38-113     33-68     88,54  46,70 (30)             10,34,58 (78)
-    (top)               5207     6-120      6-90     73,48  -                      -
-    u_accept            4485      4-79      3-50     52,26  22,46 (10)             -
-    u_tx_frame          3374      7-68      2-31      30,9  -                      -
-    u_payload           2313    75-100     38-78     87,69  70 (8)                 -
-    u_rx_left           2276     2-124     32-88     78,50  -                      -
-    u_core_regs         1402    75-110     38-76     88,59  -                      -
-    u_rx_right          1248   114-124     47-87    120,63  -                      -
-    u_regbus             699    87-123     28-51    112,36  22 (1)                 -
-    u_frame              422     69-76     40-66     72,58  -                      -
-    u_monitor            289     7-124      4-44    110,36  -                      -
-    u_ttc                274     69-88     36-62     76,45  -                      -
+    u_summer           12080    75-120     27-89     99,54  -                      -
+    u_rank             10400      9-56      4-36     33,18  -                      -
+    g_scorer[0]        10385      4-32     25-59     18,42  22,46 (16)             -
+    g_scorer[3]        10254    63-122      3-29     96,14  22,46 (16)             -
+    g_scorer[2]        10252     60-88     39-92     72,71  70,82 (16)             -
+    g_scorer[1]        10251     44-97      2-27     73,13  22,46 (16)             -
+    g_scorer[5]        10247     41-61     43-92     51,69  70,82 (16)             -
+    g_scorer[4]        10246     17-40     54-91     29,72  70,82 (16)             -
+    u_link              9651     3-123     64-93     62,78  -                      -
+    u_decode            7237    44-106     20-71     82,49  46,70,82 (30)          10,34,58 (78)
+    (top)               5632     8-121      9-90     73,47  -                      -
+    u_accept            4505      3-75      7-52     37,37  22,46 (10)             -
+    u_tx_frame          3320      2-42      2-41     14,16  -                      -
+    u_payload           2335     67-90     40-76     78,66  70 (8)                 -
+    u_rx_left           1906     2-122     42-89     71,54  -                      -
+    u_core_regs         1393    51-105     39-73     90,52  -                      -
+    u_rx_right          1245   113-124     48-88    120,61  -                      -
+    u_regbus             990   102-124     13-48    113,39  46 (1)                 -
+    u_frame              472     11-97     24-54     77,43  -                      -
+    u_ttc                272     87-95     39-44     91,41  -                      -
+    u_monitor            265    31-124      2-42    110,33  -                      -
     smaller units: $gbuf$u_rx_left, $gbuf$u_rx_right, u_bank, u_clocking, u_config_rst, u_reset_tree, u_tx_phy
 
 Placement regions

@@ -235,10 +235,11 @@ when a bus ball or one of its routes is missing, and when nextpnr's own
 worst ``clk50`` to pin path does not match the extract. ``make pnr-check``
 runs it on the committed seed, and the release summary gives it for every
 seed.
-On the committed seed 1 of the release run of release 1.1 (commit
-265cc60) the read data spread and the release spread are both 3.817 ns
-(``bus_ad[1]`` latest at 9.202 ns, ``bus_ack_n`` earliest at 5.486 ns), so
-the read data leads the acknowledge by about 16 ns at the card's balls.
+On the committed seed 4 of the release image, commit 07fcd34, in its
+release run (``runs/2026-12-26-release-1.1-seed4``) the read data spread
+and the release spread are both 3.720 ns (the enable of ``bus_ad[3]``
+latest at 10.157 ns, ``bus_err_n`` earliest at 6.538 ns), so the read data
+leads the acknowledge by at least 16.28 ns at the card's balls.
 
 A local register (below 0x0100) answers within 5 ``clk50`` cycles of the
 synchronized strobe. A core register or memory word answers within the
@@ -459,10 +460,9 @@ starts. ``make pad-delays`` runs ``tools/pad_delays.py`` on every routed
 seed. It adds the pad buffer of the speed data to the routed delay from each
 pad to its first register, and finds the clock at that register from the
 bunch clock's ball through the PLL, whose feedback route is compensated.
-The figures below are those of the committed seed 1 of release 1.1 in its
-release run (``runs/2026-12-23-release-1.1``, commit 265cc60), taken over
-both lines. Over its routed seeds 1 and 6 the pad-to-register delays lie
-between 2.947 and 4.921 ns.
+The figures below are those of the committed seed 4 of the release image,
+commit 07fcd34, in its release run (``runs/2026-12-26-release-1.1-seed4``),
+taken over both lines.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +474,7 @@ between 2.947 and 4.921 ns.
      - 25 ns, one bit per crossing
      - timing line
    * - pad to first register, least and largest (d_min, d_max)
-     - 2.947 ns (``ttc_l1a``) and 3.878 ns (``ttc_cmd``)
+     - 3.136 ns (``ttc_cmd``) and 3.992 ns (``ttc_l1a``)
      - routed design and speed grade 8 pad buffer
    * - register setup and hold
      - 0 and 0.232 ns
@@ -487,19 +487,19 @@ between 2.947 and 4.921 ns.
      - at most 0.5 ns either way
      - assumed. The database gives the spines no delay
    * - aperture A at the balls
-     - d_max - d_min + c_max - c_min + setup + hold + 1.0 ns, 2.34 ns
+     - d_max - d_min + c_max - c_min + setup + hold + 1.0 ns, 2.26 ns
      - sum of the above
    * - transitions of the line at the card's ball
      - within u either side of a fixed time against the bunch clock, with u
-       at most (25 - 8.33 - A) / 2, 7.1 ns
+       at most (25 - 8.33 - A) / 2, 7.2 ns
      - assumed (timing system and backplane). The three sampling points are
        8.33 ns apart, so one of them has its aperture inside any free span
        of 8.33 ns + A
 
 The aperture for ``TTC_PHASE`` p lies from 8.33 (p + 1) + c_min - d_max -
 setup to 8.33 (p + 1) + c_max - d_min + hold after the bunch clock edge at
-its ball. For the committed seed these are 4.7 to 6.3 ns, 13.0 to 14.6 ns
-and 21.3 to 23.0 ns, each widened by the 0.5 ns above. The host takes the phase whose
+its ball. For the committed seed these are 4.6 to 5.9 ns, 12.9 to 14.2 ns
+and 21.2 to 22.5 ns, each widened by the 0.5 ns above. The host takes the phase whose
 aperture lies farthest from the line's transitions. Where these are not
 known, it can try the three phases in turn while commands are sent and keep
 one whose neighbours both count no command errors (CMD_ERRORS).

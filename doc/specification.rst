@@ -1195,8 +1195,9 @@ The bands are limited as follows.
 * At +2,100 ppm, ``clk120`` and the divided edge clocks run at 120.25 MHz
   and ``clk240`` at 240.50 MHz. The constraints ask for the bunch clock at
   40.084 MHz, the top of the band, so every place and route run is timed
-  there. Release 1.1 closes ``clk120`` at 125.1 MHz on its committed seed 1
-  (its release run, commit 265cc60), and the other clocks with more room.
+  there. The release 1.1 image closes ``clk120`` at 121.7 MHz on its
+  committed seed 4 (its release run, commit 07fcd34), and the other clocks
+  with more room.
 * The lanes and the timing line come from cards that run from the same
   bunch clock, so their bit rate follows it and the receivers need no
   frequency margin of their own. At the top of the band a lane bit lasts
@@ -1758,9 +1759,9 @@ on its committed seed. At the new figures the
 upgrade's tenth would be 3,316 LUTs, but the limit above keeps the larger
 one. The decode, 430 LUTs over its estimate, is the next saving in view.
 
-The upgraded image fills more than 80.8%. The release run of release 1.1
-(commit 265cc60) packs 69,399 logic cells (83.0%) and 52,220 flip-flops,
-1,839 cells above the 80.8% and 1,695 below the 85% that the router can be
-asked to close. In the CI netlist of commit ba8a840 the card grows by 2,638 LUTs, the
+The upgraded image fills more than 80.8%. The release run of the release
+1.1 image (commit 07fcd34) packs 69,750 logic cells (83.4%), 320 of them
+local constant drivers, and 52,221 flip-flops, 2,190 cells above the 80.8%
+and 1,350 below the 85% that the router can be asked to close. In the CI netlist of commit ba8a840 the card grows by 2,638 LUTs, the
 scorers by 2,250 and overlap removal by 1,004, while the summers shrink by
 1,386.

@@ -3,7 +3,8 @@
 We wanted to know whether the one layout of the mend that met every clock,
 seed 4 of the second release run (`runs/2026-12-24-release-1.1-regbus-2`,
 commit 4f06db8), comes back from committed files on another machine. Commit
-07fcd34 (on a side branch, not on the main line) holds the RTL of 4f06db8,
+07fcd34, on a side line of the history that the main line merges without
+its changes, holds the RTL of 4f06db8,
 with the scorer's host write check in one cycle, and the Makefile's
 committed card seed set to 4. `SEEDS=4 tools/release.sh` ran on it from a
 fresh clone with no local changes and a fresh build folder, from 01:07 to
@@ -19,7 +20,7 @@ second run to the last digit:
 |---|---|
 | clk120 | 121.7 MHz against 120.3 (met) |
 | clk240, clk50, edge clocks | 433.7, 100.3, 240.7 and 246.6 MHz (met) |
-| hold | 119,784 endpoints, none below zero slack |
+| hold | 119,784 endpoints, none below zero slack, least +0.333 ns |
 | crossings | 14 pairs, none failed |
 | bus read data and release spread | 3.720 ns, bound 12 ns |
 | worst clk120 path family | scorer host write check (`h_active` to `d_refuse`), +0.102 ns, 10 LUT levels |
@@ -32,6 +33,13 @@ and 139.2 MHz), the flash image, the full-length runs, coverage (94.7%,
 3,057 of 3,227 lines), the netlist smoke case (20,117 checks) and the
 four-state run (204,549 samples, none unknown) passed.
 
-So place and route is repeatable here from committed files, seed by seed.
+So place and route is repeatable here from committed files, seed by seed,
+and commit 07fcd34 is the release image: its committed seed meets every
+clock, hold and crossing bound and the bus budget. It does not meet the
+requirement's second seed, because seeds 1 to 3 of its RTL missed in the
+earlier run. The floorplan, the timing-line and bus figures of the
+interface and the specification's clk120 and fill figures are those of this
+run.
 
-File: `release_summary.txt`.
+Files: `release_summary.txt`, `placement_seed4.png` with
+`placement_legend.txt` (`tools/placement_png.py` on the routed seed 4).
