@@ -143,16 +143,16 @@ data has no line of ``avocado_top``, or when the total is below 90%.
 40 minutes with one run at a time (``COV_JOBS=1``).
 
 The figures come from the release run of release 1.1
-(``runs/2026-12-24-release-1.1-regbus-3``, commit bc5129a) and all 28
+(``runs/2026-12-26-release-1.1-regbus-4``, commit ba8a840) and all 28
 runs of ``make coverage``: bus, bus2, clocks, compat, darklane, eight,
 errors, eye, flash, lanes, marker, orbit, overflow, resets, resets2,
 rxbelow, rxlimit, rxlower, rxmove, rxnudge, rxraise, smoke, spy, swap,
 swap2, update, upgrade and the reset mode of full. All passed, and the
-total of 94.7% meets the 90% that the specification asks for.
+total of 94.8% meets the 90% that the specification asks for.
 ``fallback_top`` is not part of the card and has no figure, and
 ``leaf_add`` and ``row_extract`` have no line that Verilator counts. The
 groups of unreached lines below were counted on commit 5450007 (275 lines,
-90.4%), before the flash, eye and clocks cases; the release run leaves 170
+90.4%), before the flash, eye and clocks cases; the release run leaves 171
 lines unreached.
 
 =================  =====  =======  =======
@@ -160,17 +160,17 @@ Module             Lines  Reached  Percent
 =================  =====  =======  =======
 ``accept_locate``      7        7    100.0
 ``accept_path``      317      315     99.4
-``avocado_top``       47       47    100.0
+``avocado_top``       46       46    100.0
 ``bank_ctrl``         29       29    100.0
-``bx_frame``         142      131     92.3
+``bx_frame``         152      141     92.8
 ``clock_gen``         12       12    100.0
 ``clock_monitor``    111       98     88.3
-``core_regs``        234      228     97.4
+``core_regs``        272      265     97.4
 ``eye_scan``         212      198     93.4
 ``feature_mux``        1        1    100.0
 ``feature_pair``       1        1    100.0
 ``flash_spi``        207      199     96.1
-``lane_rx``          164      164    100.0
+``lane_rx``          167      167    100.0
 ``link_rx``           22       22    100.0
 ``overlap_rank``     236      178     75.4
 ``payload_path``     218      214     98.2
@@ -178,7 +178,7 @@ Module             Lines  Reached  Percent
 ``reset_tree``         9        9    100.0
 ``rx_phy``            76       73     96.1
 ``scorer``           213      205     96.2
-``summer_lane``       81       68     84.0
+``summer_lane``       82       69     84.1
 ``summer_mult``        7        7    100.0
 ``sync_bit``           7        7    100.0
 ``sync_reset``         4        4    100.0
@@ -187,10 +187,11 @@ Module             Lines  Reached  Percent
 ``tower_table``       10       10    100.0
 ``tree_pipe``         77       77    100.0
 ``ttc_rx``            63       60     95.2
-``tx_frame``         139      136     97.8
+``tx_frame``         143      140     97.9
 ``tx_phy``            38       38    100.0
-``window_summer``    194      192     99.0
-total              3,239    3,069     94.8
+``window_count``      22       22    100.0
+``window_summer``    188      186     98.9
+total              3,310    3,139     94.8
 =================  =====  =======  =======
 
 The 275 lines unreached on commit 5450007 fell into six groups.

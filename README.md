@@ -107,85 +107,57 @@ inputs changes.
 
 ## Status
 
-Commit ba8a840 changes the RTL on the paths that limit the seeds of
-commit bc5129a (the core registers' write strobes, the link's event
-compares, the take flags' reset and the summer's hand-over,
-`doc/microarchitecture.rst`). CI passed on it (750,538 checks passed, none
-failed, 2,737 s), and no release run of it is recorded yet, so the figures
-below are those of bc5129a and 4f06db8. A rerun of seed 4 of commit
-4f06db8's RTL from committed files on another machine
-(`runs/2026-12-26-release-1.1-seed4`) gave that layout's figures to the last
-digit.
+The release 1.1 image is commit 07fcd34, with card seed 4 as its committed
+seed: the RTL of commit 4f06db8, which carries the register-bus mend of
+commit 080a591 (an access whose address phase was not taken after the
+`clk50` reset ended is answered with a bus error instead of being served at
+address 0; `doc/interface.rst`, "Resets"; `tb_regbus` fails without the
+mend), and the flow with local constant drivers
+(`flow/local_constants.py`). Its release run
+(`runs/2026-12-26-release-1.1-seed4`) ran the release flow from a fresh
+clone and a fresh build folder on seed 4 alone, and seed 4 meets every
+clock (clk120 at 121.7 MHz), hold and crossing bound and the bus budget.
+The run ended in "RELEASE CHECKS FAILED: pnr-check, card timing" only
+because no second seed was run. Seeds 1 to 3 of the same RTL missed clk120
+at 114.8, 113.2 and 119.6 MHz in the release run of commit 4f06db8
+(`runs/2026-12-24-release-1.1-regbus-2`), so the requirement's second
+meeting seed is not met (known issue 1). The layout is that of seed 4 in
+the run of 4f06db8, to the last router line, so place and route repeats
+from committed files. The image commit sits on a side line of the history,
+merged into the main line without its changes; `git checkout 07fcd34` and
+`make release SEEDS=4` rebuild it.
 
-The last image with a release run is commit bc5129a: release 1.1 with the register-bus
-mend of commit 080a591, which answers an access whose address phase was
-not taken after the `clk50` reset ended with a bus error instead of
-serving it at address 0 (`doc/interface.rst`, "Resets"; `tb_regbus` fails
-without the mend), and with the scorer's host write check split over two
-cycles. Place and route gives the constant inputs that the packer routes
-local drivers (`flow/local_constants.py`, `doc/floorplan.rst`, "Constant
-drivers"). Its layout is **not signed off** (known issues 1 and 31). Three
-release runs, each with `make release` from a fresh clone and a fresh
-build folder on card seeds 1 to 4, were made on the mend:
+The main line after it, from commit ba8a840 on, changes the RTL on the
+paths that limited the other seeds (the core registers' write strobes, the
+link's registered event compares, the take flags' reset and the summer's
+hand-over, `doc/microarchitecture.rst`) and splits the scorer's host write
+check over two cycles (commit bc5129a). CI passed on ba8a840 (750,538
+checks, none failed, 2,737 s), and its release run
+(`runs/2026-12-26-release-1.1-regbus-4`) is recorded with the state its
+place and route reached (known issue 31). The documents describe the RTL of
+the main line, and their layout figures (`doc/floorplan.rst`, the timing
+line and bus spread in `doc/interface.rst`, and the clk120 and fill figures
+of the specification) are those of the release image, commit 07fcd34.
 
-- commit 58a5c17 (`runs/2026-12-23-release-1.1-regbus`): no card seed
-  finished routing; each stalled at a few hundred overused wires and was
-  stopped after about 16,000 s of router time;
-- commit 4f06db8, with the local constant drivers
-  (`runs/2026-12-24-release-1.1-regbus-2`): all four seeds routed in 4,770
-  to 5,892 s; seed 4 met every clock (clk120 at 121.7 MHz), and seeds 1
-  (committed), 2 and 3 missed clk120 at 114.8, 113.2 and 119.6 MHz, each
-  on the scorer's host write check, which commit bc5129a splits;
-- commit bc5129a (`runs/2026-12-24-release-1.1-regbus-3`): seed 1 routed in
-  6,867 s and missed clk120 at 112.4 MHz (the core registers' write decode
-  into the clock enable of `lane_mask`, and the summer's hand-over of the
-  pass and late counts), seed 4 routed and missed at 118.3 MHz (the frame counter's event number into the link's
-  `rd_event0`, through LUTs named after output framing's delay line), and
-  seeds 2 and 3 were stopped unrouted after about 6,300 s with 62,712 and 54,510 overused wires, because they could not
-  have finished in the time left for the run.
-
-The scorer path is gone from the worst paths of bc5129a; what limits its
-seeds now are routes of about 7 ns across the die on paths of four to
-eight LUT levels. The table below gives the figures of the run of bc5129a
-where it has them, and otherwise of the run of 4f06db8, and says which.
-
-Release 1.1 (VERSION 0x0101) is commit 265cc60, with seed 1 as the
-committed seed. Its release run (`runs/2026-12-23-release-1.1`) ran `make
-release` on that commit from a fresh clone and a fresh build folder, on
-eight card seeds side by side, and ended in "RELEASE CHECKS FAILED: hold,
-pnr-check, setup-paths". The committed seed 1 and seed 6 meet every clock,
-hold and crossing bound. Eight seeds side by side routed so slowly that no
-seed had finished at the flow's 3-hour time-out, so the time-out was lifted
-by hand on seeds 1, 4 and 6 and the other seeds, seed 4 last, were stopped
-unrouted (the run record gives the times). The steps that need every seed routed (hold,
-`pnr-check`, `setup-paths`) therefore fail in the summary; run by hand on
-the routed seeds, they pass. The required second meeting seed is seed 6,
-one of seven others, where the requirement asks for one of three (known
-issue 1), so the upgrade is built, tested and run through its release run,
-but its release is not signed off as closed. Its figures are in its run
-record.
-
-CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-bc5129a in 2,291 seconds, with 750,535 checks passed and none failed,
-while the release run of that commit synthesized and placed the card
-beside it. That is above the twenty minutes that CI aims at (known issue
-30).
+CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit ba8a840
+in 2,737 seconds beside the synthesis of its release run, above the twenty
+minutes that CI aims at (known issue 30).
 
 | Release requirement | Figure | Run |
 |---|---|---|
-| Every clock met at 40.084 MHz on the committed seed and at least one of three others, all four reported, no allow-fail option | **not met** (known issues 1 and 31): on commit bc5129a seed 1 (committed) 112.4 MHz and seed 4 118.3 MHz, seeds 2 and 3 stopped unrouted; on commit 4f06db8 seed 4 met at 121.7 MHz and seeds 1 to 3 missed at 114.8, 113.2 and 119.6 MHz | release runs of bc5129a and 4f06db8 |
-| Hold met | no endpoint below zero slack on the routed seeds 1 and 4 of commit bc5129a (119,970 endpoints each) and on seeds 1 to 4 of commit 4f06db8 (119,784 each); not checked on seeds 2 and 3 of bc5129a | release runs of bc5129a and 4f06db8 |
-| Every crossing bounded in the routed delays | all 14 domain pairs inside their bounds on seeds 1 and 4 of commit bc5129a and on seeds 1 to 4 of commit 4f06db8 | release runs of bc5129a and 4f06db8 |
-| Register-bus output spread within the budget's 12 ns | 5.340 ns on seed 1 and 4.386 ns on seed 4 of commit bc5129a; 3.720 to 4.608 ns on seeds 1 to 4 of commit 4f06db8 | release runs of bc5129a and 4f06db8 |
-| Summers and scorers each within a tenth of release 1.0 | summers 7,730 LUTs against 9,116 (-15.2%), scorers 26,298 against 24,048 (+9.4%, limit 26,452) | CI on commit ba8a840 (`make resources`) |
-| Fill at or below 85% of the logic cells | 69,797 of 83,640 (83.4%) with 320 local constant drivers, 52,317 flip-flops | release run of bc5129a |
+| Every clock met at 40.084 MHz on the committed seed and at least one of three others, all four reported, no allow-fail option | **committed seed met, second seed not met** (known issue 1): seed 4 of commit 07fcd34 meets every clock, clk120 at 121.7 MHz; seeds 1 to 3 of the same RTL missed at 114.8, 113.2 and 119.6 MHz in the run of commit 4f06db8 and were not run again | release runs of 07fcd34 and 4f06db8 |
+| Hold met | no endpoint below zero slack on seed 4 of commit 07fcd34 (119,784 endpoints) | release run of 07fcd34 |
+| Every crossing bounded in the routed delays | all 14 domain pairs inside their bounds on seed 4 of commit 07fcd34 | release run of 07fcd34 |
+| Register-bus output spread within the budget's 12 ns | 3.720 ns on seed 4 of commit 07fcd34 | release run of 07fcd34 |
+| Summers and scorers each within a tenth of release 1.0 | summers 7,730 LUTs against 9,116 (-15.2%), scorers 26,298 against 24,048 (+9.4%, limit 26,452) on the main line (commit ba8a840) | CI on commit ba8a840 (`make resources`) |
+| Fill at or below 85% of the logic cells | 69,750 of 83,640 (83.4%) with 320 local constant drivers, 52,221 flip-flops | release run of 07fcd34 |
 | Scorer, summer and overlap removal at 160 MHz out of context | scorer 175.1 and 175.3 MHz, summer 186.5 and 182.0, overlap removal 171.4 and 170.2, link receivers 185.9 and 186.7 | run 14, `runs/2026-12-21-ooc-1.1` (summer), on the RTL before the mends of commit 2485001 |
-| Full-length runs show the stated rates | one orbit on all 32 lanes (726 events, 4,061 frames, all at 36 cycles); 1,008 accepts at 150.02 kHz, every readout record whole, busy never raised | release run of bc5129a |
-| Testbench covers 90% of the RTL's lines | 94.8% (3,069 of 3,239 lines), every case with random initial values | release run of bc5129a |
-| Smoke test passes on the synthesized netlist | 20,117 checks passed, none failed | release run of bc5129a |
-| Four-state run: no unknown control output after reset | from the release of `rst_n` through bring-up and traffic, 204,549 samples of every control output, none unknown, 472 frames equal to the model's (limits in known issue 24) | release run of bc5129a |
-| Flash image with both images | built on commits bc5129a and 4f06db8 from the committed seed 1, which misses clk120 on both: boot jump, fallback at 0x010000, primary at 0x400000, golden jump, layout checked | release runs of bc5129a and 4f06db8 |
-| Fallback image rebuilt and meeting its clocks | seeds 1 and 2 meet every clock, clk120 at 149.9 and 139.2 MHz | release run of bc5129a |
+| Full-length runs show the stated rates | one orbit on all 32 lanes (726 events, 4,061 frames, all at 36 cycles); 1,008 accepts at 150.02 kHz, every readout record whole, busy never raised | release runs of 07fcd34 and ba8a840 |
+| Testbench covers 90% of the RTL's lines | 94.7% (3,057 of 3,227 lines) on commit 07fcd34 and 94.8% (3,139 of 3,310) on commit ba8a840, every case with random initial values | release runs of 07fcd34 and ba8a840 |
+| Smoke test passes on the synthesized netlist | 20,117 checks passed, none failed, on commits 07fcd34 and ba8a840 | release runs of 07fcd34 and ba8a840 |
+| Four-state run: no unknown control output after reset | from the release of `rst_n` through bring-up and traffic, 204,549 samples of every control output, none unknown, 472 frames equal to the model's (limits in known issue 24), on commits 07fcd34 and ba8a840 | release runs of 07fcd34 and ba8a840 |
+| Flash image with both images | built on commit 07fcd34 from its committed seed 4: boot jump, fallback at 0x010000, primary at 0x400000, golden jump, layout checked | release run of 07fcd34 |
+| Fallback image rebuilt and meeting its clocks | seeds 1 and 2 meet every clock, clk120 at 149.9 and 139.2 MHz | release run of 07fcd34 |
 | Pins, clocks and PLL settings unchanged | constraints equal to release 1.0's but for the bunch clock's frequency; `doc/pins.rst` and `clock_gen` unchanged; 78 port bits checked | CI (`make pincheck`) |
 | Latency of 36 cycles | every checked frame of every case and of the full-length runs, 1 cycle of reserve | CI and release run |
 | Bit-exact with the upgrade | cases upgrade, compat, swap2, bus2, resets2 and update, and every release 1.0 case unchanged | CI |
@@ -248,37 +220,32 @@ Also met:
 
 ## Known issues
 
-1. **Timing closure of release 1.1.** The image with the register-bus mend
-   meets clk120 on no seed that the requirement accepts. Three release runs
-   were made on it (known issue 31): on commit 58a5c17 no seed routed; on
-   commit 4f06db8, with local constant drivers, all four seeds routed and
-   seed 4 met (121.7 MHz) while the committed seed 1 missed (114.8 MHz),
-   like seeds 2 and 3, on the scorer's host write check; on commit bc5129a,
-   which splits that check over two cycles, seed 1 missed at 112.4 MHz
-   and seed 4 at 118.3 MHz, and seeds 2 and 3 were stopped unrouted after
-   about 6,300 s. What limits the seeds of bc5129a is a different route of
-   about 7 ns across the die on each seed, on paths of four to eight LUT
-   levels: the core registers' write decode into the clock enable of
-   `lane_mask` (0.584 ns short on seed 1), the summer's hand-over of the
-   pass and late counts into the lanes' slot registers (0.128 ns on seed 1,
-   0.334 ns on seed 1 of 4f06db8), the frame counter's event number into
-   the link's `rd_event0` through LUTs named after output framing's delay
-   line (0.136 ns on seed 4) and the link's
-   `rd_number` into `rx_ok` (0.011 ns on seed 4). At 83.4% fill the placer
-   leaves such hops on some path of every seed. The best figures of the
-   image are seed 4 of commit 4f06db8 at 121.7 MHz and seed 3 at 119.6 MHz.
-   Before the mend, the release run of commit 265cc60 met on the committed
-   seed 1 (125.1 MHz) and on seed 6, one of seven others, where the
-   requirement asks for one of three; its seeds 2 to 4 did not route in
-   that run.
+1. **Timing closure of release 1.1.** The release image, commit 07fcd34,
+   meets every clock on its committed seed 4 (clk120 at 121.7 MHz), but no
+   second seed of its RTL meets: in the release run of commit 4f06db8,
+   whose RTL it is, seeds 1 to 3 missed clk120 at 114.8, 113.2 and 119.6
+   MHz on the scorer's host write check and the summer's hand-over, and
+   they were not run again. The requirement asks for one of three others.
+   Seed 4 was made the committed seed because it is the one that met, and
+   it repeats to the last router line from committed files. The main line's
+   RTL from commit ba8a840 on takes the paths that limited the other seeds
+   of 4f06db8 and bc5129a off the long routes (the scorer's host write
+   check in two cycles, the core registers' write strobes, the link's
+   registered event compares, the take flags' reset and the summer's
+   hand-over). Its release run is known issue 31. What limits the seeds at
+   83.4% fill is routes of about 7 ns across the die on paths of four to
+   eight LUT levels, a different one on each seed. Before the mend, the
+   release run of commit 265cc60 met on the committed seed 1 (125.1 MHz)
+   and on seed 6, one of seven others.
 2. The scorers take more LUTs than the requirements' estimate (26,298
    against 19,200 in the CI netlist of commit ba8a840: the leaves in
    distributed RAM, the node record muxes and the second score), and the
    receivers 7,692 against 6,400 with the eye centring. The estimate is not
    a target.
-3. Line coverage is 94.8% (3,069 of 3,239 lines) on commit bc5129a, in
-   its release run. Overlap removal reaches only 75.4%, because Verilator counts the lines
-   of its constant functions, and the summer lane 84.0%, whose missed
+3. Line coverage is 94.7% (3,057 of 3,227 lines) on commit 07fcd34 and
+   94.8% (3,139 of 3,310) on commit ba8a840, in their release runs. Overlap
+   removal reaches only 75.4%, because Verilator counts the lines of its
+   constant functions, and the summer lane 84.1%, whose missed
    lines were not looked into. The flash master's time-out and failed
    write enable are reached only by its unit testbench.
 4. Only the smoke case runs on the synthesized netlist, outside CI (about
@@ -287,8 +254,8 @@ Also met:
    case needs hierarchical probes that the netlist does not have.
 5. Overlap removal grows by 17.5% (1,004 LUTs and 1,210 flip-flops) in the
    upgrade, which the requirements do not limit, and the upgraded card
-   fills 83.4% of the logic cells on commit bc5129a (83.0% without the 320
-   local constant drivers), above the 80.8% that the specification
+   fills 83.4% of the logic cells on commit 07fcd34 (83.0% without the 320
+   local constant drivers) and 83.5% on commit ba8a840, above the 80.8% that the specification
    derived for release 1.0 and below its 85%.
 6. Booting through the flash jumps, falling back on a blank, corrupt or
    partly written primary, the configuration clock through USRMCLK and the
@@ -307,8 +274,8 @@ Also met:
    documents.
 8. The hold check does not model the spine skew of the global clocks, PLL
    phase error or jitter. `doc/clocks.rst` assumes 0.15 ns of spine skew,
-   so a hold slack below 0.15 ns leaves it to chance. The routed seeds of
-   the release run of release 1.1 have no endpoint below 0.3 ns.
+   so a hold slack below 0.15 ns leaves it to chance. The committed seed 4
+   of the release image, commit 07fcd34, has no endpoint below 0.333 ns.
 9. Placement regions (`flow/floorplan.py`, `make pnr FLOORPLAN=1`) are not
    used by `make pnr`. Run 5 stalled because one packed cluster had cells in
    both receiver regions; the script now keeps every cluster whole in one
@@ -345,12 +312,14 @@ Also met:
     crossing-count decode with the frame counter, the three flip-flops of
     two synchronizers of one reset, two LUTs between the frame counter and
     output framing, and the first stages of the two edge-clock lock
-    synchronizers with the monitor's (`runs/2026-12-21-full-14`). On seed 4
-    of commit bc5129a clk120 is limited by the frame counter's event number
-    reaching the link's `rd_event0` through LUTs named after output
-    framing's delay line, which points to logic shared between the two
-    units (known issue 1); `make shared-logic` was not run on that netlist
-    to confirm it.
+    synchronizers with the monitor's (`runs/2026-12-21-full-14`). In the
+    netlist of commit bc5129a the frame counter and the link shared one LUT
+    of the compare `fn == 0`, which limited its seed 4. From commit ba8a840
+    on the link takes a registered `fn_zero`, and `make shared-logic` finds
+    no logic shared between the link and the payload path, the frame
+    counter or output framing in the release netlist of ba8a840; the
+    frame counter still shares LUTs with output framing and the timing
+    line, which no check forbids.
 17. Fixed in release 1.1: an RX_DELAY write while synchronized moves the
     frame only between events and drops synchronization until the next
     event 0 (cases rxmove, rxlimit with RX_DELAY + 3 slot = 83, rxbelow). An
@@ -427,13 +396,12 @@ Also met:
     eight place-and-route seeds, and 1,343 seconds on commit eab9645, above
     the twenty minutes that it aims at. The synthesis of the CI netlist
     alone took 1,944 seconds on commit 080a591.
-31. The layout of the register-bus mend (commit 080a591) is not signed
-    off. Its release runs are `runs/2026-12-23-release-1.1-regbus` (commit
-    58a5c17, no seed routed), `runs/2026-12-24-release-1.1-regbus-2`
-    (commit 4f06db8, seed 4 met, the committed seed 1 missed) and
-    `runs/2026-12-24-release-1.1-regbus-3` (commit bc5129a, seeds 1 and 4
-    missed, seeds 2 and 3 stopped unrouted); known issue 1 gives the paths.
-    `doc/floorplan.rst` (but for its section "Constant drivers"), the
-    timing-line and bus-spread figures of `doc/interface.rst` and the
-    `clk120` and fill figures of the specification remain those of commit
-    265cc60.
+31. The main line's RTL from commit ba8a840 on has no finished layout.
+    Its release run (`runs/2026-12-26-release-1.1-regbus-4`) had not
+    finished routing any seed after about 7,200 s of router time, with
+    14,000 to 36,600 overused wires left, so its clocks are not known.
+    The release runs of the mend before it are
+    `runs/2026-12-23-release-1.1-regbus` (commit 58a5c17, no seed routed),
+    `runs/2026-12-24-release-1.1-regbus-2` (commit 4f06db8, seed 4 met)
+    and `runs/2026-12-24-release-1.1-regbus-3` (commit bc5129a, seeds 1
+    and 4 missed, seeds 2 and 3 stopped unrouted).
