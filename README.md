@@ -125,7 +125,7 @@ meeting seed is not met (known issue 1). The layout is that of seed 4 in
 the run of 4f06db8, to the last router line, so place and route repeats
 from committed files. The image commit sits on a side line of the history,
 merged into the main line without its changes; `git checkout 07fcd34` and
-`make release SEEDS=4` rebuild it.
+`SEEDS=4 make release` rebuild it.
 
 The main line after it, from commit ba8a840 on, changes the RTL on the
 paths that limited the other seeds (the core registers' write strobes, the
