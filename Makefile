@@ -10,7 +10,7 @@ SIM_FILES  := $(sort $(wildcard sim/ecp5/*.v))
 LPF        := constraints/avocado.lpf
 PYTHON     ?= python3
 SEEDS      ?= 1 2 3 4
-SEED       ?= 1
+SEED       ?= 4
 # Routing of the card took up to 12,352 s of router time on a routed seed
 PNR_TIMEOUT ?= 18000
 # FLOORPLAN=1 places with the regions of flow/floorplan.py
