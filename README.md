@@ -62,13 +62,14 @@ seeds 1 to 4 (`SEEDS` sets others) with every clock, hold, crossing and the
 register-bus output spread checked, the fallback image on its two seeds,
 both bitstreams and the flash image, the full-length rate runs, line
 coverage, the netlist smoke case and the four-state run. Synthesis took
-21 minutes in the release run of commit bc5129a. Routing a seed at 83% fill
-took 4,770 to 6,867 s of router time on the six seeds of commits 4f06db8
-and bc5129a that routed, with local constant drivers and four seeds side by
-side, and two seeds of bc5129a were stopped unrouted after about 6,300 s,
-where on commit 58a5c17,
-without them and on another machine, none of four seeds had converged after
-four and a half hours; the flow stops a seed after 5 hours (`PNR_TIMEOUT`). It ends in one summary (`tools/release_summary.py`),
+21 to 34 minutes in the release runs of commits bc5129a and ba8a840, beside
+CI. Routing a seed at 83% fill took 4,770 to 10,666 s of router time on the
+nine seeds of commits 4f06db8, bc5129a and ba8a840 that routed, with local
+constant drivers and four seeds side by side, and three seeds of bc5129a
+and ba8a840 were stopped unrouted after 6,300 to 10,113 s. Without the
+local constant drivers (commit 58a5c17, on another machine) none of four
+seeds had converged after four and a half hours. The flow stops a seed
+after 5 hours (`PNR_TIMEOUT`). It ends in one summary (`tools/release_summary.py`),
 where a step that could not run is a failure. Make `build` a link to a folder
 under `/var/cache` first. Every stage reruns only when the content of its
 inputs changes.
@@ -131,13 +132,21 @@ The main line after it, from commit ba8a840 on, changes the RTL on the
 paths that limited the other seeds (the core registers' write strobes, the
 link's registered event compares, the take flags' reset and the summer's
 hand-over, `doc/microarchitecture.rst`) and splits the scorer's host write
-check over two cycles (commit bc5129a). CI passed on ba8a840 (750,538
-checks, none failed, 2,737 s), and its release run
-(`runs/2026-12-26-release-1.1-regbus-4`) is recorded with the state its
-place and route reached (known issue 31). The documents describe the RTL of
-the main line, and their layout figures (`doc/floorplan.rst`, the timing
-line and bus spread in `doc/interface.rst`, and the clk120 and fill figures
-of the specification) are those of the release image, commit 07fcd34.
+check over two cycles (commit bc5129a). In the release run of ba8a840
+(`runs/2026-12-26-release-1.1-regbus-4`), from a fresh clone on seeds 1 to
+4 with seed 1 committed, seeds 3 and 4 routed and met every clock (clk120
+at 125.5 and 124.0 MHz), and seed 4 also every hold and crossing bound and
+the bus budget; seed 3 exceeds one crossing bound, a status light's path at
+21.0 ns against 20. Seed 2 routed and missed clk120 at 113.8 MHz on one
+route of 7.28 ns from summer lane 0's `f_vec` at the top right of the die
+to scorer 0 at the bottom left. The committed seed 1 was stopped
+unrouted after 10,113 s of router time with 17,406 overused wires left, so
+that run does not sign off the main line (known issue 31). The main line
+commits seed 4 from commit 5504372 on, and a release run with that seed
+committed has not been made. The documents describe the RTL of the main
+line, and their layout figures (`doc/floorplan.rst`, the timing line and
+bus spread in `doc/interface.rst`, and the clk120 and fill figures of the
+specification) are those of the release image, commit 07fcd34.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit ba8a840
 in 2,737 seconds beside the synthesis of its release run, above the twenty
@@ -232,7 +241,9 @@ Also met:
    of 4f06db8 and bc5129a off the long routes (the scorer's host write
    check in two cycles, the core registers' write strobes, the link's
    registered event compares, the take flags' reset and the summer's
-   hand-over). Its release run is known issue 31. What limits the seeds at
+   hand-over), and in its release run seeds 3 and 4 met every clock (125.5
+   and 124.0 MHz) while the committed seed 1 did not finish routing (known
+   issue 31). What limits the seeds at
    83.4% fill is routes of about 7 ns across the die on paths of four to
    eight LUT levels, a different one on each seed. Before the mend, the
    release run of commit 265cc60 met on the committed seed 1 (125.1 MHz)
@@ -396,11 +407,17 @@ Also met:
     eight place-and-route seeds, and 1,343 seconds on commit eab9645, above
     the twenty minutes that it aims at. The synthesis of the CI netlist
     alone took 1,944 seconds on commit 080a591.
-31. The main line's RTL from commit ba8a840 on has no finished layout.
-    Its release run (`runs/2026-12-26-release-1.1-regbus-4`) had not
-    finished routing any seed after about 7,200 s of router time, with
-    14,000 to 36,600 overused wires left, so its clocks are not known.
-    The release runs of the mend before it are
+31. The main line's RTL from commit ba8a840 on is not signed off. Its
+    release run (`runs/2026-12-26-release-1.1-regbus-4`) had seed 1
+    committed, and seed 1 was stopped unrouted after 10,113 s of router
+    time with 17,406 overused wires left, while seed 4 met every clock
+    (clk120 at 124.0 MHz), hold and crossing bound and seed 3 every clock
+    (125.5 MHz) and hold bound but one crossing bound (`led[2]` from the
+    lanes' lock flags, 21.0 ns against 20). Seed 2 missed clk120 at 113.8
+    MHz, on a route of 7.28 ns from summer lane 0 to scorer 0, which the
+    placer put in opposite corners. The main line commits
+    seed 4 since, but no release run was made with it committed. The
+    release runs of the mend before it are
     `runs/2026-12-23-release-1.1-regbus` (commit 58a5c17, no seed routed),
     `runs/2026-12-24-release-1.1-regbus-2` (commit 4f06db8, seed 4 met)
     and `runs/2026-12-24-release-1.1-regbus-3` (commit bc5129a, seeds 1

@@ -63,14 +63,46 @@ drivers, and 52,489 flip-flops, against 69,797 and 52,317 on bc5129a.
 
 ## Result
 
-At 06:38 UTC, after about 7,200 s of router time, no seed had finished
-routing: seeds 1 to 4 had 36,594, 28,740, 14,272 and 13,996 overused wires
-left, and the count was falling by 3,000 to 4,500 in ten minutes
-(`router_progress.txt`). That is slower than on bc5129a, whose seeds 1
-and 4 routed in 6,867 and 4,928 s. The other steps passed: the fallback
-image, the full-length runs (4,061 frames of one orbit, 1,008 accepts at
-150.02 kHz, busy never raised), line coverage 94.8% (3,139 of 3,310
-lines), the netlist smoke case (20,117 checks) and the four-state run
-(204,549 samples, none unknown, 472 frames equal to the model's).
+Seeds 3 and 4 routed, in 8,149 and 7,758 s of router time, and both meet
+every clock: clk120 at 125.5 and 124.0 MHz, where seed 4 of bc5129a reached
+118.3 MHz. None of the paths above is among their five worst clk120
+families (`setup_families.txt`). These are now the decode's cut flags into
+the summer's count registers (+0.346 ns on seed 3, three LUT levels, 7.04
+ns of routing) and the decode's own reciprocal into its ratio multipliers
+(+0.254 ns on seed 4, one level, 7.45 ns of routing).
 
-Files: `router_progress.txt`.
+| Check | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk120, MHz (120.26 asked) | stopped | 113.8 | **125.5** | **124.0** |
+| clk240, clk50, MHz | | 417.0, 93.2 | 373.3, 104.8 | 339.8, 88.2 |
+| edge clocks, MHz | | 233.0, 260.2 | 279.8, 237.9 | 251.1, 244.7 |
+| hold, 120,227 endpoints | | | none below zero, least +0.289 ns | none below zero, least +0.333 ns |
+| crossings | | | 13 of 14 in bounds | 14 in bounds |
+| bus read data and release spread, ns (12 allowed) | | | 4.619 | 3.610 |
+
+Seed 3 exceeds one crossing bound: its path from the lanes' lock flags
+through the AND of all 32 into the status light `led[2]` takes 21.0 ns,
+against the 20 ns that `tools/crossings.py` allows from clk120 to a pin
+with no receiving clock (9.0 ns of it the route from X 83 to the ball).
+Seed 4 meets every clock, hold and crossing bound and the bus budget.
+
+Seed 2 routed in 10,666 s and misses clk120 at 113.8 MHz. Its worst path
+is a single route of 7.28 ns from summer lane 0's `f_vec` register at
+X 103, Y 4 to the root select of scorer 0's tree 7 at X 26, Y 92, two LUT
+levels before the register: the placer put the lane and its scorer in
+opposite corners. Seed 1, the committed seed, was stopped by hand at 07:25
+after 10,113 s of router time with 17,406 overused wires left, at 40 s per
+1,000 iterations, because it could not have finished in the time left
+(`router_progress.txt`). So the run does not sign off this RTL with seed
+1. The main line commits seed 4 from commit 5504372 on.
+
+The other steps passed: the fallback image, the full-length runs (4,061
+frames of one orbit, 1,008 accepts at 150.02 kHz, busy never raised), line
+coverage 94.8% (3,139 of 3,310 lines), the netlist smoke case (20,117
+checks) and the four-state run (204,549 samples, none unknown, 472 frames
+equal to the model's). Hold, crossings, bus spread and setup families of
+seeds 3 and 4 were run by hand with `make hold` and `make setup-paths` on
+the routed seeds while seeds 1 and 2 were still routing.
+
+Files: `router_progress.txt`, `setup_families.txt`, `placement_seed4.png`
+with `placement_legend.txt` (`tools/placement_png.py` on the routed seed 4).
