@@ -158,7 +158,7 @@ minutes that CI aims at (known issue 30).
 | Hold met | no endpoint below zero slack on seed 4 of commit 07fcd34 (119,784 endpoints) | release run of 07fcd34 |
 | Every crossing bounded in the routed delays | all 14 domain pairs inside their bounds on seed 4 of commit 07fcd34 | release run of 07fcd34 |
 | Register-bus output spread within the budget's 12 ns | 3.720 ns on seed 4 of commit 07fcd34 | release run of 07fcd34 |
-| Summers and scorers each within a tenth of release 1.0 | summers 7,730 LUTs against 9,116 (-15.2%), scorers 26,298 against 24,048 (+9.4%, limit 26,452) on the main line (commit ba8a840) | CI on commit ba8a840 (`make resources`) |
+| Summers and scorers each within a tenth of release 1.0 | summers 7,730 LUTs against 9,116 (-15.2%), scorers 26,298 against 24,048 (+9.4%, limit 26,452) on the main line (commit ba8a840); summers 7,827 and scorers 26,250 on the release image (commit 07fcd34) | CI on commit ba8a840, `make resources` on commit 07fcd34 |
 | Fill at or below 85% of the logic cells | 69,750 of 83,640 (83.4%) with 320 local constant drivers, 52,221 flip-flops | release run of 07fcd34 |
 | Scorer, summer and overlap removal at 160 MHz out of context | scorer 175.1 and 175.3 MHz, summer 186.5 and 182.0, overlap removal 171.4 and 170.2, link receivers 185.9 and 186.7 | run 14, `runs/2026-12-21-ooc-1.1` (summer), on the RTL before the mends of commit 2485001 |
 | Full-length runs show the stated rates | one orbit on all 32 lanes (726 events, 4,061 frames, all at 36 cycles); 1,008 accepts at 150.02 kHz, every readout record whole, busy never raised | release runs of 07fcd34 and ba8a840 |
@@ -242,10 +242,11 @@ Also met:
    check in two cycles, the core registers' write strobes, the link's
    registered event compares, the take flags' reset and the summer's
    hand-over), and in its release run seeds 3 and 4 met every clock (125.5
-   and 124.0 MHz) while the committed seed 1 did not finish routing (known
-   issue 31). What limits the seeds at
-   83.4% fill is routes of about 7 ns across the die on paths of four to
-   eight LUT levels, a different one on each seed. Before the mend, the
+   and 124.0 MHz), seed 2 missed at 113.8 MHz and the committed seed 1 did
+   not finish routing (known issue 31). What limits the seeds at 83.4% fill
+   is routes of about 7 ns across the die, now between units that the
+   placer puts far apart (a summer lane and its scorer on seed 2). Before
+   the mend, the
    release run of commit 265cc60 met on the committed seed 1 (125.1 MHz)
    and on seed 6, one of seven others.
 2. The scorers take more LUTs than the requirements' estimate (26,298
