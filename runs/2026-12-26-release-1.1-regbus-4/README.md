@@ -1,7 +1,8 @@
 # Release 1.1 with the register-bus mend: fourth release run, commit ba8a840
 
 `make release` ran on commit ba8a840 from a fresh clone with no local
-changes and a fresh build folder, on card seeds 1 to 4, from 03:45 UTC on.
+changes and a fresh build folder, on card seeds 1 to 4, from 03:45 to
+07:43 UTC.
 Synthesis took 34 minutes, beside a CI run of the same commit, which passed
 (750,538 checks, none failed, 2,737 s).
 
@@ -56,6 +57,10 @@ change. `tb_window_summer` now drives the cut flags three cycles after
 `row_valid`, as the card does, and fails on the new RTL with the old timing
 (283 failures).
 
+With the mend taken out of `regbus` (the strobe served without
+`address_taken`), `tb_regbus` fails 2 of its 158 checks on this commit, and
+with it all pass.
+
 The card packs 69,859 logic cells (83.5%), 318 of them local constant
 drivers, and 52,489 flip-flops, against 69,797 and 52,317 on bc5129a.
 `make shared-logic` passes on its netlist with the pairs `u_link:u_payload`,
@@ -76,9 +81,9 @@ ns of routing) and the decode's own reciprocal into its ratio multipliers
 | clk120, MHz (120.26 asked) | stopped | 113.8 | **125.5** | **124.0** |
 | clk240, clk50, MHz | | 417.0, 93.2 | 373.3, 104.8 | 339.8, 88.2 |
 | edge clocks, MHz | | 233.0, 260.2 | 279.8, 237.9 | 251.1, 244.7 |
-| hold, 120,227 endpoints | | | none below zero, least +0.289 ns | none below zero, least +0.333 ns |
-| crossings | | | 13 of 14 in bounds | 14 in bounds |
-| bus read data and release spread, ns (12 allowed) | | | 4.619 | 3.610 |
+| hold, 120,227 endpoints | | none below zero | none below zero, least +0.289 ns | none below zero, least +0.333 ns |
+| crossings | | 14 in bounds | 13 of 14 in bounds | 14 in bounds |
+| bus read data and release spread, ns (12 allowed) | | 4.460 | 4.619 | 3.610 |
 
 Seed 3 exceeds one crossing bound: its path from the lanes' lock flags
 through the AND of all 32 into the status light `led[2]` takes 21.0 ns,
@@ -96,13 +101,18 @@ after 10,113 s of router time with 17,406 overused wires left, at 40 s per
 (`router_progress.txt`). So the run does not sign off this RTL with seed
 1. The main line commits seed 4 from commit 5504372 on.
 
-The other steps passed: the fallback image, the full-length runs (4,061
+The run ended in "RELEASE CHECKS FAILED: hold, pnr-check, setup-paths,
+bitstream, flash-image, card timing, register-bus output spread on the
+committed seed" (`release_summary.txt`): every step that needs the
+committed seed 1 or every seed routed fails, because seed 1 has no routed
+design. The other steps passed: the fallback image (clk120 at 157.2 and
+173.9 MHz on its seeds 1 and 2), the full-length runs (4,061
 frames of one orbit, 1,008 accepts at 150.02 kHz, busy never raised), line
 coverage 94.8% (3,139 of 3,310 lines), the netlist smoke case (20,117
 checks) and the four-state run (204,549 samples, none unknown, 472 frames
-equal to the model's). Hold, crossings, bus spread and setup families of
-seeds 3 and 4 were run by hand with `make hold` and `make setup-paths` on
-the routed seeds while seeds 1 and 2 were still routing.
+equal to the model's). The setup families of seeds 3 and 4 were listed by hand with `make
+setup-paths` while seeds 1 and 2 were still routing; those of seed 2 were
+not listed.
 
-Files: `router_progress.txt`, `setup_families.txt`, `placement_seed4.png`
+Files: `release_summary.txt`, `router_progress.txt`, `setup_families.txt`, `placement_seed4.png`
 with `placement_legend.txt` (`tools/placement_png.py` on the routed seed 4).
