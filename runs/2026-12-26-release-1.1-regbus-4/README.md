@@ -110,9 +110,12 @@ design. The other steps passed: the fallback image (clk120 at 157.2 and
 frames of one orbit, 1,008 accepts at 150.02 kHz, busy never raised), line
 coverage 94.8% (3,139 of 3,310 lines), the netlist smoke case (20,117
 checks) and the four-state run (204,549 samples, none unknown, 472 frames
-equal to the model's). The setup families of seeds 3 and 4 were listed by hand with `make
-setup-paths` while seeds 1 and 2 were still routing; those of seed 2 were
-not listed.
+equal to the model's). The setup families of seeds 3 and 4 were first listed by hand with `make
+setup-paths` while seeds 1 and 2 were still routing; the run's own step
+listed seeds 2 to 4 again before it failed on seed 1. On seed 2 the summer
+lanes' `f_vec` into the scorers misses by 0.472 ns (768 endpoints, three
+LUT levels, 7.73 ns of routing), and the ranking's schedule check by 0.029
+ns.
 
 Files: `release_summary.txt`, `router_progress.txt`, `setup_families.txt`, `placement_seed4.png`
 with `placement_legend.txt` (`tools/placement_png.py` on the routed seed 4).
