@@ -117,5 +117,14 @@ lanes' `f_vec` into the scorers misses by 0.472 ns (768 endpoints, three
 LUT levels, 7.73 ns of routing), and the ranking's schedule check by 0.029
 ns.
 
+## Not done
+
+No release run has been made with seed 4 committed on this RTL, which the
+main line now does. The crossing bound of the status light `led[2]` on
+seed 3 is a path from the lock flags of all 32 lanes through their AND to
+the pin, and a register in front of the pin would take it off the route
+(not tried). Seed 2's summer lane sits in the corner opposite its scorer;
+nothing in the flow keeps the two together.
+
 Files: `release_summary.txt`, `router_progress.txt`, `setup_families.txt`, `placement_seed4.png`
 with `placement_legend.txt` (`tools/placement_png.py` on the routed seed 4).
