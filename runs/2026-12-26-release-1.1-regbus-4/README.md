@@ -93,8 +93,8 @@ Seed 4 meets every clock, hold and crossing bound and the bus budget.
 
 Seed 2 routed in 10,666 s and misses clk120 at 113.8 MHz. Its worst path
 is a single route of 7.28 ns from summer lane 0's `f_vec` register at
-X 103, Y 4 to the root select of scorer 0's tree 7 at X 26, Y 92, two LUT
-levels before the register: the placer put the lane and its scorer in
+X 103, Y 4 to the root select of scorer 0's tree 7 at X 26, Y 92, then three
+short levels to the register: the placer put the lane and its scorer in
 opposite corners. Seed 1, the committed seed, was stopped by hand at 07:25
 after 10,113 s of router time with 17,406 overused wires left, at 40 s per
 1,000 iterations, because it could not have finished in the time left
