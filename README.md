@@ -148,9 +148,11 @@ line, and their layout figures (`doc/floorplan.rst`, the timing line and
 bus spread in `doc/interface.rst`, and the clk120 and fill figures of the
 specification) are those of the release image, commit 07fcd34.
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit ba8a840
-in 2,737 seconds beside the synthesis of its release run, above the twenty
-minutes that CI aims at (known issue 30).
+CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
+8028559, the main line with seed 4 committed, in 2,635 seconds with
+750,538 checks passed and none failed, and on commit ba8a840 in 2,737
+seconds beside the synthesis of its release run, above the twenty minutes
+that CI aims at (known issue 30).
 
 | Release requirement | Figure | Run |
 |---|---|---|
@@ -402,7 +404,8 @@ Also met:
 29. The image with the mends after commit a3f3e99 still reads VERSION
     0x0101, so a host cannot tell it from release 1.1's first image by the
     register.
-30. CI took 2,737 seconds on commit ba8a840 beside its release run's
+30. CI took 2,635 seconds on commit 8028559 alone on the machine but for
+    the end of a release run, 2,737 seconds on commit ba8a840 beside its release run's
     synthesis, 2,291 seconds on commit bc5129a beside its release run's
     synthesis and place and route, 4,104 seconds on commit aae8c96 beside
     eight place-and-route seeds, and 1,343 seconds on commit eab9645, above
